@@ -1,0 +1,81 @@
+Jember-FFA design review
+========================
+
+The plan was reviewed on the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings R1 to R9 came from the first review. Cases (a) to (d) came from a second review of the corrected plan. Every finding was accepted and the plan was changed, and each row names the testbench run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Stage t writes rows 62 and 63 to both banks until about cycle 261. Starting stage t+1 at cycle 256 reads the same 8 macros, and each gets a read and a write in one cycle, at 5 boundaries of every block.
+     - high
+     - A stage starts only after the last write of the one before it, a drain of about 7 cycles and about 2,100 cycles a block.
+     - SRAM wrapper assertion, ``+test=workload`` (all 64 profiles of every block against the model)
+   * - R2
+     - With the held first B segment, output segments 6 and 7 of a pair complete in its eighth read cycle and none in the next pair's first, so a bank needs two writes in one cycle.
+     - high
+     - Output segment h is formed in read slot h+1 and segment 7 in the next pair's first slot. The 6-cycle bound from T read address to bank write holds.
+     - SRAM wrapper assertion, ``+test=workload`` and ``+test=extremes`` (full-scale blocks through every pair shift, compared in full)
+   * - R3
+     - Reset closes the root gates, and the candidate count, scorer and normalizer flops never see a reset edge. They hold X after power-up or stale entries after a reset in mid-output.
+     - high
+     - Every root gate is open while the internal reset is asserted, and the internal reset lasts at least 4 cycles.
+     - four-state reset run (all X, reset, one block, every control output known), ``+test=resets`` (reset during candidate output, then a block with no candidate gives the summary alone)
+   * - R4
+     - ``s_axis_tready`` stays high for about 3 edges after ``rst_n`` falls, and the beats taken are lost. A beat count restarted at reset misaligns every later block against the upstream's TLAST.
+     - medium
+     - The internal reset forces ``s_axis_tready`` and ``m_axis_tvalid`` low, as changed by (c). Blocks are framed by TLAST, and an early or missing TLAST drops the block with a flagged summary.
+     - ``+test=resets`` (reset alone at load beat 200 with the upstream streaming, no beat taken after the ports fall, later blocks against the model), ``+test=framing`` (TLAST early, late and missing)
+   * - R5
+     - A reset while candidate 3 waits on ``m_axis_tready`` removes the rest of the packet and its summary, and the receiver joins it to the next packet.
+     - medium
+     - The first ``m_axis`` beat after every reset is the reset marker, with tuser and tlast set.
+     - ``+test=resets`` (reset with ``m_axis_tready`` low in mid-packet, packet parser checks closure and the marker)
+   * - R6
+     - The scorer works on block n while block n+1 loads. A block sum or setting that changes at the boundary reaches block n's scoring.
+     - medium
+     - Each block carries a record (number, settings at beat 0, block sum at its last beat), kept with its buffer, and each unit uses only its block's record.
+     - ``+test=review`` (back-to-back blocks with different offsets, and a threshold and gain change between them)
+   * - R7
+     - Groups 6 and 7 of row d are scored while row d+1's first two segments overwrite the two kept segments, and phases near 127 wrap into the next row.
+     - medium
+     - The kept segments are ping-pong registers for two rows (1,024 bits).
+     - ``+test=review`` (pulse across phases 127 and 0 of one profile, different data in the next row)
+   * - R8
+     - With 2 um halos a 15 um channel leaves 11 um rows, which get no taps, and its read-data flops lie up to 44 um from a tap against the 30 um rule.
+     - high
+     - Channels of at least 18 um, pairs abutting at their pinless backs with a blockage over any sliver, a row of 206 um in the 242 um core.
+     - floorplan tap check (every channel row within 30 um of a tap), tap rule of the early sign-off run on the placed design
+   * - R9
+     - At 8 lanes the scorer takes 1,032 cycles and is no longer hidden under the load. A block takes about 4,140 cycles, not 3,620.
+     - low
+     - The plan states 4,140 and keeps 16 lanes. At 8 lanes the 2,650-cycle rate would be a listed miss.
+     - LANES = 8 cycle count (testbench build at 8 lanes, recorded with the trial synthesis)
+   * - \(a)
+     - A long output stall lets later blocks reuse the buffer and its record while the list still sends a block, so its candidates carry a later block's number.
+     - high
+     - The candidate list keeps a copy of the block record until the block's summary is accepted.
+     - ``+test=review``, ``+test=stalls`` (long ``m_axis`` stalls with later blocks queued)
+   * - \(b)
+     - After an early TLAST the engine discarded beats up to the next TLAST, and so dropped the next good block too.
+     - medium
+     - The beat after an early TLAST is beat 0 of a new block. Beats are discarded only after a missing TLAST.
+     - ``+test=framing``
+   * - \(c)
+     - The asynchronous assertion of the synchronizer changed ``m_axis_tvalid`` and ``s_axis_tready`` inside the neighbours' setup window.
+     - high
+     - The assertion is synchronized too, and both ports change only at edges. This narrows the fix of R4. A beat can still be transferred at the first two edges after ``rst_n`` falls, before the ports fall, and it belongs to the dropped block.
+     - ``+test=resets``, clock-domain crossing check
+   * - \(d)
+     - Summaries of dropped blocks had no storage and no defined order against earlier packets.
+     - medium
+     - After a drop no new block is taken until its summary has entered the output interface behind every earlier packet.
+     - ``+test=framing``
+
+The review also recomputed the core size at 47% utilization, the exact 16-bit range of the profiles, the bank rule for reads (p, p+32) and writes (2p, 2p+1), the drift order after the bit-reversed load, the 256 read cycles of a stage and the 1,184 macro input pins, and found them right.

@@ -1,0 +1,314 @@
+Jember-FFA engine specification
+===============================
+
+Jember-FFA (``ffa_engine``) is a fast-folding periodicity search engine for a pulsar survey processor. It takes blocks of 64 rows by 128 bins of dedispersed samples, folds each block into its 64 exact profiles with a six-stage butterfly transform, scores every profile with boxcars of six widths, and returns the 16 strongest candidates of the block. The engine is one flat block in ASAP7 at a 943 ps clock, with 16 ``fakeram_256x64`` macros and an estimated 50,000 cells. What is seen at the ports and registers is defined in the engine interface manual. This document covers the implementation behind it.
+
+The transform follows the constant-geometry (Pease) stage ordering of "Discrete Fourier Transform IP Generator" (Nordin, Hoe and Püschel), section "Generation of Discrete Fourier Transform". Here the two-point butterfly is replaced by two additions and the twiddle factors by row rotations. All stages read the same row pairs and write through the same stride permutation.
+
+Data flow
+---------
+
+A block arrives on ``s_axis`` as 512 sample beats, row after row, 8 beats a row. The normalizer turns each sample into a 10-bit signed value, counts clipped samples and accumulates the block sum. The loader writes the block into one of two ping-pong buffers in bit-reversed row order. Six butterfly stages then pass the block from one buffer to the other and back, and the finished block lies in the buffer it was loaded into. In each stage cycle the read rotator selects a top row segment and a rotated bottom row segment from one buffer, the butterfly array adds them for two output rows, and the write permutation steers the two results to the two banks of the other buffer.
+
+While the next block is loaded into the other buffer, the scorer reads the finished block one segment per cycle and offers the best boxcar of every row to the candidate list. The list keeps the 16 strongest offers sorted by S/N and sends them, then a summary beat, through the output interface to ``m_axis``. Configuration beats travel in the sample stream and are answered with replies between packets.
+
+With 10-bit samples any sum of up to 64 rows lies within -32,768 to 32,704. The transform is therefore exact in 16 bits, and the buffers store 16-bit values.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Module
+     - Instance
+     - Function
+   * - ``ffa_axis_in``
+     - ``u_in``
+     - two-entry skid buffer on ``s_axis``, sends sample beats to the normalizer and configuration beats to ``u_cfg`` in stream order
+   * - ``ffa_config``
+     - ``u_cfg``
+     - registers and replies (reply queue of 4 entries)
+   * - ``ffa_normalizer``
+     - ``u_norm``
+     - offset, gain, rounding and clipping, block sum, clip count, framing by ``s_axis_tlast``
+   * - ``ffa_buffer``
+     - ``u_buf_a``, ``u_buf_b``
+     - one block each, 8 ``ffa_sram`` wrappers (``u_sram_0`` to ``u_sram_7``, each around one ``fakeram_256x64`` named ``u_macro``), address and read-data registers
+   * - ``ffa_rotator``
+     - ``u_rot``
+     - buffer and bank select, rotation of the bottom row by the pair shift, one-cycle delay of the top and bottom words
+   * - ``ffa_butterfly``
+     - ``u_bfly``
+     - 2 x ``LANES`` adders of 16 bits
+   * - ``ffa_permute``
+     - ``u_perm``
+     - output registers and the multiplexer from output rows to the banks of the destination buffer
+   * - ``ffa_scorer``
+     - ``u_score``
+     - boxcars of widths 1 to 32 with wrap, best width and phase of each row
+   * - ``ffa_candidates``
+     - ``u_cand``
+     - 16-entry list sorted by S/N, copy of the block record, packet beats
+   * - ``ffa_axis_out``
+     - ``u_out``
+     - reset marker, packet framing, replies between packets, skid buffer on ``m_axis``
+   * - ``ffa_control``
+     - ``u_ctrl``
+     - block, stage, pair and segment counters, buffer roles, block records, addresses, clock-gate enables, status counters
+   * - ``ffa_clock_gate``
+     - ``u_cg_norm``, ``u_cg_path``, ``u_cg_score``, ``u_cg_cand``, ``u_cg_sram_a``, ``u_cg_sram_b``
+     - wrapper of ``ICGx1_ASAP7_75t_R``, test enable tied to ``scan_en``
+   * - ``ffa_reset_sync``
+     - ``u_rst_sync``
+     - two-stage reset synchronizer and stretch counter
+
+The parameter ``LANES`` sets the bins handled per cycle by the butterfly and the scorer. It is 16 in the planned build, and 8 must also elaborate.
+
+Memory organization
+-------------------
+
+A buffer holds one block of 64 rows x 128 bins x 16 bits, which is 8 macros of 256 words x 64 bits. A row segment is 16 bins (256 bits) and spans 4 macros. The buffer is split into bank 0 (macros 0 to 3) and bank 1 (macros 4 to 7), and macro m of a bank holds bins 4m to 4m+3 of every segment stored in that bank, with bin 4m+i in bits 16i+15 to 16i.
+
+Rows are stored by position ``pos`` (6 bits). The loader writes input row r at ``pos = bitreverse6(r)``, which is the bit reversal R of the Pease form. Every stage reads the pair (p, p+32) for p = 0 to 31 and writes its two output rows to positions 2p and 2p+1, which is the stride permutation L. After six stages position d holds the profile of drift d in natural order.
+
+==========================  ==========================================================
+Map                         Rule
+==========================  ==========================================================
+bank                        ``pos[5] ^ pos[0]``
+word address in the bank    ``{pos[5:1], segment[2:0]}``
+pair shift in stage t       ``k = p mod 2^(t-1)`` for t = 1 to 6
+output 2p                   ``T + rot(B, k)``
+output 2p+1                 ``T + rot(B, k+1)``
+==========================  ==========================================================
+
+Here T is row p and B is row p+32 of the source buffer. The positions 2a and 2a+1 differ only in ``pos[0]``. They fall in different banks and share the word address ``{a, segment}``. Each bank therefore holds 32 rows at distinct addresses.
+
+Reads and writes never conflict within a stage. The read pair (p, p+32) differs only in ``pos[5]``, and the write pair (2p, 2p+1) differs only in ``pos[0]``. The bank rule splits each pair across the two banks. A stage cycle reads one segment from each bank of the source buffer and writes one segment to each bank of the destination buffer, 512 bits each way, and the two buffers are different. The loader writes one segment (one bank) a beat. Conflicts can arise only where one stage ends and the next begins on the same buffer, which is handled by the drain described below.
+
+The loader, the stage order and the shift rule give the profiles defined in the interface manual (section Folded profiles). The workload run compares all 64 profiles of every block with the reference model.
+
+Stage pipeline
+--------------
+
+A pair takes 8 read cycles, one per segment. With k = 16q + r, output segment h of both rows needs bins of B segments h+q and h+q+1 (modulo 8). T segments 0 to 7 are read in order together with B segments q to q+7, and the first B segment of the pair is held for the end of the pair. Every output segment is formed in a fixed slot (R2), so each bank of the destination buffer takes exactly one write a cycle.
+
+=====================  ============  ================  ===================================
+Read slot of pair p    T read        B read            Output formed
+=====================  ============  ================  ===================================
+0                      segment 0     segment q, held   segment 7 of pair p-1
+h = 1 to 7             segment h     segment q+h       segment h-1 of pair p
+=====================  ============  ================  ===================================
+
+Segment 7 of pair p uses the T and B words of slot 7 and the held B segment. Pairs follow each other without a gap, and a stage has 256 read cycles at ``LANES`` = 16. At ``LANES`` = 8 each read cycle covers half a segment under the same slot rule, and a stage has 512 read cycles.
+
+A stage takes at most 6 cycles from a T read address to the bank write of its output, registered read data included.
+
+=======  ===========================================================  ============
+Cycle    Step                                                         Unit
+=======  ===========================================================  ============
+1        address register at the source macros                        ``u_buf_*``
+2        macro read                                                   ``u_buf_*``
+3        read-data register beside the macros                         ``u_buf_*``
+4        buffer and bank select, B rotation, one-cycle T and B delay  ``u_rot``
+5        adders                                                       ``u_bfly``
+6        output register, whose multiplexer drives the destination    ``u_perm``
+         macros' data pins directly
+=======  ===========================================================  ============
+
+The macros are single-port. Stage t writes the rows of its last pair to both banks of its destination buffer for several cycles after its last read, and that buffer is the source of stage t+1. A stage therefore starts only after the last write of the stage before it (R1). The drain is about 7 cycles, and the exact count is set by the sequencer. Each stage writes the buffer that the stage before it read, and its first write comes after that buffer's last read. ``ffa_sram`` asserts in simulation that its macro never gets a read and a write in one cycle.
+
+Block schedule and throughput
+-----------------------------
+
+Buffer roles alternate by block. Block n+1 is loaded into buffer X' while the scorer reads block n from buffer X. The six stages of block n+1 then run X' to X and back, ending in X'. The stages wait until the scorer has finished with X, because stage 1 writes X. Samples are refused (``s_axis_tready`` low) during the stages.
+
+===============================  =================  ================  ==========================
+Phase                            ``LANES`` = 16     ``LANES`` = 8     Buffers
+===============================  =================  ================  ==========================
+load block n+1, score block n    512 (scorer 520)   1,032 (scorer)    load writes X', scorer reads X
+six stages of block n+1          6 x (256 + 7)      6 x (512 + 7)     X' to X and back
+total per block                  about 2,100        about 4,140
+===============================  =================  ================  ==========================
+
+The scorer needs 8 cycles per row at 16 lanes (512 cycles and 8 of latency) and 16 cycles per row at 8 lanes, when it is no longer hidden under the 512-beat load. 16 lanes are planned because the specification's rate is one block per 2,650 cycles at most. At 8 lanes the rate would stand as a listed miss (R9).
+
+The rate is measured by the workload run of the testbench (``+test=workload``), which prints ``FIGURE block_cycles N``. N is the mean number of cycles between the last accepted beats of consecutive blocks, over at least four back-to-back blocks, with samples offered every cycle and ``m_axis_tready`` held high. The 8-lane count comes from a testbench build at ``LANES`` = 8, recorded with the trial synthesis.
+
+Block records
+~~~~~~~~~~~~~
+
+Each block carries a record (R6), because the scorer works on block n while block n+1 loads, possibly under newer settings. ``u_ctrl`` keeps one record per buffer. The candidate list copies the fields it needs when it accepts the block and keeps them until the block's summary beat has been accepted by ``u_out``. A long output stall can let later blocks reuse the buffer while the list still sends an earlier block, and the copy keeps that block's number and summary fields intact.
+
+==================  ======  ======================  ===============================
+Field               Bits    Latched                 Used by
+==================  ======  ======================  ===============================
+block number        16      beat 0                  candidate list
+offset, gain        8, 8    beat 0                  normalizer
+threshold           16      beat 0                  scorer
+width gains         6 x 8   beat 0                  scorer
+block sum           24      last beat               scorer
+clip count          14      last beat               candidate list
+short, long flags   2       end of block            candidate list
+==================  ======  ======================  ===============================
+
+The block sum lies within -4,194,304 to 4,186,112 (8,192 values of -512 to 511), and the clip count within 0 to 8,192.
+
+Scorer
+------
+
+The S/N of a row is defined in the interface manual (section Scoring). The scorer reads the finished buffer one segment per cycle, row after row, rows 0 to 63 and segments 0 to 7 in order, and never stalls its input.
+
+Phase group g (phases 16g to 16g+15) needs bins up to 16g+46 and is scored when segment g+2 arrives. A window of three segments feeds a tree of boxcar sums for the 16 phases, in which each sum of width 2w is the sum of two sums of width w. Groups 6 and 7 need segments 0 and 1 of the same row again. The scorer keeps the first two segments of each row in ping-pong registers for two rows (2 x 2 x 256 = 1,024 bits), because groups 6 and 7 of row d are scored while segments 0 and 1 of row d+1 arrive (R7). No segment is read twice.
+
+For each width a running maximum over the 8 groups keeps the largest boxcar sum and the lowest phase that reaches it. At the end of the row the scorer forms ``e``, multiplies by the width gain, shifts and clamps to 16 bits, picks the width with the largest S/N (the smallest width on a tie) and offers the row to the candidate list when its S/N reaches the block's threshold.
+
+==============================  ===========  ==================================
+Quantity                        Bits         Range
+==============================  ===========  ==================================
+boxcar sum, width 32            21, signed   -2^20 to 32 x 32,704
+128 x best                      28, signed
+w x S                           28, signed   magnitude at most 2^27
+e                               29, signed
+e x G                           37, signed   G is 8 bits unsigned
+e x G / 2048, before clamping   26, signed   clamped to -32,768 to 32,767
+==============================  ===========  ==================================
+
+Candidate list and output
+-------------------------
+
+The list holds 16 entries of row (6 bits), phase (7), width code (3) and S/N (16), sorted by S/N. It takes one offer a cycle, and rows arrive at most one per 8 cycles. The ordering rules, including ties and a full list, are those of the interface manual (section Candidate list). When scoring ends, the list sends its entries strongest first and then the summary beat, and is cleared once the summary has been accepted. Scoring of the next block waits until the list is empty.
+
+A dropped block sends its flagged summary alone through the same list, in block order. After a drop, the engine takes no sample of a new block until the dropped block's summary has entered ``u_out`` behind every earlier packet. Dropped blocks therefore need no storage of their own.
+
+``u_out`` starts with the reset marker after every reset, keeps packets whole, and places replies only between packets. All ``m_axis`` outputs come from its skid-buffer registers, and ``m_axis_tvalid`` is also gated by the internal reset.
+
+Clocking
+--------
+
+The engine has one clock domain, ``clk``. Six root clock gates sit beside the clock root, at the centre of the south side of the band. When no block is in flight, every branch is closed, and only the input and output interfaces, the configuration registers, the sequencer and the reset synchronizer stay on the ungated root. Idle standard-cell power is to be held within the specification's 15% of full load in this way.
+
+=================  ==================================================  ===============================
+Gate               Branch                                              Open while
+=================  ==================================================  ===============================
+``u_cg_norm``      normalizer and loader                               a block is loading
+``u_cg_path``      read-data registers, rotator, butterfly,            a buffer is read or written
+                   permutation registers
+``u_cg_score``     scorer                                              a block is scored
+``u_cg_cand``      candidate list                                      the list holds a block
+``u_cg_sram_a``    clock pins of the 8 macros of ``u_buf_a``           buffer A is read or written
+``u_cg_sram_b``    clock pins of the 8 macros of ``u_buf_b``           buffer B is read or written
+=================  ==================================================  ===============================
+
+The enables are registers in ``u_ctrl`` placed beside the gates. The enable path to each gate is then short, which leaves room for hold repair on the neighbouring crossbar paths. An enable register is raised one cycle before its branch needs its first edge. The test enable of the gates is ``scan_en``, which makes them transparent in scan shift.
+
+The internal reset sets the enable registers, which opens every gate during reset (R3). The gates pass edges from the second cycle of the reset on, and the minimum reset length of four cycles leaves the flops behind the gates at least three reset edges.
+
+The macros' clock branch is built about 60 ps earlier than the register leaves. The macros' hold requirement of 50 ps on address, control and write data is then met by skew rather than by hold buffers on their 1,184 input pins (16 x 74). The early clock adds to the time of the read path (macro to read-data register) and takes the same from the short address and write paths. Hold is checked at the fast corner, where the tree delays shrink but the macro's hold figure does not, because the macro has a typical-only model. The offset is therefore needed at the fast corner, and the clock-tree run must report it there. Figures at the macro pins rest on that typical-only model and are estimates.
+
+Reset
+-----
+
+``rst_n`` is sampled by two plain flops in ``u_rst_sync``, which assert and release the internal reset synchronously. A stretch counter holds the internal reset for at least 4 cycles, and at least until the second edge after ``rst_n`` rises. The flops that need a reset have a synchronous one, because ASAP7 scan flops have no asynchronous reset.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are registers whose next value is taken from the synchronizer's early output, so both fall at the edge at which the internal reset asserts, and change only at clock edges. An asynchronous assertion of the synchronizer was rejected because it would change these two outputs inside the neighbours' setup window (case c of the design review). A beat can still be transferred at the first two edges after ``rst_n`` falls, or three when the fall comes inside the setup window of the first flop. Such a sample beat belongs to the block that the reset drops.
+
+A reset drops the block being loaded, transformed or scored and every unsent candidate, clears block numbers and counters, and returns every register to its reset value. The first ``m_axis`` beat after it is the reset marker, which closes any packet that the reset cut short (R5). A sample stream cut by the reset is seen as a short block, which is dropped at the upstream's next ``s_axis_tlast``.
+
+In ``scan_mode`` the internal reset follows ``rst_n`` directly, without the synchronizer. The two synchronizer flops are the only flops outside the scan chains.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan. After the first global placement the flops are stitched by location into 16 chains, balanced so that chain lengths differ by at most one flop. The chain length is set by the flop count of the first synthesis. A chain keeps to one clock-gate branch where it can. Where it passes from one branch to another, a lockup latch transparent while the clock is low (``DLLx1_ASAP7_75t_R``), clocked from the branch it leaves, holds the last bit for half a cycle. ``scan_en`` drives every scan flop and the six gates through a buffer tree, which must meet the data-net transition limit. Shift runs at 10 ns with ``scan_en`` = 1 and ``scan_mode`` = 1.
+
+The macros stay clocked in shift, because their gates are transparent, and they see the shifting address and enable values. Their contents are not part of the scan state, and their read data reaches only read-data registers that are shifting at the time.
+
+Implementation targets
+----------------------
+
+These are the specification's targets. The port budgets are given in the integration notes.
+
+=================================  ================================================================
+Target                             Value
+=================================  ================================================================
+clock                              943 ps (1.06 GHz) at SS, 0.63 V, 100 C, 5% OCV, with hold also at FF
+scan shift clock                   10 ns
+setup uncertainty                  28 ps
+hold uncertainty                   5 ps (A0), 10 ps (B0)
+data-net transition                120 ps (A0), 90 ps (B0)
+clock-net transition               60 ps
+static IR drop                     3% per rail, with 3 mW per macro
+signal layers                      M1 to M7
+SLVT share                         at most 32% of cells
+hold buffers                       under 10% of cell area
+idle standard-cell power           at most 15% of full load
+rate                               at most 2,650 cycles a block
+outline                            about 1.5 : 1, 47% starting utilization
+scan                               16 balanced chains
+=================================  ================================================================
+
+Floorplan
+---------
+
+The core is landscape, about 1.5 : 1. Its area is set by 47% starting utilization, counted as the synthesized standard-cell area plus the 16 macros over the core area. A macro is 16.72 x 42.0 um (702.24 um2), and the 16 macros take 11,236 um2.
+
+=====================================  =================================================  ==================
+Quantity                               Rule                                               Value
+=====================================  =================================================  ==================
+standard-cell area A\ :sub:`c`         first synthesis run                                to be filled
+planning estimate of A\ :sub:`c`                                                          7,100 um2
+macro area A\ :sub:`m`                 16 x 16.72 x 42.0                                  11,236 um2
+core area                              (A\ :sub:`c` + A\ :sub:`m`) / 0.47                 39,013 um2
+core width W                           sqrt(1.5 x core area)                              242 um
+core height H                          W / 1.5                                            161 um
+macro row                              8 x 16.72 + 4 x 18                                 205.8 um
+margin at each end of a row            (W - 205.8) / 2                                    18.1 um
+band between the macro rows            H - 2 x 42                                         77 um
+channel rows inside 2 um halos         18 - 2 x 2                                         14 um
+=====================================  =================================================  ==================
+
+The values in the last column follow from the planning estimate and are recomputed from the first synthesis run. The core is rounded up to whole rows (0.27 um) and sites (0.054 um). The utilization uses the synthesized area before the scan swap, which adds about 0.073 um2 per flop (``SDFHx1`` against ``DFFHQNx1``).
+
+Buffer A is a row of 8 macros along the north edge of the core, and buffer B a row along the south edge. The crossbars lie in the band between them. Each row holds 4 facing pairs. Bank 0 macro m is mirrored (MY) with its pins facing east, and bank 1 macro m is unrotated (R0) with its pins facing west, across a channel at least 18 um wide. Inside 2 um halos that leaves rows of 14 um, the shortest that get tap cells, and every cell in a channel must lie within 30 um of a tap (R8). Neighbouring pairs abut at their pinless backs, with a placement blockage over any sliver left between them.
+
+At the planning estimate the rows open to standard cells are the band (242 x 73 um inside the halos), the 8 channels (14 x 42 um each) and the 4 row ends (about 16 x 42 um each), about 25,000 um2 in all. The cells then fill about 28% of it. That whitespace is spread through the band so that the B0 repair buffers can land beside their nets.
+
+Pair m carries bins 4m to 4m+3 in both buffers. The same x range in both macro rows and in the band below and above them forms lane slice m, with the read-data registers of the pair in its channel and the bank select, adders and permutation for lanes 4m to 4m+3 in the band. Only the rotator and the scorer cross slices. The input interface and normalizer sit at the west end of the band, the scorer and candidate list at the east end, and the sequencer, configuration and clock gates at the centre of the south side of the band.
+
+=======  ================================================  ======  ======
+Edge     Pins                                              Count   Layer
+=======  ================================================  ======  ======
+west     ``s_axis_*``                                      132     M4
+east     ``m_axis_*``                                      68      M4
+south    ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,    36      M5
+         ``scan_in``, ``scan_out``
+=======  ================================================  ======  ======
+
+The west and east pins are spread over the band's span of their edge. The south edge is covered by the macros of buffer B except at the row ends and the channels. The south pins are therefore placed at the foot of the two channels nearest the centre, and their nets run up the channels into the band. The pins are placed by the floorplan script.
+
+Signals route on M1 to M7, and M5 to M7 pass over the macros, whose own pins and obstructions are on M4 and below.
+
+======  ============================================================
+Layer   Power grid
+======  ============================================================
+M1, M2  rails along the standard-cell rows
+M4      the macros' supply stripes
+M5, M6  straps over the core and the macros, with M5 joined to the macros' M4 stripes
+M8, M9  mesh, with the block's supply pins on M9
+======  ============================================================
+
+Static IR drop is held within 3% per rail, with 3 mW for each macro. At 0.7 V a macro draws about 4.3 mA, and the 16 macros about 69 mA through the straps above them. The standard-cell current comes from the activity of the workload run, and the drop from the static IR analysis of the routed database.
+
+B0 hold and slew ECO
+--------------------
+
+A0 is built and signed off on the base limits. B0 is a script run on A0's routed database that tightens the hold uncertainty to 10 ps and the data-net transition to 90 ps. It repairs hold at the fast corner and transition on every data net, including the ``scan_en`` tree, under these rules:
+
+* The clock tree, the macros and every flop are frozen. A flop that drives a slow net gets a buffer rather than a larger size.
+* At most 3% of A0's instances are added or resized, which is about 1,500 at 50,000 cells.
+* A cell that is moved stays within 2 um of its A0 location.
+* Setup stays met, and the SLVT, hold-buffer and idle-power limits still hold.
+
+The macro pins need no new hold buffers if the clock offset at the fast corner covers 50 ps plus the 10 ps uncertainty. B0 is proved equivalent to the frozen A0 netlist and signed off again with its own configuration, which has the same limits, a frozen table and its own targets. The A0 RTL and scripts stay as they are, for the build to make A0's database again, and any RTL or test change for B0 is a patch applied to a copy.
