@@ -212,7 +212,7 @@ Reset
 
 ``rst_n`` is sampled by two plain flops in ``u_rst_sync``, which assert and release the internal reset synchronously. A stretch counter holds the internal reset for at least 4 cycles, and at least until the second edge after ``rst_n`` rises. The flops that need a reset have a synchronous one, because ASAP7 scan flops have no asynchronous reset.
 
-``s_axis_tready`` and ``m_axis_tvalid`` are registers whose next value is taken from the synchronizer's early output, so both fall at the edge at which the internal reset asserts, and change only at clock edges. An asynchronous assertion of the synchronizer was rejected because it would change these two outputs inside the neighbours' setup window (case c of the design review). A beat can still be transferred at the first two edges after ``rst_n`` falls, or three when the fall comes inside the setup window of the first flop. Such a sample beat belongs to the block that the reset drops.
+``s_axis_tready`` and ``m_axis_tvalid`` are each the AND of their interface register and the inverted internal reset, which is itself decoded from registers. Both fall at the edge at which the internal reset asserts, and change only at clock edges. An asynchronous assertion of the synchronizer was rejected because it would change these two outputs inside the neighbours' setup window (case c of the design review). A beat can still be transferred at the first two edges after ``rst_n`` falls, or three when the fall comes inside the setup window of the first flop. Such a sample beat belongs to the block that the reset drops.
 
 A reset drops the block being loaded, transformed or scored and every unsent candidate, clears block numbers and counters, and returns every register to its reset value. The first ``m_axis`` beat after it is the reset marker, which closes any packet that the reset cut short (R5). A sample stream cut by the reset is seen as a short block, which is dropped at the upstream's next ``s_axis_tlast``.
 
