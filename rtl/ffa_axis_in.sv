@@ -1,6 +1,7 @@
 module ffa_axis_in (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_open,
 
   input  logic [127:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -42,7 +43,7 @@ module ffa_axis_in (
   assign cfg_data  = head_data;
 
   // the reset also gates the port so that it falls at the edge where the reset asserts
-  assign s_axis_tready = ready && !rst;
+  assign s_axis_tready = ready && port_open && !rst;
 
   assign push = s_axis_tvalid && s_axis_tready;
   assign pop  = head_valid && (head_user ? cfg_ready : smp_ready);

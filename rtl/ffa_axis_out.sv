@@ -113,17 +113,28 @@ module ffa_axis_out (
     end
   end
 
+  // the flags are reset so that no control output is unknown while tvalid is low
   always_ff @(posedge clk) begin
-    if (drain) begin
+    if (rst) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else if (drain) begin
       if (skid_valid) begin
-        m_axis_tdata <= skid_data;
         m_axis_tuser <= skid_user;
         m_axis_tlast <= skid_last;
       end else if (load) begin
-        m_axis_tdata <= load_data;
         m_axis_tuser <= load_user;
         m_axis_tlast <= load_last;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain) begin
+      if (skid_valid)
+        m_axis_tdata <= skid_data;
+      else if (load)
+        m_axis_tdata <= load_data;
     end
     if (load && !drain) begin
       skid_data <= load_data;

@@ -14,17 +14,20 @@ module ffa_reset_sync (
     sync_stage2 <= sync_stage1;
   end
 
-  // stretch to at least four cycles
-  logic [1:0] stretch;
+  // recent history of the synchronized reset
+  logic [4:1] asserted;
 
   always_ff @(posedge clk) begin
-    if (!sync_stage2)
-      stretch <= 2'd3;
-    else if (stretch != 2'd0)
-      stretch <= stretch - 2'd1;
+    asserted <= {asserted[3:1], !sync_stage2};
   end
 
+  // hold the reset for four cycles from its first edge, however short the pulse on rst_n; a history
+  // is used rather than a counter, because a counter would stay unknown after power-up
+  logic started;
+
+  assign started = (asserted[1] && !asserted[2]) || (asserted[2] && !asserted[3]) || (asserted[3] && !asserted[4]);
+
   // scan_mode takes the reset straight from the pin so that shifting cannot disturb it
-  assign rst = scan_mode ? !rst_n : (!sync_stage2 || stretch != 2'd0);
+  assign rst = scan_mode ? !rst_n : (!sync_stage2 || started);
 
 endmodule
