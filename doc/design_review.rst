@@ -45,7 +45,7 @@ The plan was reviewed on the requirements and the plan alone, by working concret
    * - R7
      - Groups 6 and 7 of row d are scored while row d+1's first two segments overwrite the two kept segments, and phases near 127 wrap into the next row.
      - medium
-     - The kept segments are ping-pong registers for two rows (1,024 bits).
+     - The plan fixed it with ping-pong registers for two rows (1,024 bits). The scorer instead copies each kept segment into the wrap window before the next row's segment overwrites it, which needs one set (512 bits).
      - ``+test=review`` (pulse across phases 127 and 0 of one profile, different data in the next row)
    * - R8
      - With 2 um halos a 15 um channel leaves 11 um rows, which get no taps, and its read-data flops lie up to 44 um from a tap against the 30 um rule.

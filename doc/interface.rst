@@ -208,7 +208,7 @@ After a dropped block the engine takes no sample of a new block until the droppe
 Reset
 -----
 
-``rst_n`` is sampled by a two-stage synchronizer. It must stay low for at least three cycles of a running ``clk``. The internal reset asserts at the second rising edge after rst_n falls (the third if the fall comes inside the setup window) and lasts at least four cycles, and at least until the second edge after rst_n rises. s_axis_tready and m_axis_tvalid are driven from registers and fall at the same edge at which the internal reset asserts, and stay low while it is asserted, so the neighbours see no asynchronous change and no beat is transferred while the engine is in reset. A beat transferred at or before that edge counts as transferred. A sample beat so taken belongs to the block that the reset drops.
+``rst_n`` is sampled by a two-stage synchronizer. It must stay low for at least three cycles of a running ``clk``. The internal reset asserts at the second rising edge after rst_n falls (the third if the fall comes inside the setup window) and lasts four cycles from that edge or until the second edge after rst_n rises, whichever is later. s_axis_tready and m_axis_tvalid are driven from registers and fall at the same edge at which the internal reset asserts, and stay low while it is asserted, so the neighbours see no asynchronous change and no beat is transferred while the engine is in reset. A beat transferred at or before that edge counts as transferred. A sample beat so taken belongs to the block that the reset drops.
 
 A reset drops the block being loaded, transformed or scored and every unsent candidate, clears block numbers and counters, and returns every register to its reset value. The first m_axis beat after the reset is the reset marker; it closes any packet that the reset cut short. s_axis_tready rises within four cycles after the internal reset ends, and a beat offered in that first cycle is taken as beat 0 of block 0 or as a configuration beat.
 

@@ -62,7 +62,7 @@ Units
      - wrapper of ``ICGx1_ASAP7_75t_R``, test enable tied to ``scan_en``
    * - ``ffa_reset_sync``
      - ``u_rst_sync``
-     - two-stage reset synchronizer and stretch counter
+     - two-stage reset synchronizer and four-cycle stretch
 
 The parameter ``LANES`` sets the bins handled per cycle by the butterfly and the scorer. It is 16 in the planned build, and 8 must also elaborate.
 
@@ -160,7 +160,7 @@ Scorer
 
 The S/N of a row is defined in the interface manual (section Scoring). The scorer reads the finished buffer one segment per cycle, row after row, rows 0 to 63 and segments 0 to 7 in order, and never stalls its input.
 
-Phase group g (phases 16g to 16g+15) needs bins up to 16g+46 and is scored when segment g+2 arrives. A window of three segments feeds a tree of boxcar sums for the 16 phases, in which each sum of width 2w is the sum of two sums of width w. Groups 6 and 7 need segments 0 and 1 of the same row again. The scorer keeps the first two segments of each row in ping-pong registers for two rows (2 x 2 x 256 = 1,024 bits), because groups 6 and 7 of row d are scored while segments 0 and 1 of row d+1 arrive (R7). No segment is read twice.
+Phase group g (phases 16g to 16g+15) needs bins up to 16g+46 and is scored when segment g+2 arrives. A window of three segments feeds a tree of boxcar sums for the 16 phases, in which each sum of width 2w is the sum of two sums of width w. Groups 6 and 7 need segments 0 and 1 of the same row again. The scorer keeps the first two segments of each row (2 x 256 = 512 bits). Groups 6 and 7 of row d are scored while segments 0 and 1 of row d+1 arrive (R7), so each wrap group copies its kept segment into its window no later than the edge at which the next row's segment overwrites it. This serves in place of the plan's ping-pong registers for two rows and saves 512 flops. No segment is read twice.
 
 For each width a running maximum over the 8 groups keeps the largest boxcar sum and the lowest phase that reaches it. At the end of the row the scorer forms ``e``, multiplies by the width gain, shifts and clamps to 16 bits, picks the width with the largest S/N (the smallest width on a tie) and offers the row to the candidate list when its S/N reaches the block's threshold.
 
@@ -210,7 +210,7 @@ The macros' clock branch is built about 60 ps earlier than the register leaves. 
 Reset
 -----
 
-``rst_n`` is sampled by two plain flops in ``u_rst_sync``, which assert and release the internal reset synchronously. A stretch counter holds the internal reset for at least 4 cycles, and at least until the second edge after ``rst_n`` rises. The flops that need a reset have a synchronous one, because ASAP7 scan flops have no asynchronous reset.
+``rst_n`` is sampled by two plain flops in ``u_rst_sync``, which assert and release the internal reset synchronously. A four-flop history of the synchronized reset holds the internal reset for four cycles from its first edge, however short the pulse, and otherwise releases it at the second edge after ``rst_n`` rises. A history is used rather than a counter, because a counter would stay unknown after power-up. The flops that need a reset have a synchronous one, because ASAP7 scan flops have no asynchronous reset.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are each the AND of their interface register and the inverted internal reset, which is itself decoded from registers. Both fall at the edge at which the internal reset asserts, and change only at clock edges. An asynchronous assertion of the synchronizer was rejected because it would change these two outputs inside the neighbours' setup window (case c of the design review). A beat can still be transferred at the first two edges after ``rst_n`` falls, or three when the fall comes inside the setup window of the first flop. Such a sample beat belongs to the block that the reset drops.
 
