@@ -1,0 +1,50 @@
+# Command lines of the synthesis, layout and equivalence tools. The Makefile holds the stages and their order.
+
+VT_TAGS := $(patsubst %VT,%,$(VT_LIST))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SLOW_LIBS = $(foreach vt,$(VT_LIST),$(foreach family,INVBUF SIMPLE AO OA SEQ,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# $(call timed,STAGE,COMMAND_VARIABLE) runs the command and appends its wall time
+timed = start=$$(date +%s); $($(2)); status=$$?; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/times.txt; exit $$status
+
+synthesis_command = gatesyn tools/synth.tcl $(LANES) $(BUILD_DIR)/synth $(THREADS) "$(VT_LIST)" $(RTL_FILES) \
+  > $(BUILD_DIR)/logs/synth.log 2>&1
+synthesize = $(call timed,synth,synthesis_command)
+
+units_command = UNIT_COUNTS=1 gatesyn tools/synth.tcl $(LANES) $(BUILD_DIR)/units $(THREADS) "$(VT_LIST)" \
+  $(RTL_FILES) > $(BUILD_DIR)/logs/units.log 2>&1
+count_units = $(call timed,units,units_command)
+
+floorplan_command = $(call layout_command,floorplan)
+place_command = $(call layout_command,place)
+layout_command = VT_TAGS="$(VT_TAGS)" NETLIST=$(BUILD_DIR)/synth/ffa_engine.v \
+  RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(BUILD_DIR)/reports \
+  laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1
+lay_out = $(call timed,$(1),$(1)_command)
+
+# The equivalence checker refuses paths through links and inputs in its own folder, so it runs
+# in the real build folder with its inputs one level down.
+EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv
+equiv_command = mkdir -p $(EQUIV_DIR)/in && \
+  gatesyn ref --top ffa_engine -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --blackbox fakeram_256x64 \
+    -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/findings.txt $(RTL_FILES) && \
+  cp $(BUILD_DIR)/synth/ffa_engine.v $(EQUIV_DIR)/in/netlist.v && \
+  printf '%s\n' \
+    "input_paths:" "  - [in/reference.v, in/reference.v.boxes]" "  - [in/netlist.v, in/reference.v.boxes]" \
+    "verilog_design1_top: ffa_engine" "verilog_design2_top: ffa_engine" \
+    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]" \
+    "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk]" \
+    "hints: [$(realpath $(BUILD_DIR))/synth/stages]" "threads: $(THREADS)" "budget_wall_s: 3600" \
+    "report_json: report.json" "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml && \
+  (cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1)
+prove_synthesis = $(call timed,equiv,equiv_command)
+comma := ,
+space := $(subst ,, )
+
+# pictures are drawn by the open tools from DEF
+picture_command = QT_QPA_PLATFORM=offscreen VT_TAGS="$(VT_TAGS)" DEF_FILE=$(BUILD_DIR)/place.def \
+  IMAGE_FILE=$(BUILD_DIR)/reports/place.png openroad -no_splash -exit flow/picture.tcl \
+  > $(BUILD_DIR)/logs/picture.log 2>&1
