@@ -1,0 +1,81 @@
+# Jember-FFA engine: synthesis and layout stages
+
+LANES ?= 16
+THREADS ?= 4
+VT_LIST ?= RVT LVT SLVT
+BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc
+FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/ffa_engine.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
+PLACE_INPUTS := $(BUILD_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
+
+include tools/flow.mk
+
+.PHONY: all synth units floorplan place picture check check-faults early equiv clean FORCE
+all: place
+
+synth: $(BUILD_DIR)/synth/ffa_engine.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+place: $(BUILD_DIR)/place.odb
+
+# A stage runs again when the content of its inputs changes, not their dates: its sum file is
+# rewritten only when a sum or a setting differs.
+define record_sums
+	@mkdir -p $(@D) $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD_DIR)/sums/synth.sum: $(SYNTH_INPUTS) FORCE
+	$(call record_sums,LANES=$(LANES) VT_LIST=$(VT_LIST) RTL_FILES=$(RTL_FILES))
+
+$(BUILD_DIR)/sums/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	$(call record_sums,VT_LIST=$(VT_LIST))
+
+$(BUILD_DIR)/sums/place.sum: $(PLACE_INPUTS) FORCE
+	$(call record_sums,VT_LIST=$(VT_LIST))
+
+$(BUILD_DIR)/synth/ffa_engine.v: $(BUILD_DIR)/sums/synth.sum
+	@mkdir -p $(@D)
+	$(synthesize)
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/sums/floorplan.sum
+	$(call lay_out,floorplan)
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/sums/place.sum
+	$(call lay_out,place)
+
+# cells by unit, from a build that keeps the units apart
+units: $(BUILD_DIR)/sums/synth.sum
+	@mkdir -p $(BUILD_DIR)/units
+	$(count_units)
+	awk '$$1 ~ /_ASAP7_75t_|^fakeram/ && $$NF == "(" {name = $$2; sub(/^\\/, "", name); \
+	  unit = (name ~ /^u_[a-z_]+\./) ? substr(name, 1, index(name, ".") - 1) : "top"; cells[unit]++; total++} \
+	  END {for (unit in cells) printf "%-12s %7d\n", unit, cells[unit]; printf "%-12s %7d\n", "all", total}' \
+	  $(BUILD_DIR)/units/units.v | sort > $(BUILD_DIR)/reports/units.txt
+	cat $(BUILD_DIR)/reports/units.txt
+
+# views and checks of the placed design
+picture: $(BUILD_DIR)/place.odb
+	$(picture_command)
+
+check: $(BUILD_DIR)/place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --netlist $(BUILD_DIR)/synth/ffa_engine.v
+
+# spoiled copies of the placed design, each of which the floorplan check must fail
+check-faults: $(BUILD_DIR)/place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --netlist $(BUILD_DIR)/synth/ffa_engine.v --self-test
+
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/ffa_engine.toml -j $(THREADS) --out $(BUILD_DIR)/signoff_early --early $(BUILD_DIR)/place.def
+
+equiv: $(BUILD_DIR)/synth/ffa_engine.v
+	$(prove_synthesis)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# checks of the laid-out design and the simulations
+include tools/checks.mk tools/sim.mk

@@ -1,0 +1,80 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set vt_tags $::env(VT_TAGS)
+set macro_master fakeram_256x64
+set site asap7sc7p5t
+
+# views at the slow corner
+proc read_views {} {
+  global platform lib_dir vt_tags macro_master
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach tag $vt_tags {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  read_lef $platform/lef/$macro_master.lef
+  foreach tag $vt_tags {
+    foreach family {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty [glob $lib_dir/asap7sc7p5t_${family}_${tag}VT_SS_nldm_*.lib*]
+    }
+  }
+  read_liberty $lib_dir/$macro_master.lib
+}
+
+proc dbu {microns} { return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}] }
+proc microns {value} { return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}] }
+
+proc read_constraints {mode} {
+  global platform
+  read_sdc constraints/$mode.sdc
+  source $platform/setRC.tcl
+}
+
+# routing stays within M1 to M7; M1 holds the cells' pins and rails
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# cells that repair may not use, as in synthesis
+set dont_use_cells {
+  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*
+  SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+}
+
+# floorplan
+set utilization 0.47
+set aspect_ratio 1.5
+set core_margin 2.16
+set macro_halo 2.0
+set channel_width 18.36
+set min_band_height 60.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_spacing 0.48
+set pin_sides {
+  left   {s_axis_*}
+  right  {m_axis_*}
+  bottom {clk rst_n scan_*}
+}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 30.0
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 pitch 2.592 offset 1.296}
+set strap_m6 {width 0.288 pitch 4.32 offset 2.16}
+set bridge_m7 {width 0.544 pitch 21.6 offset 5.4}
+set mesh_m8 {width 1.6 pitch 21.6 offset 5.4}
+set mesh_m9 {width 1.6 pitch 21.6 offset 5.4}
+
+# placement
+set placement_density uniform
+
+# scan
+set scan_chains 16
+set scan_unstitched {u_rst_sync.sync_stage*}
+set lockup_master DLLx1_ASAP7_75t_R

@@ -1,0 +1,351 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the layout settings to the floorplan and scan targets of the engine.
+
+Exit status 0 when every check passes, 1 when any fails. --self-test spoils copies of the
+inputs one way at a time and passes only if each spoiled copy fails.
+"""
+import argparse
+import copy
+import glob
+import os
+import re
+import sys
+
+STARTING_UTILIZATION = 47.0
+STARTING_TOLERANCE = 1.5
+PLACED_UTILIZATION_MAX = 70.0
+ASPECT = (1.4, 1.6)
+MACRO_HALO = 2.0
+CHANNEL_MIN = 18.0
+CHANNEL_ROW_MIN = 14.0
+TAP_REACH = 30.0
+SCAN_CHAINS = 16
+UNSTITCHED = re.compile(r"^u_rst_sync\.sync_stage")
+TOP_SIGNAL_LAYER = 7
+
+
+def read_lef_sizes(platform):
+    sizes, classes = {}, {}
+    files = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
+    files.append(os.path.join(platform, "lef", "fakeram_256x64.lef"))
+    for path in files:
+        master = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif master and words[:1] == ["CLASS"]:
+                classes[master] = " ".join(words[1:]).rstrip(" ;")
+            elif master and words[:1] == ["SIZE"]:
+                sizes[master] = (float(words[1]), float(words[3]))
+    return sizes, classes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design = {"die": die, "rows": [], "cells": {}, "pins": {}, "nets": {}, "blockages": []}
+    for m in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (float(v) for v in m.groups())
+        design["rows"].append((x / units, y / units, (x + count * step) / units))
+    section = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.M | re.S).group(0)
+    for m in re.finditer(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", section, re.M):
+        name, master, x, y, orient = m.groups()
+        design["cells"][name] = {"master": master, "x": float(x) / units, "y": float(y) / units, "orient": orient}
+    section = re.search(r"^PINS.*?^END PINS", text, re.M | re.S).group(0)
+    for entry in section.split(";"):
+        m = re.search(r"- (\S+) \+ NET", entry)
+        if not m or "+ SPECIAL" in entry:
+            continue
+        layer = re.search(r"LAYER (\S+)", entry).group(1)
+        x, y = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry).groups()
+        design["pins"][m.group(1)] = {"layer": layer, "x": float(x) / units, "y": float(y) / units}
+    blockages = re.search(r"^BLOCKAGES.*?^END BLOCKAGES", text, re.M | re.S)
+    if blockages:
+        for m in re.finditer(r"- PLACEMENT[^;]*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockages.group(0)):
+            design["blockages"].append([float(v) / units for v in m.groups()])
+    section = re.search(r"^NETS.*?^END NETS", text, re.M | re.S).group(0)
+    for entry in section.split(";"):
+        m = re.search(r"- (\S+)", entry)
+        if m:
+            design["nets"][m.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+    return design
+
+
+def read_settings(path):
+    text = open(path).read()
+    found = {}
+    for key in ("signal_layers", "clock_layers", "macro_halo", "channel_width", "utilization", "aspect_ratio"):
+        m = re.search(rf"^set {key} (\S+)", text, re.M)
+        found[key] = m.group(1) if m else None
+    return found
+
+
+def netlist_area(path, sizes, classes):
+    area = 0.0
+    for master in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", open(path).read(), re.M):
+        width, height = sizes[master]
+        area += width * height
+    return area
+
+
+class Checker:
+    def __init__(self):
+        self.failures = []
+        self.lines = []
+
+    def expect(self, condition, label, detail):
+        self.lines.append(f"{'PASS' if condition else 'FAIL'}  {label}: {detail}")
+        if not condition:
+            self.failures.append(label)
+
+
+def box(cell, sizes):
+    width, height = sizes[cell["master"]]
+    if cell["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return cell["x"], cell["y"], cell["x"] + width, cell["y"] + height
+
+
+def check(design, settings, synth_area, sizes, classes):
+    out = Checker()
+    eps = 0.01
+    cells = design["cells"]
+    rows = design["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    core_area = core_width * core_height
+    macros = {n: c for n, c in cells.items() if classes.get(c["master"], "").startswith("BLOCK")}
+    macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
+
+    # utilization and outline
+    aspect = core_width / core_height
+    out.expect(ASPECT[0] <= aspect <= ASPECT[1], "outline", f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.2f} : 1")
+    starting = 100 * (synth_area + macro_area) / core_area
+    out.expect(abs(starting - STARTING_UTILIZATION) <= STARTING_TOLERANCE, "starting utilization",
+               f"{starting:.1f}% of the core (synthesized cells {synth_area:.0f} um2, macros {macro_area:.0f} um2)")
+    placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for n, c in cells.items() if n not in macros)
+    placed = 100 * (placed_area + macro_area) / core_area
+    out.expect(placed <= PLACED_UTILIZATION_MAX, "placed utilization", f"{placed:.1f}% with taps, buffers and scan")
+
+    # macro rows and orientation
+    placed_macros = {}
+    for name, cell in macros.items():
+        m = re.match(r"(u_buf_[ab])\.u_sram_([0-7])\.u_macro$", name)
+        out.expect(bool(m), "macro names", name)
+        if m:
+            placed_macros[(m.group(1), int(m.group(2)))] = box(cell, sizes) + (cell["orient"],)
+    out.expect(len(placed_macros) == 16, "macro count", f"{len(placed_macros)} of 16")
+    for buffer, edge in (("u_buf_a", "north"), ("u_buf_b", "south")):
+        for index in range(8):
+            if (buffer, index) not in placed_macros:
+                continue
+            x0, y0, x1, y1, orient = placed_macros[(buffer, index)]
+            flush = abs(y1 - core[3]) < 0.1 if edge == "north" else abs(y0 - core[1]) < 0.1
+            wanted = "FN" if index < 4 else "N"
+            out.expect(flush and orient == wanted, "macro place",
+                       f"{buffer}.u_sram_{index} {orient} at ({x0:.2f}, {y0:.2f}), {edge} edge, wants {wanted}")
+        for pair in range(4):
+            if (buffer, pair) not in placed_macros or (buffer, pair + 4) not in placed_macros:
+                continue
+            channel = placed_macros[(buffer, pair + 4)][0] - placed_macros[(buffer, pair)][2]
+            out.expect(channel >= CHANNEL_MIN - eps, "pair channel", f"{buffer} pair {pair}: {channel:.2f} um")
+            if pair < 3 and (buffer, pair + 1) in placed_macros:
+                gap = placed_macros[(buffer, pair + 1)][0] - placed_macros[(buffer, pair + 4)][2]
+                covered = gap < eps or any(b[0] <= placed_macros[(buffer, pair + 4)][2] + eps and
+                                           b[2] >= placed_macros[(buffer, pair + 1)][0] - eps for b in design["blockages"])
+                out.expect(gap > -eps and covered, "pair backs", f"{buffer} pairs {pair} and {pair + 1}: gap {gap:.3f} um")
+
+    # keep-outs: no cell in a halo or a placement blockage
+    halos = [(b[0] - MACRO_HALO, b[1] - MACRO_HALO, b[2] + MACRO_HALO, b[3] + MACRO_HALO) for b in placed_macros.values()]
+    keepouts = halos + [tuple(b) for b in design["blockages"]]
+    intruders = []
+    for name, cell in cells.items():
+        if name in macros:
+            continue
+        x0, y0, x1, y1 = box(cell, sizes)
+        for k in keepouts:
+            if x0 < k[2] - eps and x1 > k[0] + eps and y0 < k[3] - eps and y1 > k[1] + eps:
+                intruders.append(name)
+                break
+    out.expect(not intruders, "keep-outs", f"{len(intruders)} cells in halos or blockages {intruders[:3]}")
+
+    # taps: every row piece within reach of a tap, and channel rows wide enough
+    taps = {}
+    for cell in cells.values():
+        if classes.get(cell["master"]) == "CORE WELLTAP":
+            taps.setdefault(round(cell["y"], 3), []).append(cell["x"] + sizes[cell["master"]][0] / 2)
+    worst, short = 0.0, []
+    for x0, y, x1 in rows:
+        here = sorted(t for t in taps.get(round(y, 3), []) if x0 - eps <= t <= x1 + eps)
+        if not here:
+            worst = float("inf")
+            continue
+        gaps = [here[0] - x0, x1 - here[-1]] + [(b - a) / 2 for a, b in zip(here, here[1:])]
+        worst = max(worst, max(gaps))
+        inside = any(m[1] - MACRO_HALO - eps <= y <= m[3] + MACRO_HALO + eps for m in placed_macros.values())
+        if inside and x1 - x0 < CHANNEL_ROW_MIN - eps and x0 > core[0] + eps and x1 < core[2] - eps:
+            short.append((round(x0, 2), round(y, 2)))
+    out.expect(worst <= TAP_REACH, "taps", f"farthest site from a tap {worst:.1f} um, limit {TAP_REACH} um")
+    out.expect(not short, "channel rows", f"{len(short)} row pieces under {CHANNEL_ROW_MIN} um beside macros {short[:3]}")
+
+    # pins by side
+    die = design["die"]
+    sides = {"west": lambda p: abs(p["x"] - die[0]) < 0.1, "east": lambda p: abs(p["x"] - die[2]) < 0.1,
+             "south": lambda p: abs(p["y"] - die[1]) < 0.1}
+    wrong = []
+    for name, pin in design["pins"].items():
+        side = "west" if name.startswith("s_axis_") else "east" if name.startswith("m_axis_") else "south"
+        if not sides[side](pin):
+            wrong.append(f"{name} off the {side} edge")
+        if int(pin["layer"].lstrip("M")) > TOP_SIGNAL_LAYER:
+            wrong.append(f"{name} on {pin['layer']}")
+    out.expect(not wrong, "pin sides", f"{len(design['pins'])} pins, {len(wrong)} misplaced {wrong[:3]}")
+
+    # routing layers
+    layers = [settings["signal_layers"], settings["clock_layers"]]
+    ok = all(s and re.fullmatch(r"M(\d)-M(\d)", s) and 1 <= int(s[1]) and int(s.split("-")[1][1:]) <= TOP_SIGNAL_LAYER
+             for s in layers)
+    out.expect(ok, "routing layers", f"signals {layers[0]}, clocks {layers[1]}, within M1 to M7")
+
+    # scan chains
+    sinks = {}
+    drivers = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            sinks.setdefault(net, []).append((inst, pin))
+            drivers[(inst, pin)] = net
+    port_net = {pin: net for net, pins in design["nets"].items() for inst, pin in pins if inst == "PIN"}
+    flops = {n for n, c in cells.items() if c["master"].startswith("SDFH")}
+    plain = {n for n, c in cells.items() if c["master"].startswith("DFFHQN")}
+    out.expect(all(UNSTITCHED.match(n) for n in plain), "scan flops",
+               f"{len(flops)} scan flops; plain flops {sorted(plain)[:4]}")
+    seen, lengths, lockup_faults = set(), [], []
+    for chain in range(SCAN_CHAINS):
+        net = port_net.get(f"scan_in\\[{chain}\\]") or port_net.get(f"scan_in[{chain}]")
+        order, previous, ended = [], None, False
+        for _ in range(len(flops) + 1000):
+            if net is None:
+                break
+            step = follow(net, sinks, drivers, cells)
+            if step is None:
+                break
+            kind, inst, net = step
+            if kind == "port":
+                ended = inst == f"scan_out\\[{chain}\\]" or inst == f"scan_out[{chain}]"
+                break
+            if kind == "latch":
+                if previous is None or drivers.get((inst, "CLK")) != drivers.get((previous, "CLK")):
+                    lockup_faults.append(inst)
+                previous = ("latch", previous)
+                continue
+            if isinstance(previous, tuple):
+                if drivers.get((inst, "CLK")) == drivers.get((previous[1], "CLK")):
+                    lockup_faults.append(f"needless latch before {inst}")
+            elif previous and drivers.get((inst, "CLK")) != drivers.get((previous, "CLK")):
+                lockup_faults.append(f"no latch before {inst}")
+            order.append(inst)
+            previous = inst
+        out.expect(ended, "chain ends", f"chain {chain}: {len(order)} flops, reaches scan_out[{chain}]: {ended}")
+        lengths.append(len(order))
+        seen.update(order)
+    out.expect(seen == flops, "chain cover", f"{len(seen)} of {len(flops)} scan flops on chains")
+    out.expect(lengths and max(lengths) - min(lengths) <= 1, "chain balance", f"lengths {min(lengths)} to {max(lengths)}")
+    out.expect(not lockup_faults, "lockup latches", f"{len(lockup_faults)} faults {lockup_faults[:3]}")
+    return out
+
+
+def follow(net, sinks, drivers, cells):
+    """The next scan element on a net: through buffers and inverters, to an SI pin, a lockup latch or a port."""
+    queue, visited = [net], set()
+    found = []
+    while queue:
+        current = queue.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for inst, pin in sinks.get(current, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append(("port", pin, None))
+                continue
+            master = cells.get(inst, {}).get("master", "")
+            if master.startswith("SDFH") and pin == "SI":
+                found.append(("flop", inst, drivers.get((inst, "QN"))))
+            elif master.startswith("DLL") and pin == "D":
+                found.append(("latch", inst, drivers.get((inst, "Q"))))
+            elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+                queue.append(drivers.get((inst, "Y")))
+    return found[0] if len(found) == 1 else None
+
+
+def mutations(design, settings):
+    """Spoiled copies of the inputs, each of which has to fail."""
+    def macro_turned(d, s):
+        d["cells"]["u_buf_a.u_sram_0.u_macro"]["orient"] = "N"
+
+    def pin_moved(d, s):
+        name = next(n for n in d["pins"] if n.startswith("s_axis_tdata"))
+        d["pins"][name]["x"] = d["die"][2]
+
+    def taps_removed(d, s):
+        row = sorted(d["rows"], key=lambda r: r[2] - r[0])[-1]
+        for name in [n for n, c in d["cells"].items() if c["master"].startswith("TAPCELL") and abs(c["y"] - row[1]) < 0.01]:
+            del d["cells"][name]
+
+    def cell_in_halo(d, s):
+        macro = d["cells"]["u_buf_b.u_sram_3.u_macro"]
+        name = next(n for n, c in d["cells"].items() if c["master"].startswith("BUF"))
+        d["cells"][name].update(x=macro["x"] - 1.0, y=macro["y"] + 5.0)
+
+    def chain_broken(d, s):
+        for net, pins in d["nets"].items():
+            if any(p == "SI" and d["cells"].get(i, {}).get("master", "").startswith("SDFH") for i, p in pins):
+                d["nets"][net] = [(i, p) for i, p in pins if p != "SI"]
+                return
+
+    def layer_raised(d, s):
+        s["signal_layers"] = "M2-M8"
+
+    for spoil in (macro_turned, pin_moved, taps_removed, cell_in_halo, chain_broken, layer_raised):
+        d, s = copy.deepcopy(design), dict(settings)
+        spoil(d, s)
+        yield spoil.__name__, d, s
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True, help="the synthesized netlist, for the starting utilization")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--self-test", action="store_true")
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    sizes, classes = read_lef_sizes(platform)
+    design = read_def(args.def_file)
+    settings = read_settings(args.settings)
+    synth_area = netlist_area(args.netlist, sizes, classes)
+
+    if args.self_test:
+        missed = []
+        known = set(check(design, settings, synth_area, sizes, classes).failures)
+        for name, spoiled, spoiled_settings in mutations(design, settings):
+            new = sorted(set(check(spoiled, spoiled_settings, synth_area, sizes, classes).failures) - known)
+            print(f"{'caught' if new else 'MISSED'}  {name}: {', '.join(new) or 'no new failure'}")
+            if not new:
+                missed.append(name)
+        print(f"{6 - len(missed)} passed, {len(missed)} failed")
+        return 1 if missed else 0
+
+    result = check(design, settings, synth_area, sizes, classes)
+    for line in result.lines:
+        if line.startswith("FAIL") or not line.split(":")[0].endswith(("macro place", "pair channel", "pair backs", "macro names")):
+            print(line)
+    print(f"{len(result.lines) - len(result.failures)} passed, {len(result.failures)} failed")
+    return 1 if result.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
