@@ -13,7 +13,7 @@ PLACE_INPUTS := $(BUILD_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/
 
 include tools/flow.mk
 
-.PHONY: all synth units floorplan place picture check check-faults early equiv clean FORCE
+.PHONY: all synth units floorplan place place-checks place-checks-faults picture check check-faults early equiv ci function clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth/ffa_engine.v
@@ -68,6 +68,12 @@ check: $(BUILD_DIR)/place.odb
 check-faults: $(BUILD_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --netlist $(BUILD_DIR)/synth/ffa_engine.v --self-test
 
+place-checks: $(BUILD_DIR)/place.odb
+	$(check_placed)
+
+place-checks-faults: $(BUILD_DIR)/place.odb
+	$(check_placed_faults)
+
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/ffa_engine.toml -j $(THREADS) --out $(BUILD_DIR)/signoff_early --early $(BUILD_DIR)/place.def
 
@@ -76,6 +82,23 @@ equiv: $(BUILD_DIR)/synth/ffa_engine.v
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# the test command: function checks, the flow through placement and the checks of the placed design
+CI_STEPS := function place place-checks place-checks-faults equiv early check check-faults sim-reset-x
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 30 build/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+function:
+	signoff run signoff/ffa_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
 
 # checks of the laid-out design and the simulations
 include tools/checks.mk tools/sim.mk
