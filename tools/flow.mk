@@ -48,3 +48,26 @@ space := $(subst ,, )
 picture_command = QT_QPA_PLATFORM=offscreen VT_TAGS="$(VT_TAGS)" DEF_FILE=$(BUILD_DIR)/place.def \
   IMAGE_FILE=$(BUILD_DIR)/reports/place.png openroad -no_splash -exit flow/picture.tcl \
   > $(BUILD_DIR)/logs/picture.log 2>&1
+
+# placed-design checks, one session a mode: unmatched constraints, unconstrained endpoints, macros, supplies
+placed_check = CHECK_MODE=$(1) VT_TAGS="$(VT_TAGS)" RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(BUILD_DIR)/reports $(2) \
+  laypnr -threads $(THREADS) -no_splash -exit flow/check_placed.tcl > $(BUILD_DIR)/logs/check_placed_$(1)$(3).log 2>&1
+check_placed = $(call placed_check,func) && $(call placed_check,shift) && \
+  cat $(BUILD_DIR)/reports/check_placed_func.txt $(BUILD_DIR)/reports/check_placed_shift.txt
+
+# the same checks must fail on a damaged database and on constraints that name nothing or leave ports out
+FAULT_DIR = $(BUILD_DIR)/faults/placed
+check_placed_faults = mkdir -p $(FAULT_DIR)/constraints && \
+  VT_TAGS="$(VT_TAGS)" RESULTS_DIR=$(BUILD_DIR) FAULT_DB=$(FAULT_DIR)/broken.odb \
+    laypnr -threads $(THREADS) -no_splash -exit scripts/break_placed.tcl > $(FAULT_DIR)/break.log 2>&1 && \
+  cp constraints/func.sdc constraints/shift.sdc $(FAULT_DIR)/constraints/ && \
+  echo 'set_false_path -from [get_ports no_such_port]' >> $(FAULT_DIR)/constraints/func.sdc && \
+  sed -i 's/^set timed_outputs \[all_outputs\]/set timed_outputs [get_ports m_axis_*]/' $(FAULT_DIR)/constraints/shift.sdc && \
+  ! $(call placed_check,func,REPORTS_DIR=$(FAULT_DIR) CHECK_DB=$(FAULT_DIR)/broken.odb,_broken_db) && \
+  grep -q "is PLACED, not fixed" $(BUILD_DIR)/logs/check_placed_func_broken_db.log && \
+  grep -q "is not on a POWER net" $(BUILD_DIR)/logs/check_placed_func_broken_db.log && \
+  ! $(call placed_check,func,REPORTS_DIR=$(FAULT_DIR) CHECK_SDC_DIR=$(FAULT_DIR)/constraints,_bad_sdc) && \
+  grep -q "no_such_port" $(BUILD_DIR)/logs/check_placed_func_bad_sdc.log && \
+  ! $(call placed_check,shift,REPORTS_DIR=$(FAULT_DIR) CHECK_SDC_DIR=$(FAULT_DIR)/constraints,_bad_sdc) && \
+  grep -q "unconstrained endpoint scan_out" $(BUILD_DIR)/logs/check_placed_shift_bad_sdc.log && \
+  echo "placed checks failed on each damaged input, as they must"
