@@ -756,6 +756,8 @@ module ffa_engine_tb;
 
   // limits of the arithmetic and every tie rule
   task automatic test_extremes();
+    row_score_t scores [ROWS];
+    settings_t s;
     cycle_limit = 60000;
     power_up();
 
@@ -821,13 +823,34 @@ module ffa_engine_tb;
     fill_noise(2, 0);
     add_pulse(45, 64, 1, 120);
     push_block();
+
+    // largest excess, at width 32 alone
+    // Every row clips to 511 in bins 0 to 31 and to -512 elsewhere, so row 0 reaches e = 201,129,984. A width
+    // gain of 3 puts the whole product 3e, which is past 2^29, into the multiplier's lowest partial sum.
+    push_config(OP_WRITE, ADDR_GAIN, 32'hFF);
+    push_config(OP_WRITE, ADDR_THRESHOLD, 32'd1);
+    push_wgains({8'h03, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    fill(-128);
+    for (int r = 0; r < ROWS; r++)
+      for (int j = 0; j < 32; j++)
+        block_x[r][j] = 127;
+    s = model.settings;
+    s.offset = 8'h00;
+    s.gain = 8'hFF;
+    s.threshold = 16'd1;
+    s.wgain = {8'h03, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    predict(s, scores);
+    if (scores[0].width != 5 || scores[0].sn != 32767 || scores[0].best[5] != 32 * 32704)
+      fail($sformatf("largest excess: row 0 predicts width %0d S/N %0d, width 32 best %0d", scores[0].width,
+                     scores[0].sn, scores[0].best[5]));
+    push_block();
     wait_drain(80000);
     require_events('{EV_CLIP, EV_PHASE_TIE, EV_WIDTH_TIE, EV_SN_SATURATED, EV_LIST_BEHIND_EQUAL,
                      EV_LIST_FULL_ENTER, EV_LIST_FULL_REJECT_EQUAL, EV_LIST_FULL_REJECT_SMALLER, EV_BELOW_THRESHOLD,
                      EV_PROFILE_MAX, EV_PROFILE_MIN, EV_EMPTY_PACKET});
   endtask
 
-  // review cases: settings per block, phase wrap, long output stall, reset in output
+  // review cases: settings per block, phase wrap, long output stall, reset in output, full reply queue
   task automatic test_review();
     row_score_t scores [ROWS];
     settings_t s;
@@ -916,6 +939,16 @@ module ffa_engine_tb;
     wait_drain();
     if (packets_out != blocks_before + 1 || packet_candidates != 0)
       fail("the block after the reset did not give its summary alone");
+
+    // more commands than the engine can answer while its output is held
+    sink_hold_low = 1;
+    for (int a = 0; a < 16; a++)
+      push_config(OP_READ, (a < 5) ? 8'(a) : ADDR_WGAIN0 + 8'(a % 6));
+    wait_cycles(200);
+    if (source_q.size() == 0)
+      fail("every command was taken while the output was held, so the reply queue never filled");
+    sink_hold_low = 0;
+    wait_drain();
     require_events('{EV_WRAP, EV_EMPTY_PACKET});
   endtask
 
