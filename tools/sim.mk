@@ -57,7 +57,7 @@ $(SIM_DIR)/lanes8/bench: $(SIM_RTL) $(filter-out tb/ffa_engine_tb.sv,$(SIM_BENCH
 
 sim-lanes8: $(SIM_DIR)/lanes8/bench
 	$< +test=workload +period_ns=$(PERIOD_NS) | tee $(SIM_DIR)/lanes8/workload.log | grep -E 'FIGURE|BENCH'
-	tail -1 $(SIM_DIR)/lanes8/workload.log | grep -q "BENCH PASS"
+	grep -q "^BENCH PASS" $(SIM_DIR)/lanes8/workload.log && ! grep -q "BENCH FAIL" $(SIM_DIR)/lanes8/workload.log
 
 # four-state run from an unknown start through reset and one block
 RESET_X_RUN = $(POPPY) sim -f $(1) --top ffa_reset_x_tb --seed 1 --timescale 1ns/1ps -nospecify
