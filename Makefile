@@ -3,22 +3,31 @@
 LANES ?= 16
 THREADS ?= 4
 VT_LIST ?= RVT LVT SLVT
-BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))
+UTILIZATION ?= 0.47
+BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))$(if $(filter-out 0.47,$(UTILIZATION)),_u$(UTILIZATION))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/ffa_engine.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(BUILD_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(BUILD_DIR)/place.odb $(LAYOUT_COMMON) flow/stage.tcl flow/cts.tcl
+ROUTE_INPUTS := $(BUILD_DIR)/cts.odb $(LAYOUT_COMMON) flow/stage.tcl flow/route.tcl
+FINISH_INPUTS := $(BUILD_DIR)/route.odb $(LAYOUT_COMMON) flow/stage.tcl flow/finish.tcl
+GDS_INPUTS := $(BUILD_DIR)/route.odb flow/stream_gds.py
 
-include tools/flow.mk
+include tools/flow.mk tools/route.mk
 
-.PHONY: all synth units floorplan place place-checks place-checks-faults picture check check-faults early equiv ci function clean FORCE
+.PHONY: all synth units floorplan place cts route finish gds signoff place-checks place-checks-faults picture check check-faults early equiv ci function clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth/ffa_engine.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/route.spef
+gds: $(BUILD_DIR)/ffa_engine.gds
 
 # A stage runs again when the content of its inputs changes, not their dates: its sum file is
 # rewritten only when a sum or a setting differs.
@@ -32,9 +41,21 @@ $(BUILD_DIR)/sums/synth.sum: $(SYNTH_INPUTS) FORCE
 	$(call record_sums,LANES=$(LANES) VT_LIST=$(VT_LIST) RTL_FILES=$(RTL_FILES))
 
 $(BUILD_DIR)/sums/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
-	$(call record_sums,VT_LIST=$(VT_LIST))
+	$(call record_sums,VT_LIST=$(VT_LIST) UTILIZATION=$(UTILIZATION))
 
 $(BUILD_DIR)/sums/place.sum: $(PLACE_INPUTS) FORCE
+	$(call record_sums,VT_LIST=$(VT_LIST))
+
+$(BUILD_DIR)/sums/cts.sum: $(CTS_INPUTS) FORCE
+	$(call record_sums,VT_LIST=$(VT_LIST) CTS_ARGS=$(CTS_ARGS))
+
+$(BUILD_DIR)/sums/route.sum: $(ROUTE_INPUTS) FORCE
+	$(call record_sums,VT_LIST=$(VT_LIST))
+
+$(BUILD_DIR)/sums/finish.sum: $(FINISH_INPUTS) FORCE
+	$(call record_sums,VT_LIST=$(VT_LIST))
+
+$(BUILD_DIR)/sums/gds.sum: $(GDS_INPUTS) FORCE
 	$(call record_sums,VT_LIST=$(VT_LIST))
 
 $(BUILD_DIR)/synth/ffa_engine.v: $(BUILD_DIR)/sums/synth.sum
@@ -46,6 +67,22 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/sums/floorplan.sum
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/sums/place.sum
 	$(call lay_out,place)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/sums/cts.sum
+	$(call lay_out,cts)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/sums/route.sum
+	$(call lay_out,route)
+
+$(BUILD_DIR)/route.spef: $(BUILD_DIR)/sums/finish.sum
+	$(call lay_out,finish)
+
+$(BUILD_DIR)/ffa_engine.gds: $(BUILD_DIR)/sums/gds.sum
+	$(stream_gds)
+
+# the whole sign-off on the routed design; it runs outside CI
+signoff: $(BUILD_DIR)/ffa_engine.gds $(BUILD_DIR)/route.spef
+	signoff run signoff/ffa_engine.toml -j $(THREADS) --out build/signoff/ffa_engine
 
 # cells by unit, from a build that keeps the units apart
 units: $(BUILD_DIR)/sums/synth.sum

@@ -41,7 +41,8 @@ set dont_use_cells {
 }
 
 # floorplan
-set utilization 0.47
+# the specification's starting utilization; a build may name another to reach a routed database
+set utilization [expr {[info exists ::env(CORE_UTILIZATION)] ? $::env(CORE_UTILIZATION) : 0.47}]
 set aspect_ratio 1.5
 set core_margin 2.16
 set macro_halo 2.0

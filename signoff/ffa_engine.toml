@@ -1,9 +1,13 @@
 include = "signoff/ffa_engine.limits.toml"
 design = "design.json"
 
+# the routing and timing checks of about 100,000 cells take over half an hour
+patience = 2
+
 [files]
 synth = "build/ffa_engine/synth/ffa_engine.v"
-def = "build/ffa_engine/place.def"
+def = "build/ffa_engine/route.def"
+gds = "build/ffa_engine/ffa_engine.gds"
 
 # the first mode is the main one
 [[mode]]
@@ -41,3 +45,9 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "an outside pin, asynchronous to clk, sampled by the two-flop reset synchronizer"
+
+# full load for power and drop: the busy window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
