@@ -11,7 +11,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 # cells a chain may pass through: output pin and whether it inverts
 PASS_THROUGH = [
     (re.compile(r"^(BUF|HB)"), "A", "Y", False),
-    (re.compile(r"^INV"), "A", "Y", True),
+    (re.compile(r"^(INV|CKINV)"), "A", "Y", True),
     (re.compile(r"^DLL"), "D", "Q", False),
 ]
 SCAN_FLOP = re.compile(r"^SDF[HL]")
