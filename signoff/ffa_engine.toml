@@ -4,10 +4,14 @@ design = "design.json"
 # the routing and timing checks of about 100,000 cells take over half an hour
 patience = 2
 
+# the routed build; see the Makefile's signoff target for why its outline differs from the floorplan target
+[vars]
+layout = "ffa_engine_u0.35"
+
 [files]
-synth = "build/ffa_engine/synth/ffa_engine.v"
-def = "build/ffa_engine/route.def"
-gds = "build/ffa_engine/ffa_engine.gds"
+synth = "build/$layout/synth/ffa_engine.v"
+def = "build/$layout/route.def"
+gds = "build/$layout/ffa_engine.gds"
 
 # the first mode is the main one
 [[mode]]

@@ -1,0 +1,48 @@
+Routing at the specification's utilization
+==========================================
+
+The clock tree stage ran on the 47% placement (``make cts``), but global routing overflowed and the route stage stopped there, as it must. Three attempts at 47% followed, each aimed at the cause that the router reported. None routed, so the 47% starting utilization stands as a miss in ``signoff/pending``, and the routed database and the whole sign-off come from a 35% outline (``make signoff``).
+
+Cause
+-----
+
+The router's last report names a vertical cut that more nets must cross than it has horizontal tracks::
+
+    [WARNING GRT-1285] 9483 nets must cross the edge of the area from (141.9, 0.0) to (189.8, 169.6) um,
+    but at these settings the router counts 7283 tracks across it
+
+A count of the placed nets that cross x = 173.3 um (the cut that the router names after the first attempt) gave 4,978 nets. Of these, 1,892 are repair buffers' nets into ``u_score`` and 2,723 are nets between repair buffers, most of them in the scorer's own chains. The scorer is half of the engine (25,687 of 51,278 cells), and its doubling chain and compare trees spread over the east half of the band. Only M2, M4 and M6 run east and west, and over the two macro rows only M6 is free, so the horizontal capacity of a cut is set by the band's height. A smaller outline lowers that height and raises the demand per track together.
+
+Attempts at 47%
+---------------
+
+===========================================================  ===================================  =================
+Attempt                                                      Reason                               Overflow (total)
+===========================================================  ===================================  =================
+stock stage: layer adjustment 0.25 on M2 to M7               the reserve planned for detailed     144,794
+                                                             routing
+1. layer adjustment 0.05                                     the reserve costs a quarter of the   18,867
+                                                             tracks across the cut
+2. routability-driven global placement                       spread the scorer's hot spot         144,794 (no change)
+3. both together                                             as 1 and 2                           18,867
+===========================================================  ===================================  =================
+
+Note that routability-driven placement changed nothing at all: the placer's own congestion estimate stayed under its threshold, so it never inflated a cell. Attempt 3 therefore repeats attempt 1, and is not counted as a third different attempt.
+
+Lower outlines
+--------------
+
+=============  ====================  ==============================================
+Utilization    Layer adjustment      Global route
+=============  ====================  ==============================================
+0.40           0.25                  overflow 78,392
+0.40           0.10                  overflow 628
+0.35           0.25                  routed; setup -61.4 ps at SS on the global routes
+=============  ====================  ==============================================
+
+At 35% the worst paths on the global routes are the ``m_axis`` outputs, whose registers in ``u_out`` were placed far from the east pins. The route stage's setup floor was lowered from -30 to -80 ps for this build so that detailed routing could go ahead.
+
+Next steps
+----------
+
+The miss needs either less horizontal wiring in the scorer (the doubling chain with two adders a stage would remove about 3,000 registers and their nets, an estimate not yet built) or a floorplan that gives the scorer more band height. The output registers also need a placement next to their pins.
