@@ -45,8 +45,8 @@ module ffa_control
 
   // rotator and permutation
   output logic                                  sel_load,
-  output logic                                  sel_buffer,
-  output logic                                  sel_bank,
+  output logic [SELECT_COPIES-1:0]              sel_buffer,
+  output logic [SELECT_COPIES-1:0]              sel_bank,
   output logic [HALF_BITS-1:0]                  sel_half,
   output logic                                  sel_first,
   output logic                                  rot_load,
@@ -496,10 +496,11 @@ module ffa_control
     end
   end
 
-  // read data registered, select and delay
+  // read data registered, select and delay; the selects are copied so that each group of bins in
+  // the rotator has a register of its own nearby, in place of one net across the band
   always_ff @(posedge clk) begin
-    sel_buffer <= pipe[2].buffer;
-    sel_bank <= pipe[2].fold ? pipe[2].row[0] : position_bank(pipe[2].row);
+    sel_buffer <= {SELECT_COPIES{pipe[2].buffer}};
+    sel_bank <= {SELECT_COPIES{pipe[2].fold ? pipe[2].row[0] : position_bank(pipe[2].row)}};
     sel_half <= sub_half(pipe[2].bottom_sub);
     sel_first <= pipe[2].sub == '0;
   end

@@ -209,8 +209,8 @@ module ffa_engine
   logic [BUFFER_MACROS-1:0]           buf_b_wr_en;
   logic [BANKS-1:0][ADDR_BITS-1:0]    buf_b_wr_addr;
   logic                               sel_load;
-  logic                               sel_buffer;
-  logic                               sel_bank;
+  logic [SELECT_COPIES-1:0]           sel_buffer;
+  logic [SELECT_COPIES-1:0]           sel_bank;
   logic [HALF_BITS-1:0]               sel_half;
   logic                               sel_first;
   logic                               rot_load;

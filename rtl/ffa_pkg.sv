@@ -16,6 +16,9 @@ package ffa_pkg;
   localparam int SEGMENT_BINS = 16;
   localparam int SEGMENT_BITS = SEGMENT_BINS * VALUE_BITS;
   localparam int BANKS = 2;
+
+  // copies of the buffer and bank selects, one for each group of two bins
+  localparam int SELECT_COPIES = 8;
   localparam int BANK_MACROS = 4;
   localparam int BUFFER_MACROS = BANKS * BANK_MACROS;
   localparam int WORD_BITS = 64;

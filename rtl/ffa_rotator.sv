@@ -10,8 +10,8 @@ module ffa_rotator
   input  logic [BANKS-1:0][SEGMENT_BITS-1:0]     rd_data_a,
   input  logic [BANKS-1:0][SEGMENT_BITS-1:0]     rd_data_b,
   input  logic                                   sel_load,
-  input  logic                                   sel_buffer,
-  input  logic                                   sel_bank,
+  input  logic [SELECT_COPIES-1:0]               sel_buffer,
+  input  logic [SELECT_COPIES-1:0]               sel_bank,
   input  logic [HALF_BITS-1:0]                   sel_half,
   input  logic                                   sel_first,
   input  logic                                   rot_load,
@@ -26,7 +26,6 @@ module ffa_rotator
 
   localparam int LANE_BITS = LANES * VALUE_BITS;
 
-  logic [BANKS-1:0][SEGMENT_BITS-1:0] source;
   logic [SEGMENT_BITS-1:0]            top_word;
   logic [SEGMENT_BITS-1:0]            bottom_word;
   logic [LANE_BITS-1:0]               bottom_now;
@@ -38,10 +37,18 @@ module ffa_rotator
   logic [SEGMENT_BITS-1:0]            top_segment;
   logic [LANE_BITS-1:0]               top_part;
 
-  // buffer and bank select
-  assign source = sel_buffer ? rd_data_b : rd_data_a;
-  assign top_word = source[sel_bank];
-  assign bottom_word = source[~sel_bank];
+  // buffer and bank select, each group of bins by its own copy of the selects
+  for (genvar bin = 0; bin < SEGMENT_BINS; bin++) begin : g_select
+    localparam int COPY = bin * SELECT_COPIES / SEGMENT_BINS;
+    logic [BANKS-1:0][VALUE_BITS-1:0] source;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign source[bank] = sel_buffer[COPY] ? rd_data_b[bank][bin*VALUE_BITS +: VALUE_BITS] : rd_data_a[bank][bin*VALUE_BITS +: VALUE_BITS];
+    end
+
+    assign top_word[bin*VALUE_BITS +: VALUE_BITS] = source[sel_bank[COPY]];
+    assign bottom_word[bin*VALUE_BITS +: VALUE_BITS] = source[~sel_bank[COPY]];
+  end
 
   if (HALVES > 1) begin : g_half
     assign bottom_now = bottom_word[sel_half*LANE_BITS +: LANE_BITS];

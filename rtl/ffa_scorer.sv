@@ -29,7 +29,6 @@ module ffa_scorer #(
   localparam int KEPT_BITS = $clog2(KEPT);
   localparam int WINDOW = (KEPT + 1) * LANES;
   localparam int LEVELS = $clog2(LANES);
-  localparam int TAGS = LEVELS + 7;
   localparam int STEPS = 6;
 
   // block record
@@ -117,6 +116,38 @@ module ffa_scorer #(
     end
   end
 
+  // Width c is summed in stage c/2 and its peak starts there with two compare levels after
+  // a register, one after an adder. The peaks are then delayed so that width c reaches its
+  // running best BASE + c cycles after the window, one width a cycle.
+  function automatic int first_levels(input int c);
+    return c % 2 == 0 ? 2 : 1;
+  endfunction
+
+  function automatic int peak_cycle(input int c);
+    int cycle;
+    cycle = c / 2;
+    for (int k = 1; k <= LEVELS; k++) begin
+      if (k >= first_levels(c) && (k - first_levels(c)) % 2 == 0) begin
+        cycle++;
+      end
+    end
+    return cycle;
+  endfunction
+
+  function automatic int base_cycle();
+    int base;
+    base = 0;
+    for (int c = 0; c < 6; c++) begin
+      if (peak_cycle(c) - c > base) begin
+        base = peak_cycle(c) - c;
+      end
+    end
+    return base;
+  endfunction
+
+  localparam int BASE = base_cycle();
+  localparam int TAGS = BASE + 7;
+
   // group tags along the chain
   logic [TAGS-1:0]                 tag_valid;
   logic [TAGS-1:0][GROUP_BITS-1:0] tag_group;
@@ -147,7 +178,7 @@ module ffa_scorer #(
     assign tag_last[s] = tag_valid[s] && tag_group[s] == GROUP_BITS'(SEGMENTS - 1);
   end
 
-  // boxcar doubling chain and peak per width
+  // boxcar doubling chain, two adders a stage, and peak per width
   logic [5:0][20:0] peak_value;
   logic [5:0][6:0]  peak_phase;
 
@@ -160,22 +191,32 @@ module ffa_scorer #(
     if (c == 0) begin : samples
       assign box = window[COUNT-1:0];
     end else begin : sums
-      always_ff @(posedge clk) begin
-        for (int i = 0; i < COUNT; i++) begin
-          box[i] <= {width[c-1].box[i][14+c], width[c-1].box[i]} + {width[c-1].box[i+HALF][14+c], width[c-1].box[i+HALF]};
+      logic [COUNT-1:0][15+c:0] total;
+
+      for (genvar i = 0; i < COUNT; i++) begin : position
+        assign total[i] = {width[c-1].box[i][14+c], width[c-1].box[i]} + {width[c-1].box[i+HALF][14+c], width[c-1].box[i+HALF]};
+      end
+
+      if (c % 2 == 0) begin : held
+        always_ff @(posedge clk) begin
+          box <= total;
         end
+      end else begin : open
+        assign box = total;
       end
     end
 
     ffa_boxcar_peak #(
-      .LANES (LANES),
-      .WIDTH (16 + c)
+      .LANES        (LANES),
+      .WIDTH        (16 + c),
+      .FIRST_LEVELS (first_levels(c)),
+      .DELAY        (BASE + c - peak_cycle(c))
     ) u_peak (
       .clk        (clk),
       .sums       (box[LANES-1:0]),
-      .take       (tag_valid[c+LEVELS]),
-      .first      (tag_group[c+LEVELS] == '0),
-      .group      (tag_group[c+LEVELS]),
+      .take       (tag_valid[c+BASE]),
+      .first      (tag_group[c+BASE] == '0),
+      .group      (tag_group[c+BASE]),
       .best       (best),
       .best_phase (peak_phase[c])
     );
@@ -199,7 +240,7 @@ module ffa_scorer #(
       step_valid[STEPS-1:1] <= step_valid[STEPS-2:0];
       step_valid[0] <= 1'b0;
       for (int c = 0; c < 6; c++) begin
-        if (tag_last[c+LEVELS+1]) begin
+        if (tag_last[c+BASE+1]) begin
           step_valid[0] <= 1'b1;
         end
       end
@@ -211,9 +252,9 @@ module ffa_scorer #(
     step_row[STEPS-1:1] <= step_row[STEPS-2:0];
     step_phase[STEPS-1:1] <= step_phase[STEPS-2:0];
     for (int c = 0; c < 6; c++) begin
-      if (tag_last[c+LEVELS+1]) begin
+      if (tag_last[c+BASE+1]) begin
         step_width[0] <= 3'(c);
-        step_row[0] <= tag_row[c+LEVELS+1];
+        step_row[0] <= tag_row[c+BASE+1];
         step_phase[0] <= peak_phase[c];
         take_best <= peak_value[c];
         take_offset <= 29'($signed(record_sum)) <<< c;
