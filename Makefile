@@ -80,11 +80,10 @@ $(BUILD_DIR)/route.spef: $(BUILD_DIR)/sums/finish.sum
 $(BUILD_DIR)/ffa_engine.gds: $(BUILD_DIR)/sums/gds.sum
 	$(stream_gds)
 
-# The whole sign-off runs outside CI. The specification's 47% starting utilization overflows global
-# routing (runs/routing.rst), so the routed database comes from the best outline found to route, with a
-# lower floor on setup slack at global route, until that miss is solved. The configuration names this build.
-ROUTED_UTILIZATION := 0.35
-ROUTED_SETUP_FLOOR := -80
+# The whole sign-off runs outside CI. Detailed routing starts when setup on the global routes is
+# within 5% of the period, since extracted wires have read about 20 ps better than global routes here.
+ROUTED_UTILIZATION := 0.47
+ROUTED_SETUP_FLOOR := -47
 signoff:
 	$(MAKE) gds finish UTILIZATION=$(ROUTED_UTILIZATION) ROUTE_SETUP_FLOOR=$(ROUTED_SETUP_FLOOR) THREADS=$(THREADS)
 	signoff run signoff/ffa_engine.toml -j $(THREADS) --out build/signoff/ffa_engine

@@ -4,9 +4,9 @@ design = "design.json"
 # the routing and timing checks of about 100,000 cells take over half an hour
 patience = 2
 
-# the routed build; see the Makefile's signoff target for why its outline differs from the floorplan target
+# the routed build of the Makefile's signoff target
 [vars]
-layout = "ffa_engine_u0.35"
+layout = "ffa_engine"
 
 [files]
 synth = "build/$layout/synth/ffa_engine.v"
