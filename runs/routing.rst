@@ -1,7 +1,7 @@
 Routing at the specification's utilization
 ==========================================
 
-The clock tree stage ran on the 47% placement (``make cts``), but global routing overflowed and the route stage stopped there, as it must. Three attempts at 47% followed, each aimed at the cause that the router reported. None routed, so the 47% starting utilization stands as a miss in ``signoff/pending``, and the routed database and the whole sign-off come from a 35% outline (``make signoff``).
+The clock tree stage ran on the 47% placement (``make cts``), but global routing overflowed and the route stage stopped there, as it must. Two attempts in the flow missed. The first whole sign-off therefore ran on a 35% outline (the record of the first routed design). A third attempt, in the RTL, cut the scorer's wiring and routed the 47% outline with no router marker (the record of the scorer rework).
 
 Cause
 -----
@@ -27,7 +27,7 @@ stock stage: layer adjustment 0.25 on M2 to M7               the reserve planned
 3. both together                                             as 1 and 2                           18,867
 ===========================================================  ===================================  =================
 
-Note that routability-driven placement changed nothing at all: the placer's own congestion estimate stayed under its threshold, so it never inflated a cell. Attempt 3 therefore repeats attempt 1, and is not counted as a third different attempt.
+Note that routability-driven placement changed nothing at all: the placer's own congestion estimate stayed under its threshold, so it never inflated a cell. Attempt 3 therefore repeats attempt 1, and is not counted as a different attempt. The different third attempt is the scorer rework below.
 
 Lower outlines
 --------------
@@ -42,7 +42,16 @@ Utilization    Layer adjustment      Global route
 
 At 35% the worst paths on the global routes are the ``m_axis`` outputs, whose registers in ``u_out`` were placed far from the east pins. The route stage's setup floor was lowered from -30 to -80 ps for this build so that detailed routing could go ahead.
 
-Next steps
-----------
+Third attempt: less wiring in the scorer
+----------------------------------------
 
-The miss needs either less horizontal wiring in the scorer (the doubling chain with two adders a stage would remove about 3,000 registers and their nets, an estimate not yet built) or a floorplan that gives the scorer more band height. The output registers also need a placement next to their pins.
+The scorer was reworked to two adders and two compare levels a pipeline stage, which removed 2,589 of its 7,542 registers with the same arithmetic and tie rules, and the rotator's buffer and bank selects were copied into eight registers, one for each group of two bins (the record of the scorer rework). At 47% global routing then finished without the overflow stop. Its final table still counts 36,161 edges over the adjusted capacity (the 25% reserve), none over the real track count, and detailed routing ended with no marker.
+
+================================  ===============  ===============
+Figure at 47%                     before           after
+================================  ===============  ===============
+global route total congestion     144,794          36,161, no GRT-0116 stop
+global wire length                1,919,034 um     1,512,989 um
+detailed route wire length                         1,288,452 um
+router markers                    not reached      0
+================================  ===============  ===============
