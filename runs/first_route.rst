@@ -1,7 +1,7 @@
 First routed design
 ===================
 
-The routed database comes from ``make signoff``, which builds the 35% outline (``UTILIZATION=0.35``, see the record of routing at the specification's utilization) through clock tree, routing, extraction and GDS, on 8 threads. Die 290.95 x 195.48 um.
+The routed database of this run came from ``make signoff`` at commit 96626ce, which built the 35% outline (``UTILIZATION=0.35``) through clock tree, routing, extraction and GDS, on 8 threads, before the scorer rework let the 47% outline route. Die 290.95 x 195.48 um.
 
 Clock tree
 ----------
