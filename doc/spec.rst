@@ -257,7 +257,7 @@ The core is landscape, about 1.5 : 1. Its area is set by 47% starting utilizatio
 =====================================  =================================================  ==================
 Quantity                               Rule                                               Value
 =====================================  =================================================  ==================
-standard-cell area A\ :sub:`c`         first synthesis run                                to be filled
+standard-cell area A\ :sub:`c`         synthesis at RTL freeze (commit aab88f2)           7,097 um2
 planning estimate of A\ :sub:`c`                                                          7,100 um2
 macro area A\ :sub:`m`                 16 x 16.72 x 42.0                                  11,236 um2
 core area                              (A\ :sub:`c` + A\ :sub:`m`) / 0.47                 39,013 um2
@@ -269,7 +269,7 @@ band between the macro rows            H - 2 x 42                               
 channel rows inside 2 um halos         18 - 2 x 2                                         14 um
 =====================================  =================================================  ==================
 
-The values in the last column follow from the planning estimate and are recomputed from the first synthesis run. The core is rounded up to whole rows (0.27 um) and sites (0.054 um). The utilization uses the synthesized area before the scan swap, which adds about 0.073 um2 per flop (``SDFHx1`` against ``DFFHQNx1``).
+The values in the last column follow from the planning estimate, which the synthesis at RTL freeze matches within 0.1%. The floorplan script computes the core from the synthesized area, and gave a core of 243.43 x 162.54 um and a die of 247.75 x 166.86 um (``make floorplan`` at commit d31769a). The core is rounded up to whole rows (0.27 um) and sites (0.054 um). The utilization uses the synthesized area before the scan swap, which adds about 0.073 um2 per flop (``SDFHx1`` against ``DFFHQNx1``).
 
 Buffer A is a row of 8 macros along the north edge of the core, and buffer B a row along the south edge. The crossbars lie in the band between them. Each row holds 4 facing pairs. Bank 0 macro m is mirrored (MY) with its pins facing east, and bank 1 macro m is unrotated (R0) with its pins facing west, across a channel at least 18 um wide. Inside 2 um halos that leaves rows of 14 um, the shortest that get tap cells, and every cell in a channel must lie within 30 um of a tap (R8). Neighbouring pairs abut at their pinless backs, with a placement blockage over any sliver left between them.
 
