@@ -36,3 +36,43 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 
      - 88,154 placed cells, 11,922 um2
      - `placement.rst <placement.rst>`_
+   * - route at 47%, first flow
+     - 8902a20
+     - global route (overflow 144,794)
+     - 
+     - 
+     - 
+     - 144,794
+     - 
+     - 88,154 placed cells
+     - `routing.rst <routing.rst>`_
+   * - route at 47%, layer adjustment 0.05
+     - scratch copy of 8902a20
+     - global route (overflow 18,867)
+     - 
+     - 
+     - 
+     - 18,867
+     - 
+     - 
+     - `routing.rst <routing.rst>`_
+   * - first routed design, 35% outline
+     - 96626ce
+     - GDS, whole sign-off
+     - -48.4 (sign-off, SS)
+     - 
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 105,352 cells, 13,329 um2
+     - `first_route.rst <first_route.rst>`_
+   * - scorer rework, 47%
+     - aab88f2, d31769a
+     - GDS, whole sign-off
+     - +17.8 (sign-off, SS)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - standard cells 11,944 um2
+     - `scorer_rework.rst <scorer_rework.rst>`_, `signoff.rst <signoff.rst>`_

@@ -34,15 +34,15 @@ Hold buffers: 1,019 (0.63% of cell area). Router markers: 0. Antenna violations:
 
 Checks of the project's own on this database (``make cell-stats``, ``scan-shift`` and ``idle-power`` with ``CHECK_DEF`` and ``CHECK_SPEF`` set to the routed DEF and its extracted SPEF):
 
-==========================================  =================  ============
-Check                                       Measured           Limit
-==========================================  =================  ============
-utilization, cells and macros over core     44.83%             (47% at the start)
-SLVT share of cells                         11.24%             at most 32%
-hold-buffer area                            0.63%              under 10%
-idle over full-load standard-cell power     7.88%              at most 15%
+==========================================  ===============================  ====================
+Check                                       Measured                         Limit
+==========================================  ===============================  ====================
+utilization, cells and macros over core     44.83%                           (47% at the start)
+SLVT share of cells                         11.24%                           at most 32%
+hold-buffer area                            0.63%                            under 10%
+idle over full-load standard-cell power     7.88%                            at most 15%
 scan shift, 16 chains                       852 to 853 flops, no wrong bit
-==========================================  =================  ============
+==========================================  ===============================  ====================
 
 Idle power is 3.14 mW against 39.92 mW over the workload's busy window, at the typical corner with extracted parasitics and a zero-delay simulation (glitches are not counted). The macros (47.98 mW busy, from their typical-only model, an estimate) are left out of the ratio.
 

@@ -1,0 +1,59 @@
+Whole sign-off runs
+===================
+
+Two whole runs of ``signoff run signoff/ffa_engine.toml`` were made, each on a routed GDS of the full-size design, with 4 and 3 cores.
+
+First routed design, 35% outline (commit 96626ce)
+--------------------------------------------------
+
+Verdict: ``SIGNOFF FAIL ffa_engine (not signed off): 26 passed; failed: slack, electrical, record``, in 59 minutes. Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults.
+
+::
+
+    slack       setup/func/SS  -0.048352 ns, u_score.width[3].box[4] to u_score.width[4].box[18];
+                               3 of 28469 endpoints miss, by 0.06361 ns in all
+    electrical  slew/func/SS   231 pins over; worst load_slew64771/A 0.5417 ns (at most 0.12)
+    record      run            runs/signoff.csv has no row for ffa_engine
+
+Every other check passed, among them lvs, drc (no marker beyond the 16 rules that stock blocks break), routing, ir (1.17% drop), power (134.6 mW, of which 95.9 mW are the macros' typical-only model, an estimate), clocks (skew 34 ps, clock slew 39 ps), hold in both modes at every corner (+11.7 ps at FF), crossings, equiv, rtl, gatesim, coverage (100% of lines, 99.1% of branches) and mutants.
+
+The scorer's three setup misses were one adder deep, and the scorer rework removed them. The slew misses are on long nets into repair buffers.
+
+Scorer rework, 47% outline (commits aab88f2 and d31769a)
+---------------------------------------------------------
+
+The run was made on a checkout whose tracked files equal commit d31769a, with the build that ``make signoff`` of that commit makes (47% starting utilization, route floor at -47 ps).
+
+Verdict: ``SIGNOFF FAIL ffa_engine (not signed off): 24 passed; failed: drc, clocks, electrical, record``, in 55 minutes. Not applicable: lock (the checkout had no locked copy beside it; it passes in the repository), frozen, antenna, rebuilt, levels, faults.
+
+::
+
+    drc         rule/V0.M1.AUX.3  1 marker at (186.98, 97.61); stock blocks have none
+    clocks      slew/func/TT      92.664 ps (at most 60), u_buf_a.u_sram_7.enable_q/CLK; 7 of 11067 pins over
+    electrical  slew/func/SS      506 pins over; worst load_slew67550/A 0.3009 ns (at most 0.12)
+    electrical  slew/func/FF      216 pins over; worst rebuffer58882/A 0.2723 ns (at most 0.12)
+    record      run               runs/signoff.csv has no row for ffa_engine
+
+==============================  ==========================  ==========================
+Figure                          35% outline (96626ce)       47% outline (d31769a)
+==============================  ==========================  ==========================
+setup slack, func, SS           -48.4 ps (fail)             +17.8 ps
+hold slack, func, FF            +11.7 ps                    +12.5 ps
+clock skew / port skew          34 / 15 ps                  62 / 31 ps
+clock pin slew, TT              39 ps                       92.7 ps (fail)
+data pins over 120 ps, SS       231                         506
+DRC markers judged              0                           1
+static IR drop                  1.17%                       1.29%
+power, workload busy window     134.6 mW                    131.9 mW
+of which macros (estimate)      95.9 mW                     95.8 mW
+placed cells                    105,352                     94,250
+utilization after routing       45.2%                       59.0%
+wire length                     1,663,721 um                1,286,924 um
+router violations               0                           0
+mutants caught (all / control)  93.3% / 95.0%               93.3% / 90.0%
+coverage (lines / branches)     100% / 99.1%                100% / 99.1%
+==============================  ==========================  ==========================
+
+Setup and hold now pass in both modes at every corner. The clock slew miss is new: the tree gave one leaf net to the port registers of two macros that stand in different channels of buffer A. The data slew misses doubled with the denser outline, on the same kind of net. The DRC marker has not yet been traced to its net. Power figures rest on the macros' typical-only model and are estimates, and the deck ran on a sample of the die's windows (85 of 425).
+
+Each failing item stands in ``signoff/pending`` with its cause and planned fix.
