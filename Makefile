@@ -3,8 +3,7 @@
 LANES ?= 16
 THREADS ?= 4
 VT_LIST ?= RVT LVT SLVT
-UTILIZATION ?= 0.47
-BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))$(if $(filter-out 0.47,$(UTILIZATION)),_u$(UTILIZATION))
+BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc
@@ -41,7 +40,7 @@ $(BUILD_DIR)/sums/synth.sum: $(SYNTH_INPUTS) FORCE
 	$(call record_sums,LANES=$(LANES) VT_LIST=$(VT_LIST) RTL_FILES=$(RTL_FILES))
 
 $(BUILD_DIR)/sums/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
-	$(call record_sums,VT_LIST=$(VT_LIST) UTILIZATION=$(UTILIZATION))
+	$(call record_sums,VT_LIST=$(VT_LIST))
 
 $(BUILD_DIR)/sums/place.sum: $(PLACE_INPUTS) FORCE
 	$(call record_sums,VT_LIST=$(VT_LIST))
@@ -82,10 +81,9 @@ $(BUILD_DIR)/ffa_engine.gds: $(BUILD_DIR)/sums/gds.sum
 
 # The whole sign-off runs outside CI. Detailed routing starts when setup on the global routes is
 # within 5% of the period, since extracted wires have read about 20 ps better than global routes here.
-ROUTED_UTILIZATION := 0.47
 ROUTED_SETUP_FLOOR := -47
 signoff:
-	$(MAKE) gds finish UTILIZATION=$(ROUTED_UTILIZATION) ROUTE_SETUP_FLOOR=$(ROUTED_SETUP_FLOOR) THREADS=$(THREADS)
+	$(MAKE) gds finish ROUTE_SETUP_FLOOR=$(ROUTED_SETUP_FLOOR) THREADS=$(THREADS)
 	signoff run signoff/ffa_engine.toml -j $(THREADS) --out build/signoff/ffa_engine
 
 # cells by unit, from a build that keeps the units apart

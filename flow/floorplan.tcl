@@ -28,26 +28,19 @@ set macro_width [microns [$macro_master_db getWidth]]
 set macro_height [microns [$macro_master_db getHeight]]
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 
-# core of 1.5 : 1 from the starting utilization
+# core inside the specification's die, on the site and row grid
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($core_area * $aspect_ratio)}] [expr {4 * $site_width}]]
-set core_height [snap_up [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
-
-# a macro row is four facing pairs that abut at their backs
+set core_width [snap [expr {$die_width - 2 * $core_margin}] [expr {4 * $site_width}]]
+set core_height [snap [expr {$die_height - 2 * $core_margin}] [expr {2 * $row_height}]]
 set pair_width [expr {2 * $macro_width + $channel_width}]
 set row_width [expr {4 * $pair_width}]
-if {$core_width < $row_width + 2 * $macro_halo} {
-  set core_width [snap_up [expr {$row_width + 2 * $macro_halo}] [expr {4 * $site_width}]]
+if {$core_width < $row_width + 2 * $macro_halo || $core_height < 2 * ($macro_height + $macro_halo) + $min_band_height} {
+  error "floorplan: the macro rows and the band do not fit the die"
 }
-if {$core_height < 2 * ($macro_height + $macro_halo) + $min_band_height} {
-  set core_height [snap_up [expr {2 * ($macro_height + $macro_halo) + $min_band_height}] [expr {2 * $row_height}]]
-}
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set starting [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.1f%% (goal %.0f%%)" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $starting}] [expr {100 * $starting_utilization_goal}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -41,9 +41,12 @@ set dont_use_cells {
 }
 
 # floorplan
-# the specification's starting utilization; a build may name another to reach a routed database
-set utilization [expr {[info exists ::env(CORE_UTILIZATION)] ? $::env(CORE_UTILIZATION) : 0.47}]
-set aspect_ratio 1.5
+# the outline is the specification's goal, fixed at RTL freeze (die 247.75 x 166.86 um, at most
+# 41,350 um2): the die is given here, not derived from each netlist's area; the floorplan reports
+# the starting utilization that results, against the specification's 47%
+set die_width 247.752
+set die_height 166.86
+set starting_utilization_goal 0.47
 set core_margin 2.16
 set macro_halo 2.0
 set channel_width 18.36

@@ -76,7 +76,7 @@ def read_def(path):
 def read_settings(path):
     text = open(path).read()
     found = {}
-    for key in ("signal_layers", "clock_layers", "macro_halo", "channel_width", "utilization", "aspect_ratio"):
+    for key in ("signal_layers", "clock_layers", "macro_halo", "channel_width", "die_width", "die_height"):
         m = re.search(rf"^set {key} (\S+)", text, re.M)
         found[key] = m.group(1) if m else None
     return found

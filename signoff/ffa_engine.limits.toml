@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 50,000 cells
+# a ceiling at twice the estimated 50,000 cells, since synthesis settings alone move the count by half
 cells = 100000
 
 [limits]
@@ -68,3 +68,8 @@ max = 2650
 [[goal]]
 figure = "macro_area_um2"
 min = 11235.0
+
+# outline fixed at RTL freeze: die 247.75 x 166.86 um from 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41350.0
