@@ -80,8 +80,9 @@ $(BUILD_DIR)/ffa_engine.gds: $(BUILD_DIR)/sums/gds.sum
 	$(stream_gds)
 
 # The whole sign-off runs outside CI. Detailed routing starts when setup on the global routes is
-# within 5% of the period, since extracted wires have read about 20 ps better than global routes here.
-ROUTED_SETUP_FLOOR := -47
+# within 6.4% of the period, since the extracted wires have read 53 to 63 ps better than the global
+# routes here.
+ROUTED_SETUP_FLOOR := -60
 signoff:
 	$(MAKE) gds finish ROUTE_SETUP_FLOOR=$(ROUTED_SETUP_FLOOR) THREADS=$(THREADS)
 	signoff run signoff/ffa_engine.toml -j $(THREADS) --out build/signoff/ffa_engine

@@ -33,7 +33,11 @@ estimate_parasitics -placement
 set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
+# A leaf must stay inside one macro channel: the channels stand 52 um apart, and a leaf that spanned
+# two of them ran over a macro and broke the 60 ps clock transition at its far registers.
+set leaf_diameter 30
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_max_diameter $leaf_diameter {*}$tree_options
 
 # port budgets and propagated clocks from the built tree
 set ::clock_tree_built 1

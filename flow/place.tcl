@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/stage.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
@@ -18,7 +19,7 @@ source flow/scan_stitch.tcl
 
 # buffering, then legal sites
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -50,3 +50,44 @@ proc report_stage {stage} {
   report_tns -max -digits 1
   report_tns -min -digits 1
 }
+
+# The technology LEF gives the cut layers no resistance, so extraction alone would leave the vias
+# out. The kit's RC settings give them, and sign-off extracts with the same values.
+proc extract_routed {spef} {
+  global platform
+  set file [open $platform/setRC.tcl]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kilohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $file
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Scan enable and test mode are held by case analysis in the functional constraints, so the timer
+# gives their nets no transition and repair would leave them weak. They switch in test, so limits
+# are repaired, and counted, with the case analysis lifted.
+set scan_held_ports {scan_en scan_mode}
+proc without_scan_case {script} {
+  global scan_held_ports
+  unset_case_analysis [get_ports $scan_held_ports]
+  set status [catch {uplevel 1 $script} result options]
+  foreach port $scan_held_ports {
+    set_case_analysis 0 [get_ports $port]
+  }
+  return -options $options $result
+}
+proc repair_limits {args} {
+  without_scan_case [list repair_design {*}$args]
+}
+proc slew_violations {} {
+  without_scan_case {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+  }
+  return [llength [regexp -all -inline {VIOLATED} $text]]
+}
