@@ -1,0 +1,18 @@
+# times in ps, loads in fF
+
+# clock, ideal at the chip flops and at the engine's pin
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# chip ports only close the paths to the chip flops
+set chip_inputs [get_ports {chip_* rst_n scan_*} -filter "direction == input"]
+set chip_outputs [get_ports {chip_* scan_out*} -filter "direction == output"]
+set_input_delay -clock clk 0 $chip_inputs
+set_output_delay -clock clk 0 $chip_outputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
