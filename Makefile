@@ -142,3 +142,12 @@ function:
 
 # checks of the laid-out design and the simulations
 include tools/checks.mk tools/sim.mk
+
+# hand-off views of each level, one level after the other
+include tools/handoff.mk
+HANDOFF_LEVELS ?= A0 B0
+.PHONY: handoff
+handoff:
+	@for level in $(HANDOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; \
+	done
