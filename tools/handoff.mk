@@ -3,18 +3,21 @@
 # of their own, so that an ECO level only sets its folders.
 
 A0_BUILD ?= build/ffa_engine
+A0_STAGE ?= route
 A0_SIGNOFF ?= build/signoff/ffa_engine
 A0_SDC_DIR ?= constraints
 A0_CONFIG ?= signoff/ffa_engine.toml
 
 # B0's folders follow the ECO's make include, and its whole sign-off run the name of its configuration
 B0_BUILD ?= $(B0_DIR)
+B0_STAGE ?= route
 B0_SIGNOFF ?= build/signoff/ffa_engine_b0
 B0_SDC_DIR ?= $(B0_BUILD)/constraints
 B0_CONFIG ?= signoff/ffa_engine_b0.toml
 
 LEVEL ?= A0
 LEVEL_BUILD = $($(LEVEL)_BUILD)
+LEVEL_STAGE = $($(LEVEL)_STAGE)
 LEVEL_SIGNOFF = $($(LEVEL)_SIGNOFF)
 LEVEL_SDC_DIR = $($(LEVEL)_SDC_DIR)
 LEVEL_CONFIG = $($(LEVEL)_CONFIG)
@@ -50,7 +53,7 @@ handoff-inputs:
 	@test -n "$(LEVEL_BUILD)" || { echo "handoff: $(LEVEL)_BUILD names no build folder for level $(LEVEL)"; exit 1; }
 	@test -n "$(LEVEL_SIGNOFF)" || { echo "handoff: $(LEVEL)_SIGNOFF names no sign-off run for level $(LEVEL)"; exit 1; }
 	@test -n "$(LEVEL_SDC_DIR)" || { echo "handoff: $(LEVEL)_SDC_DIR names no constraints for level $(LEVEL)"; exit 1; }
-	@for file in $(LEVEL_BUILD)/route.odb $(LEVEL_BUILD)/route.def $(LEVEL_BUILD)/ffa_engine.gds $(LEVEL_CONFIG) \
+	@for file in $(LEVEL_LAYOUT) $(LEVEL_CONFIG) \
 	    $(LEVEL_SIGNOFF)/report.json $(foreach mode,$(HANDOFF_MODES),$(LEVEL_SDC_DIR)/$(mode).sdc); do \
 	  test -f $$file || { echo "handoff: $$file is missing for level $(LEVEL)"; exit 1; }; done
 
@@ -70,15 +73,15 @@ handoff_session = start=$$(date +%s); \
   test $$status -eq 0 || { rm -f $@; tail -n 20 $(H)/logs/$(2).log; exit 1; }
 
 # copies of the routed database, its DEF and GDS, as the level's build holds them
-LEVEL_LAYOUT = $(LEVEL_BUILD)/route.odb $(LEVEL_BUILD)/route.def $(LEVEL_BUILD)/ffa_engine.gds
+LEVEL_LAYOUT = $(LEVEL_BUILD)/$(LEVEL_STAGE).odb $(LEVEL_BUILD)/$(LEVEL_STAGE).def $(LEVEL_BUILD)/ffa_engine.gds
 
 $(H)/sums/copies.sum: handoff-inputs FORCE
-	$(call handoff_sums,$(LEVEL_BUILD),$(LEVEL_LAYOUT))
+	$(call handoff_sums,$(LEVEL_BUILD) $(LEVEL_STAGE),$(LEVEL_LAYOUT))
 
 $(H)/ffa_engine.odb: $(H)/sums/copies.sum
-	cp $(LEVEL_BUILD)/route.odb $@
+	cp $(LEVEL_BUILD)/$(LEVEL_STAGE).odb $@
 $(H)/ffa_engine.def: $(H)/sums/copies.sum
-	cp $(LEVEL_BUILD)/route.def $@
+	cp $(LEVEL_BUILD)/$(LEVEL_STAGE).def $@
 $(H)/ffa_engine.gds: $(H)/sums/copies.sum
 	cp $(LEVEL_BUILD)/ffa_engine.gds $@
 
