@@ -3,21 +3,41 @@ Jember-FFA integration notes
 
 The engine ``ffa_engine`` is delivered as a flat hard block with one clock, one reset input, a 128-bit AXI4-Stream slave port for samples on its west edge, a 64-bit AXI4-Stream master port for candidates on its east edge, and 16 scan chains. The survey processor places 24 of them behind its dedispersion array. Port functions, beat layouts and registers are defined in the engine interface manual. These notes give what the chip needs around the block.
 
+Measured figures come from the hand-off of level A0 (``make handoff-level LEVEL=A0``, see Hand-off views) on the routed build of commit ea83ade, recorded in the hand-off's run record, unless a figure names another run. A figure marked *not yet measured* has no run behind it.
+
 Clock
 -----
 
-``clk`` is the only clock. It runs at 943 ps (1.06 GHz) in functional mode and at 10 ns in scan shift. The engine's clock tree starts at the ``clk`` pin, and its insertion delay is inside the port budgets below. Root clock gates inside the block stop most of the logic when no block is in flight, and the block's load on the chip supply changes with the traffic. ``clk`` must keep running while the engine idles and while ``rst_n`` is low.
+``clk`` is the only clock. It runs at 943 ps (1.06 GHz) in functional mode and at 10 ns in scan shift. The engine's clock tree starts at the ``clk`` pin. Root clock gates inside the block stop most of the logic when no block is in flight, and the block's load on the chip supply changes with the traffic. ``clk`` must keep running while the engine idles and while ``rst_n`` is low.
+
+The insertion delay from the ``clk`` pin is given by the timing models as their clock-tree arcs. The chip's tree must balance the engine's ``clk`` pin against its own registers by these figures.
+
+=============================================  ==============  ==============
+Insertion delay, rising edge (A0)              SS              FF
+=============================================  ==============  ==============
+model, shortest branch (min_clock_tree_path)   244 to 250 ps   144 to 149 ps
+model, longest branch (max_clock_tree_path)    355 to 361 ps   215 to 219 ps
+register the port budgets count from           329 ps          189 ps
+=============================================  ==============  ==============
+
+The model figures are for an input transition of 0 to 20 ps at ``clk``. The last row is the mean of the early and late arrival at the register nearest the mean arrival of all registers, which the hand-off constraints name as their reference pin. Sign-off's mean register latency on the same DEF is 328.7 ps at SS and 189.4 ps at FF. The shortest branch leads to the macros, whose clock is built about 60 ps early to meet their hold requirement.
 
 Reset
 -----
 
-``rst_n`` is active low and can be driven asynchronously to ``clk``. It is synchronized inside the block, and both its assertion and its release take effect at clock edges. The engine's outputs change only at edges.
+``rst_n`` is active low and can be driven asynchronously to ``clk``. It is synchronized inside the block by two flops, and both its assertion and its release take effect at clock edges. The engine's outputs change only at edges.
 
-``rst_n`` must stay low for at least two ``clk`` periods while ``clk`` runs, to give at least one edge that samples it cleanly. The internal reset asserts at the second rising edge after ``rst_n`` falls, or the third when the fall comes inside the setup window of the first synchronizer flop. From that edge on, ``s_axis_tready`` and ``m_axis_tvalid`` are low. A beat can still be transferred at the first two edges after ``rst_n`` falls, or three in the late case, and such a sample beat belongs to the block that the reset drops. The internal reset lasts at least four cycles, and at least until the second edge after ``rst_n`` rises. ``s_axis_tready`` rises within four cycles after the internal reset ends, and a beat offered then is taken as beat 0 of block 0 or as a configuration beat.
+The reset sequence is as follows:
 
-A reset drops the block being loaded, transformed or scored and every unsent candidate, clears block numbers and counters, and returns every register to its reset value. The first ``m_axis`` beat after a reset is the reset marker (``m_axis_tuser`` and ``m_axis_tlast`` set, type 0x04), which closes any packet that the reset cut short. The upstream does not need to be reset with the engine. A sample stream cut by the reset continues at the engine as a short block, which is dropped with a flagged summary at the upstream's next ``s_axis_tlast``, and the block after it is taken whole. Block 0 after such a reset is the dropped remainder, and the engine's block numbers then run one ahead of a count of whole upstream blocks.
+#. ``rst_n`` falls while ``clk`` runs. It must stay low for at least three ``clk`` cycles, as the interface manual requires, so that at least one edge samples it cleanly.
+#. The internal reset asserts at the second rising edge after ``rst_n`` falls, or the third when the fall comes inside the setup window of the first synchronizer flop. From that edge on, ``s_axis_tready`` and ``m_axis_tvalid`` are low. A beat can still be transferred at the earlier edges, and such a sample beat belongs to the block that the reset drops.
+#. The internal reset lasts at least four cycles, and at least until the second edge after ``rst_n`` rises.
+#. ``s_axis_tready`` rises within four cycles after the internal reset ends. A beat offered then is taken as beat 0 of block 0 or as a configuration beat.
+#. The first ``m_axis`` beat is the reset marker (``m_axis_tuser`` and ``m_axis_tlast`` set, type 0x04), which closes any packet that the reset cut short.
 
-The engine has one clock domain, and a reset always covers the whole block. In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` drives the internal reset directly.
+A reset drops the block being loaded, transformed or scored and every unsent candidate, clears block numbers and counters, and returns every register to its reset value. The upstream does not need to be reset with the engine. A sample stream cut by the reset continues at the engine as a short block, which is dropped with a flagged summary at the upstream's next ``s_axis_tlast``, and the block after it is taken whole. Block 0 after such a reset is the dropped remainder, and the engine's block numbers then run one ahead of a count of whole upstream blocks.
+
+The engine has one clock domain, and a reset always covers the whole block. ``rst_n`` has no hold check (it is asynchronous), and its wire inside the block is bounded to 60% of the period, counted without the clock tree. In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` drives the internal reset directly.
 
 Flow control
 ------------
@@ -29,7 +49,7 @@ Back-pressure on ``m_axis`` stalls the candidate list. The engine then holds at 
 Port timing
 -----------
 
-The budgets are the specification's limits, referred to the ``clk`` pin. The time left inside the engine is the period less the external delay and the 28 ps setup uncertainty. Minimum external delays are 0 ps on every port, and hold is checked with 5 ps of uncertainty (10 ps for B0).
+The budgets are the specification's limits. Each counts from the mean clock arrival at the engine's registers (the reference register of the table in Clock), so the engine's insertion delay is inside them. The time left inside the engine is the period less the external delay and the 28 ps setup uncertainty. Minimum external delays are 0 ps on every port, and hold is checked with 5 ps of uncertainty (10 ps for B0).
 
 ============================================  =====  ==========================  ==================
 Ports                                         Mode   External delay, in and out  Left in the engine
@@ -40,35 +60,76 @@ Ports                                         Mode   External delay, in and out 
 every port                                    shift  40% of 10 ns, 4.0 ns        5.97 ns
 ============================================  =====  ==========================  ==================
 
-Every input is characterized as driven by ``BUFx4_ASAP7_75t_R``. The ``m_axis_*`` outputs are characterized with 10 fF of load and the other outputs (``s_axis_tready``, ``scan_out``) with 4 fF. ``s_axis_tready`` and ``m_axis_tvalid`` are registers gated by the internal reset, which is itself a register, and the other ``m_axis`` outputs come straight from registers.
+Every input is characterized as driven by ``BUFx4_ASAP7_75t_R``. The ``m_axis_*`` outputs are characterized with 10 fF of load and the other outputs (``s_axis_tready``, ``scan_out``) with 4 fF. Every switching port has one buffer inside the block. ``s_axis_tready`` and ``m_axis_tvalid`` are registers gated by the internal reset, which is itself a register, and the other ``m_axis`` outputs come straight from registers.
+
+The worst slack of the paths through each group of ports, in functional mode with the hand-off constraints, is:
+
+====================  ====================  ====================
+Ports                 Setup at SS (A0)      Hold at FF (A0)
+====================  ====================  ====================
+``s_axis_*`` inputs   +71.5 ps              +27.9 ps
+``s_axis_tready``     +111.4 ps             +79.1 ps
+``m_axis_*`` outputs  +71.5 ps              +59.6 ps
+``m_axis_tready``     +82.7 ps              +60.7 ps
+``scan_in``           +151.6 ps             +20.3 ps
+``scan_out``          +102.4 ps             +66.7 ps
+``rst_n``             +448.2 ps             no hold check
+====================  ====================  ====================
+
+Pin loads at SS, from the timing model, are at most 1.0 fF on ``s_axis_*``, 1.5 fF on ``m_axis_tready``, 2.9 fF on ``rst_n``, 3.9 fF on ``scan_en`` and ``scan_mode``, 8.0 fF on ``clk`` and 9.0 fF on ``scan_in`` (the chain inputs whose pins lie at the die's corners). Outputs are modelled up to 92 fF and 120 ps of transition.
 
 Pins
 ----
 
-=======  ===============================================================  ======  ======
-Edge     Pins                                                             Count   Layer
-=======  ===============================================================  ======  ======
-west     ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tready``,   132     M4
-         ``s_axis_tuser``, ``s_axis_tlast``
-east     ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``,    68      M4
-         ``m_axis_tuser``, ``m_axis_tlast``
-south    ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,                  36      M5
-         ``scan_in[15:0]``, ``scan_out[15:0]``
-=======  ===============================================================  ======  ======
+Every signal pin lies on the die edge, 0.024 um wide, on a pitch of 0.48 um within its group. The table gives the span of each group along its edge, in um from the die's lower left corner (die 247.752 x 166.86 um).
 
-The west and east pins lie within the span of the band between the two macro rows. The south pins lie at the foot of the two channels nearest the centre of the south edge. The exact pin locations are in the LEF view. Signals inside the engine use M1 to M7, and the engine's supply mesh uses M8 and M9. Chip routing can cross the engine only on M8 and M9, between the mesh stripes.
+=======  ==============================================================  ======  =====  =====================
+Edge     Pins                                                            Count   Layer  Span
+=======  ==============================================================  ======  =====  =====================
+west     ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tready``,  132     M4     y 57.37 to 120.25
+         ``s_axis_tuser``, ``s_axis_tlast``
+east     ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``,   68      M4     y 88.09 to 120.25
+         ``m_axis_tuser``, ``m_axis_tlast``
+south    ``scan_in[0..5]``, ``scan_in[10..15]``                          12      M5     x 0.73 to 6.01
+south    ``scan_out[15:0]``, ``scan_en``                                 17      M5     x 98.17 to 105.85
+south    ``clk``, ``rst_n``, ``scan_mode``                               3       M5     x 123.90, 125.87, 126.97
+south    ``scan_in[6..9]``                                               4       M5     x 245.53 to 246.97
+=======  ==============================================================  ======  =====  =====================
+
+The order within a group is the pin placer's, not the order of the bits. On the west edge it starts with ``s_axis_tvalid`` and ``s_axis_tready`` at the bottom, and on the east edge with ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tready`` and ``m_axis_tlast``. The position of every pin is in the LEF view and in the read-back's pin table (``reports/readback/SS.pins.txt`` of the hand-off). B0 keeps A0's pins.
+
+Signals inside the engine use M1 to M7, and the engine's supply mesh uses M8 (horizontal) and M9 (vertical) stripes 1.6 um wide, ``VDD`` and ``VSS`` alternating every 10.8 um, which leaves gaps of 9.2 um. The LEF view blocks M1 to M7 over the whole die except within 2 um of its edge, where it keeps the true shapes for access to the pins. Chip routing can cross the engine only on M8 and M9, between the mesh stripes.
 
 Power
 -----
 
-The engine has one supply, ``VDD`` and ``VSS``, with its pins on M9 as part of its M8 and M9 mesh. Its static IR drop is held within 3% per rail, measured from those pins to every cell and macro, with 3 mW for each of the 16 macros (48 mW, about 69 mA at 0.7 V) and the standard-cell power of the workload run. Drops at the chip and block levels add. The chip grid must therefore deliver the supply to the engine's M9 pins within the chip's own budget less the engine's 3%. A chip budget of 5% per rail, for instance, leaves 2% for the chip grid up to these pins.
+The engine has one supply, ``VDD`` and ``VSS``, with its pins on M9 as part of its M8 and M9 mesh (11 ``VDD`` and 12 ``VSS`` stripes, 1.6 um wide, across the core's height). The specification holds the engine's own static IR drop within 3% per rail, measured from those pins to every cell and macro, with 3 mW for each of the 16 macros and the standard-cell power of the workload run. Drops at the chip and block levels add, so the chip grid up to the engine's M9 pins may take the chip's budget less the engine's measured drop.
 
-The standard-cell power at full load and when idle comes from the power analysis of the routed database, with the activity of the workload run. The idle figure, with clocks running and no block in flight, is held to at most 15% of the full-load figure.
+=========================================  =====================  ==============================================
+Figure (A0)                                Value                  Run
+=========================================  =====================  ==============================================
+static IR drop, ``VDD`` (estimate)         1.29% (9.03 mV)        sign-off's power and ir groups on the A0 DEF
+static IR drop, ``VSS`` (estimate)         1.05% (7.38 mV)        sign-off's power and ir groups on the A0 DEF
+power at full load (estimate)              131.9 mW               sign-off's power group, TT, workload
+standard-cell power, workload busy window  36.47 mW               hand-off power report, TT, extracted wires
+standard-cell power, idle window           3.02 mW (8.3%)         hand-off power report, TT, extracted wires
+=========================================  =====================  ==============================================
+
+The drop was taken with ideal supplies on all of the engine's M9 pin stripes and 3 mW for each macro. Both worst points lie at macros of buffer B. The chip's budget of 3% per rail therefore leaves at most 1.71% on ``VDD`` and 1.95% on ``VSS`` for the chip grid up to the engine's pins. The idle figure is taken with the clocks running and no block in flight, and is held to at most 15% of the full-load figure. Sign-off's full-load figure includes 95.8 mW for the macros and the hand-off report 47.8 mW in the busy window. Both rest on the macros' model and are estimates.
 
 Scan
 ----
 
-The engine has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by at most one flop. Every flop is on a chain except the two reset-synchronizer flops. The chain lengths come from the scan stitching run. The macros are not tested through the chains.
+The engine has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, which hold 11,061 flops. Every flop is on a chain except the two reset-synchronizer flops. The scan flops have only an inverted output, so a chain inverts where it has an odd number of flops.
+
+=========  ======  ===============  ========
+Chains     Flops   Lockup latches   Inverts
+=========  ======  ===============  ========
+0 to 4     692     one in 1, 2, 4   no
+5 to 15    691     one in 8         yes
+=========  ======  ===============  ========
+
+The chains were traced in the hand-off netlist and flushed in simulation at 10 ns with no wrong bit (the hand-off's scan report). The macros are not tested through the chains.
 
 ===========  ===========  =============  =========  ======================================
 Mode         ``scan_en``  ``scan_mode``  ``clk``    Use
@@ -80,21 +141,59 @@ capture      0            1              10 ns      one functional edge between 
 
 ``scan_en`` also opens the root clock gates, and all chains shift on each edge. In test, ``rst_n`` acts directly as a reset and must be held high during shift. Capture at the shift clock is not a mode of the specification's limits and is not timed on its own. Its setup paths are the functional paths at ten times the period.
 
+The timing models are written in functional mode, where ``scan_en`` and ``scan_mode`` are held at 0, so they give no arcs for those two pins and time ``scan_in`` and ``scan_out`` at the functional clock. Shift timing at the chip must come from the hand-off's shift constraints and flat timing, or from the shift-mode reports (worst setup +1,525.7 ps at SS, hold +12.6 ps at FF).
+
+Macro models
+------------
+
+The 16 ``fakeram_256x64`` macros have a typical-only timing model, used at every corner with a derate of 10% (against 5% for the cells), and a fixed power of 3 mW each in the drop analysis. Every figure that rests on that model is an estimate: the timing of paths to and from the macros, the clock insertion of the macro branch, the macros' share of power and the static IR drop.
+
 Hand-off views
 --------------
 
-The build makes the views from the signed-off routed database of each release, A0 on the base limits and B0 after the hold and slew ECO. B0 keeps A0's outline, pins, macros, flops and clock tree, so its LEF is the same as A0's.
+``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0). A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back and the report each refusing a bad input. From A0's routed build, a hand-off from an empty folder took 25 minutes on 3 threads, on a machine shared with other runs: 16 in sign-off's parasitics group, 7 in the workload simulation and power analysis, and about 2 in the rest.
 
-===============  ======================================================================
-View             Content
-===============  ======================================================================
-GDS              the merged layout, macros included
-LEF              outline, pins, and obstructions on the layers the engine uses
-Liberty          timing at the slow and fast corners
-netlist          Verilog with scan chains, lockup latches and clock gates
-SPEF             parasitics of the routed design
-SDC              functional and shift constraints, with the port budgets above
-reports          timing, power and sign-off reports, with the run records
-===============  ======================================================================
+==========================  ==================================================================================
+File                        Content
+==========================  ==================================================================================
+``ffa_engine.odb``, .def    the routed database and its DEF, as routed
+``ffa_engine.gds``          the merged layout, macros included, as judged by sign-off
+``ffa_engine.lef``          outline, pins, supply pins on M9, and obstructions as described in Pins
+``ffa_engine_SS.lib``,      timing models at the slow and fast corners, functional mode, each written with only
+``ffa_engine_FF.lib``       its corner loaded and without driving cells on the inputs
+``ffa_engine.v``            netlist with scan chains, lockup latches and clock gates, without taps and fill
+``ffa_engine_pg.v``         the same with supply pins, taps and fill, for LVS and power-aware simulation
+``ffa_engine_*.spef``       sign-off's extraction of the routed design for SS, TT and FF; the kit has one set of
+                            extraction rules, so the three files are the same
+``ffa_engine_func.sdc``,    constraints of each mode, written by the timer after the clock tree, in ps and fF,
+``ffa_engine_shift.sdc``    with every figure resolved; they read without the sign-off installation
+``reports/timing/``         setup, hold, port, clock and limit reports of every mode at SS, TT and FF
+``reports/power/``          standard-cell and macro power of the workload's busy and idle windows
+``reports/scan/``           the scan chains traced in the netlist, and the verdict of their flush in simulation
+``reports/signoff/``        the report of the level's last whole sign-off run
+``reports/readback/``       the read-back of the LEF view and timing models into a small chip top
+``SHA256SUMS``              the checksum of every file above
+==========================  ==================================================================================
 
-Timing figures at the macro pins rest on the macros' typical-only model and are estimates.
+The port budgets in the hand-off constraints name a reference register pin (``-reference_pin``) rather than a number, so that one file serves every corner. The pin is the register nearest the mean clock arrival over SS, TT and FF. The constraints are in the kit's units (ps and fF), so they are read after the kit's Liberty files. The models are Liberty cells named ``ffa_engine`` in libraries ``ffa_engine_SS`` and ``ffa_engine_FF``. Their area is the cell area of the block, not its outline, which the LEF gives.
+
+A0 and B0
+---------
+
+A0 is the routed design on the specification's base limits. B0 is a hold and slew ECO of A0's routed database. B0 keeps A0's outline, pins, macros, flops and clock tree, so its LEF view should equal A0's; the hand-off of B0 will show whether it does.
+
+=================================  =========================  =================================
+Item                               A0                         B0
+=================================  =========================  =================================
+hold uncertainty                   5 ps                       10 ps
+data-net transition                120 ps                     90 ps
+clock tree                         built in the flow          frozen, as in A0
+instances changed from A0          none                       at most 3%
+setup at SS, func                  +17.7 ps                   not yet measured
+hold at FF, func                   +12.6 ps                   not yet measured
+data pins over the transition      506 at SS, 216 at FF       not yet measured
+insertion delay, models            see Clock                  not yet measured
+static IR drop                     see Power                  not yet measured
+=================================  =========================  =================================
+
+The count of data pins over the transition is sign-off's electrical check on the A0 DEF. B0's figures will come from its own hand-off, once its build, its whole sign-off run and its constraints exist (by default ``build/b0``, ``build/signoff/ffa_engine_b0`` and ``build/b0/constraints``). The chip should time against B0's models when they exist, because its hold uncertainty is the larger.
