@@ -76,3 +76,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0
      - standard cells 11,944 um2
      - `scorer_rework.rst <scorer_rework.rst>`_, `signoff.rst <signoff.rst>`_
+   * - hand-off of A0 and read-back
+     - 6582248 (build of ea83ade)
+     - hand-off views, read-back into a chip top
+     - +17.7 (hand-off constraints, SS)
+     - 0
+     - +12.6 (FF)
+     - 
+     - 
+     - 
+     - `handoff.rst <handoff.rst>`_

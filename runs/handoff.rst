@@ -1,0 +1,84 @@
+Hand-off of A0 and its read-back
+================================
+
+The hand-off views of A0 were built by ``make handoff-level LEVEL=A0`` at commit 6582248 from the routed build of commit ea83ade (``build/ffa_engine``, DEF sha256 d8cdc1a5…), on 3 threads, in 25 minutes from an empty folder (16 of them in sign-off's parasitics group, 7 in the workload simulation and power analysis). No whole sign-off run of that build existed, so ``A0_SIGNOFF`` was pointed at a run of sign-off's power and ir groups on the same DEF (``signoff run signoff/ffa_engine.toml --only power,ir``). The report check refused it, as it must, because that run is not whole. Every other view and report was built.
+
+Constraints and parasitics
+--------------------------
+
+The project's constraints source the sign-off installation for the mean clock arrival. The hand-off reads them once with SS, TT and FF loaded behind the built tree and writes them back with ``write_sdc``. The port delays then name a reference register (``u_score.window[66]$_DFFE_PP_/CLK``) instead of calling the installation, and every figure is a number. Two faults were met on the way.
+
+The written ``set_driving_cell`` lines named the slow corner's library, which a session at TT or FF does not have (``STA-0115 set_driving_cell: no library is named asap7sc7p5t_INVBUF_RVT_SS_nldm_211120``). The hand-off drops the library name, so the cell is found at every corner.
+
+The first hand-off took its parasitics from the router's own extraction. Its capacitance is about 12% above sign-off's on the median net (98,296 nets compared, sign-off's TT file against the router's), and setup at SS read 6 ps worse than sign-off's. The hand-off now runs sign-off's parasitics group on the level's DEF and copies its SS, TT and FF files, which are the same, since the kit has one set of rules. The timing of the hand-off constraints then matches a sign-off run of the slack, electrical and clocks groups on the same DEF:
+
+=============  ========================  ========================  ====================
+Mode, corner   Setup, router's wires     Setup, sign-off's wires   Setup, sign-off
+=============  ========================  ========================  ====================
+func SS        +11.6 ps                  +17.7 ps                  +17.8 ps
+func TT        +183.0 ps                 +179.3 ps                 +183.2 ps
+func FF        +232.6 ps                 +232.4 ps                 +232.5 ps
+shift SS       +1,520.3 ps               +1,525.7 ps               +1,525.8 ps
+=============  ========================  ========================  ====================
+
+=============  ========================  ========================  ====================
+Mode, corner   Hold, router's wires      Hold, sign-off's wires    Hold, sign-off
+=============  ========================  ========================  ====================
+func SS        +28.5 ps                  +28.8 ps                  +28.8 ps
+func TT        +19.5 ps                  +18.7 ps                  +18.7 ps
+func FF        +13.0 ps                  +12.6 ps                  +12.5 ps
+=============  ========================  ========================  ====================
+
+The 3.9 ps at func TT is on a port path (``m_axis_tready`` to ``u_out``). Sign-off picks a reference register for each corner, and the hand-off one for all three, so port paths can differ by a few ps at the corners where the two registers differ.
+
+The six timing sessions read the hand-off constraints with ``source`` refused and stop on any warning. They were also run once by hand at SS in a mount namespace where ``/opt/signoff`` was an empty folder: both modes read and gave the same slack (func +17.7 ps, shift +1,525.7 ps). Given the project's own ``func.sdc`` instead, the session stopped as it must (``make handoff-sdc-fault``)::
+
+    Error: func.sdc, 37 the constraints source /opt/signoff/sdc.tcl, which the hand-off does not carry
+
+Views
+-----
+
+The abstract was first written with the router's default merge of shapes, which left gaps on M1 to M7 inside the die that a chip router could take. It is now written with ``-edge_detail 2``, which closes M1 to M7 and the implant layers inside the die, keeps their true shapes within 2 um of the edge, and keeps the M8 and M9 stripes. The file shrank from 4.0 MB to 0.14 MB.
+
+Each timing model was written with its corner alone loaded and from the functional constraints without their driving cells. Clock-tree arcs at 0 ps of input transition, rising edge:
+
+==========  ===================  ===================  ================
+Corner      min_clock_tree_path  max_clock_tree_path  minimum_period
+==========  ===================  ===================  ================
+SS          243.9 ps             354.9 ps             925.3 ps
+FF          144.5 ps             214.5 ps             537.8 ps
+==========  ===================  ===================  ================
+
+The power report (the project's idle-power check on the hand-off DEF and sign-off's TT parasitics) gives 36.47 mW of standard-cell power in the workload's busy window and 3.02 mW idle (8.28%, PASS). The scan report traced 11,061 flops in 16 chains of 691 and 692 and flushed them with no wrong bit.
+
+Read-back
+---------
+
+A chip top of one engine, with a ``DFFHQNx1_ASAP7_75t_R`` flop on each of its 200 stream pins and the test pins taken to the top, was floorplanned in OpenROAD with the hand-off LEF (engine placed at 40, 40 um on a 327.75 x 246.86 um die, chip flops placed around it) and timed with the hand-off model, once at SS and once at FF. The chip's clock is ideal, at the flops and at the engine's ``clk`` pin alike.
+
+::
+
+    readback: ffa_engine is class BLOCK, 247.752 x 166.860 um
+    readback: the routed die is 247.752 x 166.860 um
+    readback: 236 signal pins in the abstract, 236 in the timing model
+    readback SS: worst setup 378.8 ps (s_axis_tvalid), worst hold 160.1 ps (m_axis_tdata[50]), on the chip's paths through the engine's pins
+    readback FF: worst setup 645.7 ps (m_axis_tready), worst hold 89.4 ps (m_axis_tdata[50]), on the chip's paths through the engine's pins
+
+Every pin of the abstract is in the model with the same direction, and the outline equals the routed die. ``scan_en`` and ``scan_mode`` have no path at either corner, because the model is written in functional mode with both held at 0, and ``rst_n`` has no hold path, because its hold is a false path. Every stream pin is timed both ways. The pins lie on the edges that the integration notes give: 132 on the west edge, 68 on the east, 36 on the south.
+
+With one pin taken out of a copy of the abstract, the read-back failed as it must (``make handoff-readback-fault``)::
+
+    readback SS: FAIL pin scan_out[3] is in the timing model and not in the abstract
+
+OpenROAD's link took the top without a warning in that case, so only the comparison found it.
+
+What failed or went unchecked
+-----------------------------
+
+* A later call of the fault runs found the sign-off configuration changed in the working copy (its DEF renamed ``final.def``). The content rule redid the parasitics stage, and the report check refused that run, which had judged no DEF (``names no DEF among its inputs``). The views of the run above stand, but the hand-off folder's sums now hold that configuration.
+* No whole sign-off run of A0's build existed, so ``reports/signoff/report.json`` is missing and ``make handoff`` stops at A0 with the report check's refusal. B0 has no build yet, so its hand-off was not made.
+* Sixteen scan inputs lie at the die's south corners (``scan_in[0..5]`` and ``scan_in[10..15]`` at x 0.7 to 6.0 um, ``scan_in[6..9]`` at x 245.5 to 247.0 um), not at the foot of the two channels nearest the centre, where the specification's floorplan section places the south pins. The hand-off reports them as they are.
+* The router's limit report of the hand-off counts 136 data pins over 120 ps at SS, and sign-off's electrical check 506 on the same DEF. The difference was not traced.
+* The chip top was not routed, so the pins' access from chip wires and the M8 and M9 gaps were not tried. The model's timing was not compared with flat timing of the chip and the engine's netlist.
+* The model's area (22,952 um2) is the engine's cell area, not its outline.
+* No timing model of the shift mode was written.
