@@ -12,12 +12,13 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/ffa_engine.v $(LAYOUT_COMMON) flow/floorp
 PLACE_INPUTS := $(BUILD_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(BUILD_DIR)/place.odb $(LAYOUT_COMMON) flow/stage.tcl flow/cts.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/cts.odb $(LAYOUT_COMMON) flow/stage.tcl flow/route.tcl
-FINISH_INPUTS := $(BUILD_DIR)/route.odb $(LAYOUT_COMMON) flow/stage.tcl flow/finish.tcl
-GDS_INPUTS := $(BUILD_DIR)/route.odb flow/stream_gds.py
+REPAIR_INPUTS := $(BUILD_DIR)/route.odb $(LAYOUT_COMMON) flow/stage.tcl flow/repair.tcl
+FINISH_INPUTS := $(BUILD_DIR)/final.odb $(LAYOUT_COMMON) flow/stage.tcl flow/finish.tcl
+GDS_INPUTS := $(BUILD_DIR)/final.odb flow/stream_gds.py
 
 include tools/flow.mk tools/route.mk
 
-.PHONY: all synth units floorplan place cts route finish gds signoff place-checks place-checks-faults picture check check-faults early equiv ci function clean FORCE
+.PHONY: all synth units floorplan place cts route repair finish gds signoff place-checks place-checks-faults picture check check-faults early equiv ci function clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth/ffa_engine.v
@@ -25,7 +26,8 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
-finish: $(BUILD_DIR)/route.spef
+repair: $(BUILD_DIR)/final.odb
+finish: $(BUILD_DIR)/final.spef
 gds: $(BUILD_DIR)/ffa_engine.gds
 
 # A stage runs again when the content of its inputs changes, not their dates: its sum file is
@@ -51,6 +53,11 @@ $(BUILD_DIR)/sums/cts.sum: $(CTS_INPUTS) FORCE
 $(BUILD_DIR)/sums/route.sum: $(ROUTE_INPUTS) FORCE
 	$(call record_sums,VT_LIST=$(VT_LIST))
 
+# the last repair may read a sign-off run's parasitics of the routed database (SIGNOFF_SPEF)
+SIGNOFF_SPEF ?=
+$(BUILD_DIR)/sums/repair.sum: $(REPAIR_INPUTS) $(SIGNOFF_SPEF) FORCE
+	$(call record_sums,VT_LIST=$(VT_LIST) SIGNOFF_SPEF=$(SIGNOFF_SPEF))
+
 $(BUILD_DIR)/sums/finish.sum: $(FINISH_INPUTS) FORCE
 	$(call record_sums,VT_LIST=$(VT_LIST))
 
@@ -73,7 +80,10 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/sums/cts.sum
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/sums/route.sum
 	$(call lay_out,route)
 
-$(BUILD_DIR)/route.spef: $(BUILD_DIR)/sums/finish.sum
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/sums/repair.sum
+	$(call lay_out,repair)
+
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/sums/finish.sum
 	$(call lay_out,finish)
 
 $(BUILD_DIR)/ffa_engine.gds: $(BUILD_DIR)/sums/gds.sum

@@ -45,6 +45,11 @@ read_constraints func
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# clock nets aim at 50 ps at the slow corner, for room under the 60 ps limit once routed
+set clock_slew_aim 50.0
+strengthen_clock_drivers $clock_slew_aim
+estimate_parasitics -placement
+
 # clock latency at a pin, midway between its early and late arrival
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]

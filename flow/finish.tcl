@@ -3,7 +3,7 @@ source flow/stage.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-open_stage $results/route.odb 1
+open_stage $results/final.odb 1
 
 # The platform gives M8 and M9 no resistance, which stops power reports, so the extraction rules' values are set.
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -11,7 +11,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # parasitics of the routed metal; the kit has one set of rules, read for both corners
 # The routed database and DEF are already written, because extraction drops the router's patches.
-extract_routed $results/route.spef
+extract_routed $results/final.spef
 
 # timing, clocks and power
 report_stage final

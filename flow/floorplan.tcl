@@ -82,6 +82,19 @@ foreach buffer {u_buf_a u_buf_b} {
   }
 }
 
+# Logic that fills the channels between facing macros talks to logic in the next channel over the
+# macros, and the router detoured those wires round the macro rows (five times their span), which
+# broke the transition limit after routing. Soft blockages keep global placement out of the
+# channels, and legalization can still put the macros' port registers and hold buffers there.
+foreach buffer {u_buf_a u_buf_b} {
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set left [[$block findInst $buffer.u_sram_$pair.u_macro] getBBox]
+    set right [[$block findInst $buffer.u_sram_[expr {4 + $pair}].u_macro] getBBox]
+    create_blockage -region [list [microns [$left xMax]] [microns [$left yMin]] [microns [$right xMin]] [microns [$left yMax]]] \
+      -soft
+  }
+}
+
 # taps, with the rows cut around the macros' halos
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

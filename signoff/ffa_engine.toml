@@ -10,7 +10,7 @@ layout = "ffa_engine"
 
 [files]
 synth = "build/$layout/synth/ffa_engine.v"
-def = "build/$layout/route.def"
+def = "build/$layout/final.def"
 gds = "build/$layout/ffa_engine.gds"
 
 # the first mode is the main one
