@@ -93,9 +93,11 @@ $(BUILD_DIR)/ffa_engine.gds: $(BUILD_DIR)/sums/gds.sum
 # within 6.4% of the period, since the extracted wires have read 53 to 63 ps better than the global
 # routes here.
 ROUTED_SETUP_FLOOR := -60
+# the figures of a run that moves them are renewed in runs/signoff.csv, which is then committed
+SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) gds finish ROUTE_SETUP_FLOOR=$(ROUTED_SETUP_FLOOR) THREADS=$(THREADS)
-	signoff run signoff/ffa_engine.toml -j $(THREADS) --out build/signoff/ffa_engine
+	signoff run signoff/ffa_engine.toml -j $(THREADS) --out build/signoff/ffa_engine $(SIGNOFF_RECORD)
 
 # cells by unit, from a build that keeps the units apart
 units: $(BUILD_DIR)/sums/synth.sum
