@@ -63,8 +63,10 @@ def read_def(path):
         design["pins"][m.group(1)] = {"layer": layer, "x": float(x) / units, "y": float(y) / units}
     blockages = re.search(r"^BLOCKAGES.*?^END BLOCKAGES", text, re.M | re.S)
     if blockages:
-        for m in re.finditer(r"- PLACEMENT[^;]*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockages.group(0)):
-            design["blockages"].append([float(v) / units for v in m.groups()])
+        # soft blockages only keep global placement out, so legal cells may stand in them
+        for m in re.finditer(r"- PLACEMENT([^;]*?)RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockages.group(0)):
+            if "SOFT" not in m.group(1) and "PARTIAL" not in m.group(1):
+                design["blockages"].append([float(v) / units for v in m.groups()[1:]])
     section = re.search(r"^NETS.*?^END NETS", text, re.M | re.S).group(0)
     for entry in section.split(";"):
         m = re.search(r"- (\S+)", entry)
