@@ -107,29 +107,18 @@ foreach side {max min} {
 }
 
 # every engine pin and the chip's worst slack through it
-set file [open $prefix.slack.txt w]
-puts $file [format "%-20s %10s %10s" pin setup_ps hold_ps]
+source [file join [file dirname [info script]] pin_slack.tcl]
 set untimed [dict create max {} min {}]
 set worst [dict create max {none 1e9} min {none 1e9}]
-foreach pin [concat $engine_inputs $engine_outputs] {
-  set name [get_property $pin lib_pin_name]
-  if {$name eq "clk"} continue
-  set option [expr {[get_property $pin direction] eq "input" ? "-to" : "-through"}]
-  set row {}
-  foreach side {max min} {
-    set paths [find_timing_paths -path_delay $side $option $pin]
-    if {[llength $paths]} {
-      set slack [get_property [lindex $paths 0] slack]
-      lappend row [format %.1f $slack]
-      if {$slack < [lindex [dict get $worst $side] 1]} { dict set worst $side [list $name $slack] }
-    } else {
-      lappend row untimed
+dict for {name row} [write_pin_slack $prefix.slack.txt -to] {
+  foreach side {max min} slack $row {
+    if {$slack eq "untimed"} {
       dict lappend untimed $side $name
+    } elseif {$slack < [lindex [dict get $worst $side] 1]} {
+      dict set worst $side [list $name $slack]
     }
   }
-  puts $file [format "%-20s %10s %10s" $name {*}$row]
 }
-close $file
 
 # the stream pins must all be timed through the model; rst_n and the scan pins are listed as found
 set summary [list [format "readback %s: worst setup %.1f ps (%s), worst hold %.1f ps (%s), on the chip's paths through the engine's pins" \

@@ -1,6 +1,8 @@
 # times in ps, loads in fF
 
-# clock, ideal at the chip flops and at the engine's pin
+# clock
+# The clock is ideal, and the timer then takes the engine's longest clock-tree path out of its model,
+# as if the chip's tree balanced the chip flops against the engine's latest registers.
 create_clock -name clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 5 [get_clocks clk]
@@ -10,7 +12,8 @@ set chip_inputs [get_ports {chip_* rst_n scan_*} -filter "direction == input"]
 set chip_outputs [get_ports {chip_* scan_out*} -filter "direction == output"]
 set_input_delay -clock clk 0 $chip_inputs
 set_output_delay -clock clk 0 $chip_outputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the clock port has no driver, so its 200 chip flops don't slow the engine's clock edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $chip_inputs
 set_load 4 [all_outputs]
 
 # functional mode
