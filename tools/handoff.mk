@@ -34,16 +34,16 @@ HANDOFF_VIEWS := $(H)/ffa_engine.odb $(H)/ffa_engine.def $(H)/ffa_engine.gds $(H
   $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(H)/ffa_engine_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(H)/ffa_engine_$(mode).sdc) $(H)/reports/timing/summary.txt \
   $(H)/reports/power/window.txt $(H)/reports/scan/chains.txt $(H)/reports/signoff/report.json \
-  $(H)/reports/readback/summary.txt
+  $(H)/reports/readback/summary.txt $(H)/reports/flat/summary.txt
 
-.PHONY: handoff-level handoff-inputs handoff-faults handoff-sdc-fault handoff-readback-fault handoff-signoff-fault
+.PHONY: handoff-level handoff-inputs handoff-flat handoff-faults handoff-sdc-fault handoff-readback-fault handoff-signoff-fault
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(H)/sums/sdc_$(mode).sum) \
   $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(H)/sums/liberty_$(corner).sum)
 
 handoff-level: handoff-inputs $(HANDOFF_VIEWS)
 	cd $(H) && find . -path ./work -prune -o -path ./sums -prune -o -path ./logs -prune -o -type f -print | \
 	  sort | sed 's|^\./||' | grep -v '^SHA256SUMS$$' | xargs sha256sum > SHA256SUMS
-	@cat $(H)/reports/timing/summary.txt $(H)/reports/readback/summary.txt
+	@cat $(H)/reports/timing/summary.txt $(H)/reports/readback/summary.txt $(H)/reports/flat/summary.txt
 	@grep -E '^check|^IDLE POWER' $(H)/reports/power/window.txt
 	@cat $(H)/reports/scan/shift.txt
 	@echo "hand-off of $(LEVEL) from $(LEVEL_BUILD) in $(H)"
@@ -186,6 +186,29 @@ $(READBACK_DIR)/summary.txt: $(H)/ffa_engine.lef $(H)/ffa_engine.def $(foreach c
 	  $(call readback_session,$$corner,$(READBACK_DIR)) || status=1; done; \
 	cat $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(READBACK_DIR)/$(corner).summary.txt) > $@.new; \
 	cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+# The same chip top timed without wires of its own, once with the models and once flat with the
+# engine's netlist and parasitics, to measure what the models leave out; a measurement, not a check,
+# which fails only when a session or the comparison can't run.
+FLAT_DIR = $(H)/reports/flat
+flat_session = CORNER=$(1) ENGINE_VIEW=$(2) HANDOFF_DIR=$(H) TOP_NETLIST=$(H)/work/chip_top.v \
+  TOP_SDC=tests/handoff_top/top.sdc REPORT_PREFIX=$(FLAT_DIR)/$(2)_$(1) \
+  openroad -threads $(HANDOFF_THREADS) -no_splash -exit tests/handoff_top/flat.tcl > $(FLAT_DIR)/$(2)_$(1).log 2>&1
+
+$(FLAT_DIR)/summary.txt: $(H)/ffa_engine.v $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(H)/ffa_engine_$(corner).lib) \
+    $(HANDOFF_SPEF) $(H)/work/chip_top.v tests/handoff_top/flat.tcl tests/handoff_top/pin_slack.tcl \
+    tests/handoff_top/top.sdc tests/handoff_top/compare_slack.py
+	@mkdir -p $(@D)
+	rm -f $@.new
+	for corner in $(HANDOFF_MODEL_CORNERS); do \
+	  $(call flat_session,$$corner,model) && $(call flat_session,$$corner,netlist) && \
+	  python3 tests/handoff_top/compare_slack.py --corner $$corner --model $(FLAT_DIR)/model_$$corner.slack.txt \
+	    --flat $(FLAT_DIR)/netlist_$$corner.slack.txt >> $@.new || exit 1; \
+	done
+	mv $@.new $@
+	cat $@
+
+handoff-flat: $(FLAT_DIR)/summary.txt
 
 # Faults the checks above must refuse: the project's own constraints, which source the sign-off
 # installation, read as hand-off constraints; an abstract with one scan output taken out; and a sign-off
