@@ -10,7 +10,7 @@ Clock
 
 ``clk`` is the only clock. It runs at 943 ps (1.06 GHz) in functional mode and at 10 ns in scan shift. The engine's clock tree starts at the ``clk`` pin. Root clock gates inside the block stop most of the logic when no block is in flight, and the block's load on the chip supply changes with the traffic. ``clk`` must keep running while the engine idles and while ``rst_n`` is low.
 
-The insertion delay from the ``clk`` pin is given by the timing models as their clock-tree arcs. The chip's tree must balance the engine's ``clk`` pin against its own registers by these figures.
+The insertion delay from the ``clk`` pin is given by the timing models as their clock-tree arcs. The chip's tree must deliver the engine's ``clk`` early by about this delay against the chip's own registers. Without that, hold into the engine misses at SS by up to 122 ps on ``s_axis_*`` and 103 ps on ``m_axis_tready`` (read-back top with both clocked together, in the hand-off's run record).
 
 =============================================  ==============  ==============
 Insertion delay, rising edge (A0)              SS              FF
@@ -75,6 +75,8 @@ Ports                 Setup at SS (A0)      Hold at FF (A0)
 ``scan_out``          +102.4 ps             +66.7 ps
 ``rst_n``             +448.2 ps             no hold check
 ====================  ====================  ====================
+
+Against flat timing of the engine's netlist (hand-off's run record), the models' checks at the stream inputs agree within 18 ps, the model being the more pessimistic where they differ. At ``scan_in`` the model is up to 27 ps optimistic for hold at SS. Every clock-to-output arc is optimistic, at SS by up to 28 ps for setup and 38 ps for hold, and at FF by up to 14 ps and 23 ps. The chip must keep these margins on the paths from the engine's outputs and into ``scan_in``, or time them flat.
 
 Pin loads at SS, from the timing model, are at most 1.0 fF on ``s_axis_*``, 1.5 fF on ``m_axis_tready``, 2.9 fF on ``rst_n``, 3.9 fF on ``scan_en`` and ``scan_mode``, 8.0 fF on ``clk`` and 9.0 fF on ``scan_in`` (the chain inputs whose pins lie at the die's corners). Outputs are modelled up to 92 fF and 120 ps of transition.
 
@@ -151,7 +153,7 @@ The 16 ``fakeram_256x64`` macros have a typical-only timing model, used at every
 Hand-off views
 --------------
 
-``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0). A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back and the report each refusing a bad input. From A0's routed build, a hand-off from an empty folder took 25 minutes on 3 threads, on a machine shared with other runs: 16 in sign-off's parasitics group, 7 in the workload simulation and power analysis, and about 2 in the rest.
+``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0). A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back and the report each refusing a bad input. From A0's routed build, a hand-off from an empty folder took 25 minutes on 3 threads, on a machine shared with other runs: 16 in sign-off's parasitics group, 7 in the workload simulation and power analysis, and about 2 in the rest. The flat timing of the read-back top, added to the hand-off after that run, takes 9 minutes more.
 
 ==========================  ==================================================================================
 File                        Content
@@ -172,6 +174,7 @@ File                        Content
 ``reports/scan/``           the scan chains traced in the netlist, and the verdict of their flush in simulation
 ``reports/signoff/``        the report of the level's last whole sign-off run
 ``reports/readback/``       the read-back of the LEF view and timing models into a small chip top
+``reports/flat/``           the same top timed with the models and flat, and the difference at each engine pin
 ``SHA256SUMS``              the checksum of every file above
 ==========================  ==================================================================================
 
