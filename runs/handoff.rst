@@ -1,7 +1,7 @@
 Hand-off of A0 and its read-back
 ================================
 
-The hand-off views of A0 were built by ``make handoff-level LEVEL=A0`` at commit 6582248 from the routed build of commit ea83ade (``build/ffa_engine``, DEF sha256 d8cdc1a5…), on 3 threads, in 25 minutes from an empty folder (16 of them in sign-off's parasitics group, 7 in the workload simulation and power analysis). No whole sign-off run of that build existed, so ``A0_SIGNOFF`` was pointed at a run of sign-off's power and ir groups on the same DEF (``signoff run signoff/ffa_engine.toml --only power,ir``). The report check refused it, as it must, because that run is not whole. Every other view and report was built.
+The hand-off views of A0 were built by ``make handoff-level LEVEL=A0`` at commit 6582248 from the routed build of commit ea83ade (``build/ffa_engine``, DEF sha256 d8cdc1a5…), on 3 threads, in 25 minutes from an empty folder (16 of them in sign-off's parasitics group, 7 in the workload simulation and power analysis). The flat timing of the read-back top was added after that run (commit 3774c10) and takes 9 minutes more. No whole sign-off run of that build existed, so ``A0_SIGNOFF`` was pointed at a run of sign-off's power and ir groups on the same DEF (``signoff run signoff/ffa_engine.toml --only power,ir``). The report check refused it, as it must, because that run is not whole. Every other view and report was built.
 
 Constraints and parasitics
 --------------------------
@@ -54,15 +54,15 @@ The power report (the project's idle-power check on the hand-off DEF and sign-of
 Read-back
 ---------
 
-A chip top of one engine, with a ``DFFHQNx1_ASAP7_75t_R`` flop on each of its 200 stream pins and the test pins taken to the top, was floorplanned in OpenROAD with the hand-off LEF (engine placed at 40, 40 um on a 327.75 x 246.86 um die, chip flops placed around it) and timed with the hand-off model, once at SS and once at FF. The chip's clock is ideal, at the flops and at the engine's ``clk`` pin alike.
+A chip top of one engine, with a ``DFFHQNx1_ASAP7_75t_R`` flop on each of its 200 stream pins and the test pins taken to the top, was floorplanned in OpenROAD with the hand-off LEF (engine placed at 40, 40 um on a 327.75 x 246.86 um die, chip flops placed around it) and timed with the hand-off model, once at SS and once at FF, on the placed wires. The clock is ideal, and the timer then takes the model's longest clock-tree path out of its arcs, as if the chip's tree balanced the chip flops against the engine's latest registers. The clock port has no driving cell.
 
 ::
 
     readback: ffa_engine is class BLOCK, 247.752 x 166.860 um
     readback: the routed die is 247.752 x 166.860 um
     readback: 236 signal pins in the abstract, 236 in the timing model
-    readback SS: worst setup 378.8 ps (s_axis_tvalid), worst hold 160.1 ps (m_axis_tdata[50]), on the chip's paths through the engine's pins
-    readback FF: worst setup 645.7 ps (m_axis_tready), worst hold 89.4 ps (m_axis_tdata[50]), on the chip's paths through the engine's pins
+    readback SS: worst setup 424.5 ps (s_axis_tvalid), worst hold 161.9 ps (scan_in[4]), on the chip's paths through the engine's pins
+    readback FF: worst setup 661.1 ps (m_axis_tready), worst hold 86.6 ps (scan_in[3]), on the chip's paths through the engine's pins
 
 Every pin of the abstract is in the model with the same direction, and the outline equals the routed die. ``scan_en`` and ``scan_mode`` have no path at either corner, because the model is written in functional mode with both held at 0, and ``rst_n`` has no hold path, because its hold is a false path. Every stream pin is timed both ways. The pins lie on the edges that the integration notes give: 132 on the west edge, 68 on the east, 36 on the south.
 
@@ -72,6 +72,29 @@ With one pin taken out of a copy of the abstract, the read-back failed as it mus
 
 OpenROAD's link took the top without a warning in that case, so only the comparison found it.
 
+A first read-back kept the ``BUFx4_ASAP7_75t_R`` driver of the engine's constraints on the clock port. Behind 200 chip flops it slowed the clock edge at the engine's pin, and worst setup at SS read 378.8 ps instead of 424.5 ps. A trial with the clock propagated on the placed wires gave nonsense (2.1 ns of clock slew at some chip flops), because the top has no tree.
+
+Models against flat timing
+--------------------------
+
+The same top was timed without wires of its own and with the clock propagated, so each run counts the engine's insertion delay: once with the models, once flat with the engine's hand-off netlist and sign-off's parasitics (``make handoff-flat``, 9 minutes). The flat run gives the engine's cells and wires the derates of its constraints, and both give the chip flops the cells' 5%. Model less flat, per pin, where a positive figure means the model is the more optimistic:
+
+========================================  ==================  ==================  ==================  ==================
+Pins                                      Setup, SS           Hold, SS            Setup, FF           Hold, FF
+========================================  ==================  ==================  ==================  ==================
+``s_axis_*`` inputs (131)                 -4.2 to +1.4 ps     -17.7 to +0.7 ps    +0.4 to +2.9 ps     -11.3 to -2.2 ps
+``m_axis_tready``                         +0.3 ps             -1.5 ps             +2.6 ps             -3.2 ps
+``m_axis_*`` outputs, ``s_axis_tready``   +17.9 to +26.7 ps   +27.8 to +35.1 ps   +7.9 to +13.9 ps    +17.3 to +22.0 ps
+``scan_in`` (16)                          -32.9 to +3.8 ps    -4.4 to +27.2 ps    -16.1 to +3.8 ps    -4.6 to +14.7 ps
+``scan_out`` (16)                         +19.6 to +27.7 ps   +28.8 to +37.9 ps   +8.4 to +13.2 ps    +18.1 to +22.7 ps
+========================================  ==================  ==================  ==================  ==================
+
+The checks at the inputs agree within a few ps, but every clock-to-output arc of the model is optimistic both ways, by about 5% of the path at SS, which is the size of the derates that the arcs seem to leave out. The cause was not traced. Integration should keep 28 ps of setup and 38 ps of hold on the chip's paths from the engine's outputs at SS (14 and 23 ps at FF), or time them flat.
+
+Without a balancing tree these runs also show what the insertion delay costs. With the chip flops clocked at the engine's ``clk`` pin, hold into the engine misses at SS by up to 122 ps on ``s_axis_*`` (120 ps flat) and 103 ps on ``m_axis_tready`` (101 ps flat), and by up to 248 ps flat on ``scan_in``. The chip's tree must deliver the engine's ``clk`` early by about its insertion delay.
+
+The flat run needs ``link_design -hier``, which OpenROAD marks as in development (ORD-0011), and leaves the engine's port nets without parasitics, since the top has no wires.
+
 What failed or went unchecked
 -----------------------------
 
@@ -79,6 +102,7 @@ What failed or went unchecked
 * No whole sign-off run of A0's build existed, so ``reports/signoff/report.json`` is missing and ``make handoff`` stops at A0 with the report check's refusal. B0 has no build yet, so its hand-off was not made.
 * Sixteen scan inputs lie at the die's south corners (``scan_in[0..5]`` and ``scan_in[10..15]`` at x 0.7 to 6.0 um, ``scan_in[6..9]`` at x 245.5 to 247.0 um), not at the foot of the two channels nearest the centre, where the specification's floorplan section places the south pins. The hand-off reports them as they are.
 * The router's limit report of the hand-off counts 136 data pins over 120 ps at SS, and sign-off's electrical check 506 on the same DEF. The difference was not traced.
-* The chip top was not routed, so the pins' access from chip wires and the M8 and M9 gaps were not tried. The model's timing was not compared with flat timing of the chip and the engine's netlist.
+* The chip top was not routed, so the pins' access from chip wires and the M8 and M9 gaps were not tried. The flat comparison used no top wires and no chip tree.
+* The models' clock-to-output arcs are optimistic against flat timing by up to 28 ps (setup) and 38 ps (hold) at SS. The cause in the model writer was not traced, and the models were not corrected.
 * The model's area (22,952 um2) is the engine's cell area, not its outline.
 * No timing model of the shift mode was written.
