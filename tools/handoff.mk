@@ -15,12 +15,14 @@ B0_SIGNOFF ?= build/signoff/ffa_engine_b0
 B0_SDC_DIR ?= $(B0_BUILD)/constraints
 B0_CONFIG ?= signoff/ffa_engine_b0.toml
 
+# A level's SIGNOFF_ARGS, such as -D layout=NAME, go to sign-off's parasitics run of its DEF.
 LEVEL ?= A0
 LEVEL_BUILD = $($(LEVEL)_BUILD)
 LEVEL_STAGE = $($(LEVEL)_STAGE)
 LEVEL_SIGNOFF = $($(LEVEL)_SIGNOFF)
 LEVEL_SDC_DIR = $($(LEVEL)_SDC_DIR)
 LEVEL_CONFIG = $($(LEVEL)_CONFIG)
+LEVEL_SIGNOFF_ARGS = $($(LEVEL)_SIGNOFF_ARGS)
 HANDOFF_DIR = build/handoff/$(LEVEL)
 HANDOFF_THREADS ?= 3
 HANDOFF_MODES := func shift
@@ -98,11 +100,11 @@ HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(H)/ffa_engine_$(corner).sp
 PARASITICS_RUN = $(H)/work/signoff
 
 $(H)/sums/parasitics.sum: $(H)/ffa_engine.def $(LEVEL_CONFIG) FORCE
-	$(call handoff_sums,$(LEVEL_CONFIG))
+	$(call handoff_sums,$(LEVEL_CONFIG) $(LEVEL_SIGNOFF_ARGS))
 
 $(HANDOFF_SPEF) &: $(H)/sums/parasitics.sum handoff/signoff_run.py
 	start=$$(date +%s); \
-	signoff run $(LEVEL_CONFIG) --only parasitics -j $(HANDOFF_THREADS) --out $(PARASITICS_RUN) \
+	signoff run $(LEVEL_CONFIG) $(LEVEL_SIGNOFF_ARGS) --only parasitics -j $(HANDOFF_THREADS) --out $(PARASITICS_RUN) \
 	  > $(H)/logs/parasitics.log 2>&1; \
 	echo "parasitics $$(( $$(date +%s) - start )) s" >> $(H)/logs/times.txt
 	python3 handoff/signoff_run.py --report $(PARASITICS_RUN)/report.json --def $(H)/ffa_engine.def \
