@@ -153,13 +153,13 @@ The 16 ``fakeram_256x64`` macros have a typical-only timing model, used at every
 Hand-off views
 --------------
 
-``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0). A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back and the report each refusing a bad input. From A0's routed build, a hand-off from an empty folder took 25 minutes on 3 threads, on a machine shared with other runs: 16 in sign-off's parasitics group, 7 in the workload simulation and power analysis, and about 2 in the rest. The flat timing of the read-back top, added to the hand-off after that run, takes 9 minutes more.
+``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0), and ``A0_SIGNOFF_ARGS`` passes the configuration's variables to sign-off's parasitics run. A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back and the report each refusing a bad input. From A0's routed build, a hand-off from an empty folder took 25 minutes on 3 threads, on a machine shared with other runs: 16 in sign-off's parasitics group, 7 in the workload simulation and power analysis, and about 2 in the rest. The flat timing of the read-back top, added to the hand-off after that run, takes 9 minutes more.
 
 ==========================  ==================================================================================
 File                        Content
 ==========================  ==================================================================================
 ``ffa_engine.odb``, .def    the routed database and its DEF, as routed
-``ffa_engine.gds``          the merged layout, macros included, as judged by sign-off
+``ffa_engine.gds``          the merged layout; the kit ships no layout of the macros, which stay empty cells
 ``ffa_engine.lef``          outline, pins, supply pins on M9, and obstructions as described in Pins
 ``ffa_engine_SS.lib``,      timing models at the slow and fast corners, functional mode, each written with only
 ``ffa_engine_FF.lib``       its corner loaded and without driving cells on the inputs
