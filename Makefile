@@ -163,3 +163,8 @@ handoff:
 	@for level in $(HANDOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; \
 	done
+
+# the B0 hold and slew ECO, on a copy of A0's routed design
+include tools/eco.mk
+.PHONY: b0
+b0: $(B0_DIR)/ffa_engine.gds
