@@ -45,9 +45,10 @@ comma := ,
 space := $(subst ,, )
 
 # pictures are drawn by the open tools from DEF
-picture_command = QT_QPA_PLATFORM=offscreen VT_TAGS="$(VT_TAGS)" DEF_FILE=$(BUILD_DIR)/place.def \
-  IMAGE_FILE=$(BUILD_DIR)/reports/place.png openroad -no_splash -exit flow/picture.tcl \
-  > $(BUILD_DIR)/logs/picture.log 2>&1
+# $(call picture_command,KIND) draws the floorplan or the routing of the repaired design
+picture_command = QT_QPA_PLATFORM=offscreen VT_TAGS="$(VT_TAGS)" DEF_FILE=$(BUILD_DIR)/final.def PICTURE_KIND=$(1) \
+  IMAGE_FILE=$(BUILD_DIR)/reports/$(1).png openroad -no_splash -exit flow/picture.tcl \
+  > $(BUILD_DIR)/logs/picture_$(1).log 2>&1
 
 # placed-design checks, one session a mode: unmatched constraints, unconstrained endpoints, macros, supplies
 placed_check = CHECK_MODE=$(1) VT_TAGS="$(VT_TAGS)" RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(BUILD_DIR)/reports $(2) \
