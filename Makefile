@@ -110,8 +110,8 @@ units: $(BUILD_DIR)/sums/synth.sum
 	cat $(BUILD_DIR)/reports/units.txt
 
 # views and checks of the placed design
-picture: $(BUILD_DIR)/place.odb
-	$(picture_command)
+picture: $(BUILD_DIR)/final.odb
+	$(call picture_command,floorplan) && $(call picture_command,routing)
 
 check: $(BUILD_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --netlist $(BUILD_DIR)/synth/ffa_engine.v
