@@ -155,6 +155,9 @@ function:
 # checks of the laid-out design and the simulations
 include tools/checks.mk tools/sim.mk
 
+# proofs that the surviving mutants change no output of their units
+include tools/proofs.mk
+
 # hand-off views of each level, one level after the other
 include tools/handoff.mk
 HANDOFF_LEVELS ?= A0 B0
