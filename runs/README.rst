@@ -86,3 +86,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 
      - 
      - `handoff.rst <handoff.rst>`_
+   * - mutant check, survivor proofs
+     - d9fd10d
+     - function checks (design, bench, coverage, mutants)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `mutants.rst <mutants.rst>`_
