@@ -3,7 +3,7 @@
 # of their own, so that an ECO level only sets its folders.
 
 A0_BUILD ?= build/ffa_engine
-A0_STAGE ?= route
+A0_STAGE ?= final
 A0_SIGNOFF ?= build/signoff/ffa_engine
 A0_SDC_DIR ?= constraints
 A0_CONFIG ?= signoff/ffa_engine.toml
