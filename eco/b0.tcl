@@ -13,6 +13,7 @@ set move_limit 2
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set slew_buffer BUFx6f_ASAP7_75t_R
 set buffer_slew 40.0
+set split_fanout 8
 
 # the three corners that sign-off times, each with its own parasitics
 set corners {slow SS typical TT fast FF}
@@ -43,6 +44,12 @@ proc read_parasitics {} {
   }
 }
 read_parasitics
+
+# Sign-off judges slew with the test pins free, so the scan enable's tree counts too: slew is read and
+# repaired without the mode's case analysis, timing with it.
+set test_ports [get_ports {scan_en scan_mode}]
+proc free_test_pins {} { unset_case_analysis $::test_ports }
+proc hold_test_pins {} { set_case_analysis 0 $::test_ports }
 
 # pins over their slew limit at one corner, as {pin slew limit}
 proc slew_violators {corner} {
@@ -75,6 +82,12 @@ proc census {stage} {
   }
   lappend lines [format "%s: %d cells, %.1f um2" $stage $cells $cell_area]
   lappend lines [format "%-8s %-7s %9s %9s %9s %9s %9s %9s" stage corner setup_ps hold_ps hold_ends data_over data_worst clock_over]
+  set timing [dict create]
+  dict for {corner process} $corners {
+    dict set timing $corner [list [worst_slack -max -scene $corner] [worst_slack -min -scene $corner] \
+      [llength [hold_ends $corner 0.0]]]
+  }
+  free_test_pins
   dict for {corner process} $corners {
     set data {}
     set clock {}
@@ -83,9 +96,10 @@ proc census {stage} {
       if {$limit < $data_slew_limit} { lappend clock $slew } else { lappend data $slew }
     }
     set worst [expr {[llength $data] ? [tcl::mathfunc::max {*}$data] : 0.0}]
-    lappend lines [format "%-8s %-7s %9.1f %9.1f %9d %9d %9.1f %9d" $stage $process [worst_slack -max -scene $corner] \
-      [worst_slack -min -scene $corner] [llength [hold_ends $corner 0.0]] [llength $data] $worst [llength $clock]]
+    lappend lines [format "%-8s %-7s %9.1f %9.1f %9d %9d %9.1f %9d" $stage $process {*}[dict get $timing $corner] \
+      [llength $data] $worst [llength $clock]]
   }
+  hold_test_pins
   set file [open $reports/b0_counts.txt a]
   puts $file [join $lines "\n"]
   close $file
@@ -336,6 +350,7 @@ global_route -start_incremental
 
 # transition: nets over the data limit at any corner, by their driver, with their routed paths taken
 # before any edit removes the wires
+free_test_pins
 set driven [dict create]
 dict for {corner process} $corners {
   foreach entry [slew_violators $corner] {
@@ -445,9 +460,23 @@ foreach net $to_buffer {
   set setup_before [get_property [sta_pin $driver] slack_max]
   set driver_slew [get_property [sta_pin $driver] slew_max]
   set places {}
-  if {$driver_slew > $slew_aim || ![llength $loads]} {
-    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    set places [list [lrange [$driver getAvgXY] 1 2]]
+  set groups {}
+  set all [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {($driver_slew > $slew_aim || ![llength $loads]) && [llength $all] >= $split_fanout} {
+    # too many loads for any driver: they are split along the net's longer side, a buffer for each share
+    set shares [expr {min(4, int(ceil($driver_slew / $slew_aim)) + 1)}]
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+    set ordered [lmap entry [lsort -integer -index 0 [lmap iterm $all { list [lindex [$iterm getAvgXY] $axis] $iterm }]] {
+      lindex $entry 1
+    }]
+    set size [expr {int(ceil(double([llength $ordered]) / $shares))}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+      lappend groups [lrange $ordered $first [expr {$first + $size - 1}]]
+    }
+  } elseif {$driver_slew > $slew_aim || ![llength $loads]} {
+    lappend groups $all
+    lappend places [lrange [$driver getAvgXY] 1 2]
   } elseif {[dict exists $paths $name] && [llength [dict get $paths $name]] > 1} {
     set path [dict get $paths $name]
     set segments [expr {min(4, int(ceil(sqrt(($before - $buffer_slew) / ($slew_aim - $buffer_slew)))))}]
@@ -455,8 +484,31 @@ foreach net $to_buffer {
       set place [free_point $path [expr {[path_length $path] * $part / $segments}]]
       if {$place ne ""} { lappend places $place }
     }
+    if {[llength $places]} { lappend groups $loads }
   }
-  if {![llength $places] || ![llength $loads]} continue
+
+  # each share of loads gets its buffer by them
+  if {[llength $groups] > 1} {
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set place [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+      set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins [lmap iterm $group { sta_pin $iterm }] \
+        -location [lmap value $place { microns $value }] -buffer_name slew_b0 -net_name slew_b0_net]
+      set inst [sta::sta_to_db_inst $buffer]
+      dict set buffered [$inst getName] $place
+      dict set changed [$inst getName] added
+      record split [$inst getName] "" $slew_buffer $name $before 0 $setup_before 0 [master_area $slew_buffer]
+    }
+    continue
+  }
+  if {![llength $places] || ![llength $groups]} continue
+  set loads [lindex $groups 0]
 
   # the buffer nearest the loads first, then each one ahead of it
   set pins [lmap iterm $loads { sta_pin $iterm }]
@@ -493,6 +545,7 @@ dict for {name place} $buffered {
     [expr {[master_area [[$inst getMaster] getName]] - [master_area $original]}]
 }
 legalize $buffered
+hold_test_pins
 flush $fixes
 census slew
 
