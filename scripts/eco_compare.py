@@ -58,7 +58,8 @@ def compare(start_path, final_path, share_limit, move_limit):
             moves[name] = distance
 
     faults = []
-    share = 100.0 * (len(added) + len(resized)) / len(logic)
+    placed = sum(1 for name in logic if not start[name][0].startswith("fakeram"))
+    share = 100.0 * (len(added) + len(resized)) / placed
     if share > share_limit:
         faults.append(f"added and resized cells are {share:.2f}% of the start's, over {share_limit}%")
     largest = max(moves.items(), key=lambda item: item[1], default=("none", 0.0))
@@ -82,7 +83,7 @@ def compare(start_path, final_path, share_limit, move_limit):
         faults.append("the start has no registers or no macros, so nothing frozen was compared")
 
     print(f"compare: {start_path} -> {final_path}")
-    print(f"compare: {len(logic)} cells at the start, {len(final_logic)} at the end, without taps and fill")
+    print(f"compare: {placed} standard cells at the start, without taps and fill, and {len(final_logic) - len(logic)} more at the end")
     print(f"compare: {frozen['register']} registers and clock gates, {frozen['clock tree']} other clock-tree cells "
           f"and {frozen['macro']} macros held to master and place")
     print(f"{'figure':<28} {'value':>10}")
