@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/stage.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set spef_dir $::env(SPEF_DIR)
@@ -651,26 +652,19 @@ dict for {name net} $rerouted {
 }
 puts "b0: [dict size $changed] cells changed, [dict size $rerouted] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports/b0_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
 
-# fill as in the route stage, then the supplies of the new cells
-set fillers [lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]
-filler_placement [concat {*}$fillers]
-check_placement -verbose
-global_connect
+# routing, antennas, fill and the written database as in A0's repair stage
+set_route_options $reports
+route_in_detail
+repair_routed_antennas
+fill_and_connect
+write_routed final
 
-write_db $results/route.odb
-write_def $results/route.def
-write_verilog -remove_cells [concat {*}$fillers $tap_master] $results/route.v
-
-# the ECO's own extraction, for the counts after it and the power check
+# the ECO's own extraction, with the flow's via resistance, for the counts after it and the power check
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/route.spef
-dict for {corner process} $corners {
-  read_spef -corner $corner $results/route.spef
-}
+extract_routed $results/final.spef
+read_spef -corner typical $results/final.spef
 census routed
 
 # what is left over a limit after routing, for the run record
