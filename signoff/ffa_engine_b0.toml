@@ -11,7 +11,7 @@ eco = "b0"
 
 [files]
 synth = "build/$eco/start/synth/ffa_engine.v"
-def = "build/$eco/route.def"
+def = "build/$eco/final.def"
 gds = "build/$eco/ffa_engine.gds"
 
 # A0's constraints with the reliability review's hold uncertainty and data transition, patched by make
@@ -64,7 +64,7 @@ to_ns = "busy_end_ns"
 
 # The ECO starts from A0's routed design, as the DEF that the route stage wrote beside its database.
 [frozen]
-start = "build/$eco/start/route.def"
+start = "build/$eco/start/final.def"
 keep = ["clock_tree", "logic", "ports", "pins", "pin_order", "outline"]
 reason = "netlist is left out because the ECO adds delay cells and slew buffers and resizes drivers; placement because new and resized cells are legalized, each within 2 um (the project's comparison of the two DEFs holds that bound); base_layers because those cells change the cells and the first metal layers under them"
 
