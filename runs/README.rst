@@ -96,3 +96,23 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 
      - 
      - `mutants.rst <mutants.rst>`_
+   * - B0 hold and slew ECO on A0's routed database, two rounds
+     - 953bd78, 224d34e (A0 of ea83ade)
+     - ECO route and GDS, sign-off slack, electrical, clocks, frozen
+     - +18.1 (sign-off, SS)
+     - 0
+     - +7.6 (FF, 10 ps uncertainty)
+     - 
+     - 0 router markers
+     - 94,504 cells, 11,999 um2
+     - `b0_eco.rst <b0_eco.rst>`_
+   * - B0 ECO on A0's repaired database
+     - 3617cb8, c6f3819 (A0 of 5b6855f)
+     - first round, detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 677 router markers
+     - 
+     - `b0_eco.rst <b0_eco.rst>`_
