@@ -17,7 +17,7 @@ Each round finds the nets over 90 ps at any corner with the test pins free of th
 Trial on A0's routed database
 -----------------------------
 
-The first trial started from an A0 routed database of commit ea83ade, built while the clock-tree stage had changes not yet committed, so it is named by its sums (``route.odb`` sha256 a033667e..., ``route.def`` d8cdc1a5...). A0 had no repair stage then. The ECO ran in two rounds, with the stage of commit 953bd78 and the command lines of 224d34e, which routed on M1 to M7 as the route stage then did. Its build is kept in ``build/b0_route``. Sign-off's parasitics of A0 came from ``signoff run signoff/ffa_engine.toml --only slack,electrical`` on that DEF (19 minutes), whose figures equal the whole run in the Whole sign-off runs record: setup +17.8 ps at SS, hold +12.5 ps at FF, and 506 data pins over 120 ps at SS.
+The first trial started from an A0 routed database of commit ea83ade, built while the clock-tree stage had changes not yet committed, so it is named by its sums (``route.odb`` sha256 a033667e..., ``route.def`` d8cdc1a5...). A0 had no repair stage then. The ECO ran in two rounds, with the stage of commit 953bd78 and the command lines of 224d34e, which routed on M1 to M7 as the route stage then did. Its build is kept in ``build/b0/trial_routed``. Sign-off's parasitics of A0 came from ``signoff run signoff/ffa_engine.toml --only slack,electrical`` on that DEF (19 minutes), whose figures equal the whole run in the Whole sign-off runs record: setup +17.8 ps at SS, hold +12.5 ps at FF, and 506 data pins over 120 ps at SS.
 
 Counts from the ECO's own log, SS corner, on sign-off's parasitics of A0 at the start and on the ECO's extraction after each route:
 
@@ -29,7 +29,7 @@ after round 1            +12.4       +23.5       275              147.0
 after round 2            +12.1       +23.5       31               142.2
 =======================  ==========  ==========  ===============  ==========
 
-The ECO's extraction then left out the via resistances that sign-off sets, so it read setup about 6 ps worse and more slew misses than sign-off does. Round 1 kept 272 larger drivers and gave 16 back, added 228 buffers and no delay cell (346 s). Round 2 kept 194 larger drivers, gave 10 back and added 26 buffers (261 s). The GDS took 239 s. A third round on the same start, run apart in ``build/b0_r3``, took the ECO's count from 31 to 8 pins (worst 131.3 ps) with 23 more cells; sign-off did not judge it.
+The ECO's extraction then left out the via resistances that sign-off sets, so it read setup about 6 ps worse and more slew misses than sign-off does. Round 1 kept 272 larger drivers and gave 16 back, added 228 buffers and no delay cell (346 s). Round 2 kept 194 larger drivers, gave 10 back and added 26 buffers (261 s). The GDS took 239 s. A third round on the same start, run apart in ``build/b0/trial_routed_three``, took the ECO's count from 31 to 8 pins (worst 131.3 ps) with 23 more cells; sign-off did not judge it.
 
 B0 was judged by ``signoff run signoff/ffa_engine_b0.toml --only slack,electrical,clocks,frozen,placement,goals -j 4`` (30 minutes), with the configuration of commit 27e467c. The A0 column under B0's limits comes from the ECO's first census on sign-off's parasitics, since no sign-off run was made on A0 with the patched constraints.
 
