@@ -77,7 +77,7 @@ The first round resized 54 drivers and added 14 buffers, and its census on estim
 What is left open
 -----------------
 
-- The ECO does not yet route clean on A0's repaired database. Two trials outside the committed stage narrowed it down. With every edit left out (limits raised out of reach), the same session routed with no marker, so the markers come from the 68 changed cells and their 136 nets. Taking the wires off every signal net that a marker named and routing again made it worse (1,055, 4,384, 586 and 3,093 markers over four calls). Whether the markers lie where the new and larger cells' pins meet A0's M2 wires, which the route stage now draws over the cells, was not traced; that is the next step.
+- The ECO does not yet route clean on A0's repaired database. Two trials outside the committed stage narrowed it down. With every edit left out (limits raised out of reach), the same session routed with no marker, so the markers come from the 68 changed cells and their 136 nets. With the 54 larger drivers alone and no buffer, the three calls still left 929, 707 and 521 markers, so resizing in place is enough to cause them. Taking the wires off every signal net that a marker named and routing again made it worse (1,055, 4,384, 586 and 3,093 markers over four calls). Whether the markers lie where the new and larger cells' pins meet A0's M2 wires, which the route stage now draws over the cells, was not traced; that is the next step.
 - On the routed-database trial, sign-off still found 19 pins over 90 ps at SS, 7 at TT and 5 at FF, the same in both modes. Two of them are the clock pins of ``u_buf_a.u_sram_7.enable_q`` and ``write_q`` (104 ps at SS), which electrical holds to the design's 90 ps. They hang on the frozen clock tree, whose leaf serving two channels also left 7 clock pins over 60 ps at TT (worst 91.9 ps). A0's new tree has none over 60 ps by the ECO's census. The other 17 are data pins at 90.4 to 137.1 ps, worst ``u_score.width[3].u_peak.best[2]$_DFFE_PP_/SI``, driven by registers or on nets that rerouted long again.
 - That trial routed on M1, which the route stage has since left because wires beside a cell's own pin broke the deck's V0.M1.AUX.3. Its DRC was not run.
 - The hold repair found nothing to do on either database. It ran only in a trial on a placed copy of an earlier A0 with the hold uncertainty raised to 22 ps, where it placed 569 delay cells and cleared every endpoint on estimated wires, so it is untried on routed data.
