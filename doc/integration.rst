@@ -3,24 +3,24 @@ Jember-FFA integration notes
 
 The engine ``ffa_engine`` is delivered as a flat hard block with one clock, one reset input, a 128-bit AXI4-Stream slave port for samples on its west edge, a 64-bit AXI4-Stream master port for candidates on its east edge, and 16 scan chains. The survey processor places 24 of them behind its dedispersion array. Port functions, beat layouts and registers are defined in the engine interface manual. These notes give what the chip needs around the block.
 
-Measured figures come from the hand-off of level A0 (``make handoff-level LEVEL=A0``, see Hand-off views) on the routed build of commit ea83ade, recorded in the hand-off's run record, unless a figure names another run. A figure marked *not yet measured* has no run behind it.
+Measured figures come from the hand-off of level A0 (``make handoff-level LEVEL=A0``, see Hand-off views) on the repaired build of commit 5b6855f (its final database), recorded in the hand-off's run record, unless a figure names another run. A figure marked *not yet measured* has no run behind it.
 
 Clock
 -----
 
 ``clk`` is the only clock. It runs at 943 ps (1.06 GHz) in functional mode and at 10 ns in scan shift. The engine's clock tree starts at the ``clk`` pin. Root clock gates inside the block stop most of the logic when no block is in flight, and the block's load on the chip supply changes with the traffic. ``clk`` must keep running while the engine idles and while ``rst_n`` is low.
 
-The insertion delay from the ``clk`` pin is given by the timing models as their clock-tree arcs. The chip's tree must deliver the engine's ``clk`` early by about this delay against the chip's own registers. Without that, hold into the engine misses at SS by up to 122 ps on ``s_axis_*`` and 103 ps on ``m_axis_tready`` (read-back top with both clocked together, in the hand-off's run record).
+The insertion delay from the ``clk`` pin is given by the timing models as their clock-tree arcs. The chip's tree must deliver the engine's ``clk`` early by about this delay against the chip's own registers. Without that, hold into the engine misses at SS by up to 123 ps on ``s_axis_*`` and 55 ps on ``m_axis_tready`` (read-back top with both clocked together, in the hand-off's run record).
 
 =============================================  ==============  ==============
 Insertion delay, rising edge (A0)              SS              FF
 =============================================  ==============  ==============
-model, shortest branch (min_clock_tree_path)   244 to 250 ps   144 to 149 ps
-model, longest branch (max_clock_tree_path)    355 to 361 ps   215 to 219 ps
-register the port budgets count from           329 ps          189 ps
+model, shortest branch (min_clock_tree_path)   214 to 220 ps   122 to 126 ps
+model, longest branch (max_clock_tree_path)    303 to 309 ps   181 to 185 ps
+register the port budgets count from           304 ps          176 ps
 =============================================  ==============  ==============
 
-The model figures are for an input transition of 0 to 20 ps at ``clk``. The last row is the mean of the early and late arrival at the register nearest the mean arrival of all registers, which the hand-off constraints name as their reference pin. Sign-off's mean register latency on the same DEF is 328.7 ps at SS and 189.4 ps at FF. The shortest branch leads to the macros, whose clock is built about 60 ps early to meet their hold requirement.
+The model figures are for an input transition of 0 to 20 ps at ``clk``. The last row is the mean of the early and late arrival at the register nearest the mean arrival of all registers, which the hand-off constraints name as their reference pin. The shortest branch leads to the macros, whose clock is built about 60 ps early to meet their hold requirement.
 
 Reset
 -----
@@ -67,18 +67,18 @@ The worst slack of the paths through each group of ports, in functional mode wit
 ====================  ====================  ====================
 Ports                 Setup at SS (A0)      Hold at FF (A0)
 ====================  ====================  ====================
-``s_axis_*`` inputs   +71.5 ps              +27.9 ps
-``s_axis_tready``     +111.4 ps             +79.1 ps
-``m_axis_*`` outputs  +71.5 ps              +59.6 ps
-``m_axis_tready``     +82.7 ps              +60.7 ps
-``scan_in``           +151.6 ps             +20.3 ps
-``scan_out``          +102.4 ps             +66.7 ps
-``rst_n``             +448.2 ps             no hold check
+``s_axis_*`` inputs   +101.1 ps             +23.8 ps
+``s_axis_tready``     +176.6 ps             +103.1 ps
+``m_axis_*`` outputs  +63.0 ps              +72.2 ps
+``m_axis_tready``     +74.3 ps              +83.3 ps
+``scan_in``           +149.5 ps             +7.7 ps
+``scan_out``          +93.7 ps              +97.4 ps
+``rst_n``             +385.4 ps             no hold check
 ====================  ====================  ====================
 
-Against flat timing of the engine's netlist (hand-off's run record), the models' checks at the stream inputs agree within 18 ps, the model being the more pessimistic where they differ. At ``scan_in`` the model is up to 27 ps optimistic for hold at SS. Every clock-to-output arc is optimistic, at SS by up to 28 ps for setup and 38 ps for hold, and at FF by up to 14 ps and 23 ps. The chip must keep these margins on the paths from the engine's outputs and into ``scan_in``, or time them flat.
+Against flat timing of the engine's netlist (hand-off's run record), the models' checks at the stream inputs agree within 18 ps, the model being the more pessimistic where they differ. At ``scan_in`` the model is up to 25 ps optimistic for hold at SS. Every clock-to-output arc is optimistic, at SS by up to 27 ps for setup and 39 ps for hold, and at FF by up to 15 ps and 24 ps. The chip must keep these margins on the paths from the engine's outputs and into ``scan_in``, or time them flat.
 
-Pin loads at SS, from the timing model, are at most 1.0 fF on ``s_axis_*``, 1.5 fF on ``m_axis_tready``, 2.9 fF on ``rst_n``, 3.9 fF on ``scan_en`` and ``scan_mode``, 8.0 fF on ``clk`` and 9.0 fF on ``scan_in`` (the chain inputs whose pins lie at the die's corners). Outputs are modelled up to 92 fF and 120 ps of transition.
+Pin loads at SS, from the timing model, are at most 0.9 fF on ``s_axis_*``, 1.9 fF on ``rst_n``, 2.6 fF on ``m_axis_tready``, 7.0 fF on ``scan_en``, 7.6 fF on ``clk``, 8.8 fF on ``scan_in`` and 10.5 fF on ``scan_mode`` (the chain inputs whose pins lie at the die's corners). Outputs are modelled up to 92 fF and 120 ps of transition.
 
 Pins
 ----
@@ -88,17 +88,18 @@ Every signal pin lies on the die edge, 0.024 um wide, on a pitch of 0.48 um with
 =======  ==============================================================  ======  =====  =====================
 Edge     Pins                                                            Count   Layer  Span
 =======  ==============================================================  ======  =====  =====================
-west     ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tready``,  132     M4     y 57.37 to 120.25
+west     ``s_axis_tdata[127:0]``, ``s_axis_tvalid``, ``s_axis_tready``,  132     M4     y 50.17 to 113.05
          ``s_axis_tuser``, ``s_axis_tlast``
-east     ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``,   68      M4     y 88.09 to 120.25
+east     ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``,   68      M4     y 79.93 to 112.09
          ``m_axis_tuser``, ``m_axis_tlast``
 south    ``scan_in[0..5]``, ``scan_in[10..15]``                          12      M5     x 0.73 to 6.01
-south    ``scan_out[15:0]``, ``scan_en``                                 17      M5     x 98.17 to 105.85
-south    ``clk``, ``rst_n``, ``scan_mode``                               3       M5     x 123.90, 125.87, 126.97
+south    ``scan_en``                                                     1       M5     x 84.25
+south    ``scan_out[15:0]``                                              16      M5     x 106.81 to 114.01
+south    ``scan_mode``, ``clk``, ``rst_n``                               3       M5     x 118.81, 123.90, 125.87
 south    ``scan_in[6..9]``                                               4       M5     x 245.53 to 246.97
 =======  ==============================================================  ======  =====  =====================
 
-The order within a group is the pin placer's, not the order of the bits. On the west edge it starts with ``s_axis_tvalid`` and ``s_axis_tready`` at the bottom, and on the east edge with ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tready`` and ``m_axis_tlast``. The position of every pin is in the LEF view and in the read-back's pin table (``reports/readback/SS.pins.txt`` of the hand-off). B0 keeps A0's pins.
+The order within a group is the pin placer's, not the order of the bits. On the west edge it starts at the bottom with ``s_axis_tdata[99]``, and on the east edge with ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast``. The position of every pin is in the LEF view and in the read-back's pin table (``reports/readback/SS.pins.txt`` of the hand-off). B0 keeps A0's pins.
 
 Signals inside the engine use M1 to M7, and the engine's supply mesh uses M8 (horizontal) and M9 (vertical) stripes 1.6 um wide, ``VDD`` and ``VSS`` alternating every 10.8 um, which leaves gaps of 9.2 um. The LEF view blocks M1 to M7 over the whole die except within 2 um of its edge, where it keeps the true shapes for access to the pins. Chip routing can cross the engine only on M8 and M9, between the mesh stripes.
 
@@ -110,14 +111,14 @@ The engine has one supply, ``VDD`` and ``VSS``, with its pins on M9 as part of i
 =========================================  =====================  ==============================================
 Figure (A0)                                Value                  Run
 =========================================  =====================  ==============================================
-static IR drop, ``VDD`` (estimate)         1.29% (9.03 mV)        sign-off's power and ir groups on the A0 DEF
-static IR drop, ``VSS`` (estimate)         1.05% (7.38 mV)        sign-off's power and ir groups on the A0 DEF
-power at full load (estimate)              131.9 mW               sign-off's power group, TT, workload
-standard-cell power, workload busy window  36.47 mW               hand-off power report, TT, extracted wires
-standard-cell power, idle window           3.02 mW (8.3%)         hand-off power report, TT, extracted wires
+static IR drop, ``VDD`` (estimate)         1.29% (9.03 mV)        sign-off's power and ir groups, earlier DEF
+static IR drop, ``VSS`` (estimate)         1.05% (7.38 mV)        sign-off's power and ir groups, earlier DEF
+power at full load (estimate)              131.9 mW               sign-off's power group, earlier DEF
+standard-cell power, workload busy window  35.35 mW               hand-off power report, TT, extracted wires
+standard-cell power, idle window           3.04 mW (8.6%)         hand-off power report, TT, extracted wires
 =========================================  =====================  ==============================================
 
-The drop was taken with ideal supplies on all of the engine's M9 pin stripes and 3 mW for each macro. Both worst points lie at macros of buffer B. The chip's budget of 3% per rail therefore leaves at most 1.71% on ``VDD`` and 1.95% on ``VSS`` for the chip grid up to the engine's pins. The idle figure is taken with the clocks running and no block in flight, and is held to at most 15% of the full-load figure. Sign-off's full-load figure includes 95.8 mW for the macros and the hand-off report 47.8 mW in the busy window. Both rest on the macros' model and are estimates.
+The drop and the full-load power were measured on the routed DEF of commit ea83ade, before the repair stage, and are not yet measured on the repaired A0. The drop was taken with ideal supplies on all of the engine's M9 pin stripes and 3 mW for each macro. Both worst points lie at macros of buffer B. The chip's budget of 3% per rail therefore leaves at most 1.71% on ``VDD`` and 1.95% on ``VSS`` for the chip grid up to the engine's pins. The idle figure is taken with the clocks running and no block in flight, and is held to at most 15% of the full-load figure. Sign-off's full-load figure includes 95.8 mW for the macros and the hand-off report 48.1 mW in the busy window. Both rest on the macros' model and are estimates.
 
 Scan
 ----
@@ -143,7 +144,7 @@ capture      0            1              10 ns      one functional edge between 
 
 ``scan_en`` also opens the root clock gates, and all chains shift on each edge. In test, ``rst_n`` acts directly as a reset and must be held high during shift. Capture at the shift clock is not a mode of the specification's limits and is not timed on its own. Its setup paths are the functional paths at ten times the period.
 
-The timing models are written in functional mode, where ``scan_en`` and ``scan_mode`` are held at 0, so they give no arcs for those two pins and time ``scan_in`` and ``scan_out`` at the functional clock. Shift timing at the chip must come from the hand-off's shift constraints and flat timing, or from the shift-mode reports (worst setup +1,525.7 ps at SS, hold +12.6 ps at FF).
+The timing models are written in functional mode, where ``scan_en`` and ``scan_mode`` are held at 0, so they give no arcs for those two pins and time ``scan_in`` and ``scan_out`` at the functional clock. Shift timing at the chip must come from the hand-off's shift constraints and flat timing, or from the shift-mode reports (worst setup +1,563.1 ps at SS, hold +7.7 ps at FF).
 
 Macro models
 ------------
@@ -153,7 +154,7 @@ The 16 ``fakeram_256x64`` macros have a typical-only timing model, used at every
 Hand-off views
 --------------
 
-``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0), and ``A0_SIGNOFF_ARGS`` passes the configuration's variables to sign-off's parasitics run. A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back and the report each refusing a bad input. From A0's routed build, a hand-off from an empty folder took 25 minutes on 3 threads, on a machine shared with other runs: 16 in sign-off's parasitics group, 7 in the workload simulation and power analysis, and about 2 in the rest. The flat timing of the read-back top, added to the hand-off after that run, takes 9 minutes more.
+``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0), and ``A0_SIGNOFF_ARGS`` passes the configuration's variables to sign-off's parasitics run. A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back and the report each refusing a bad input. From A0's repaired build, a hand-off from an empty folder took 35 minutes on 3 threads, on a machine shared with other runs: 18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top and about 2 in the rest.
 
 ==========================  ==================================================================================
 File                        Content
@@ -192,11 +193,11 @@ hold uncertainty                   5 ps                       10 ps
 data-net transition                120 ps                     90 ps
 clock tree                         built in the flow          frozen, as in A0
 instances changed from A0          none                       at most 3%
-setup at SS, func                  +17.7 ps                   not yet measured
-hold at FF, func                   +12.6 ps                   not yet measured
-data pins over the transition      506 at SS, 216 at FF       not yet measured
+setup at SS, func                  +33.8 ps                   not yet measured
+hold at FF, func                   +7.7 ps                    not yet measured
+data pins over the transition      none in the hand-off       not yet measured
 insertion delay, models            see Clock                  not yet measured
 static IR drop                     see Power                  not yet measured
 =================================  =========================  =================================
 
-The count of data pins over the transition is sign-off's electrical check on the A0 DEF. B0's figures will come from its own hand-off, once its build, its whole sign-off run and its constraints exist (by default ``build/b0``, ``build/signoff/ffa_engine_b0`` and ``build/b0/constraints``). The chip should time against B0's models when they exist, because its hold uncertainty is the larger.
+The count of data pins over the transition is the router's limit report of the hand-off, at SS, TT and FF; sign-off's electrical check of the repaired A0 was not read. B0's figures will come from its own hand-off, once its build, its whole sign-off run and its constraints exist (by default ``build/b0``, ``build/signoff/ffa_engine_b0`` and ``build/b0/constraints``). The chip should time against B0's models when they exist, because its hold uncertainty is the larger.
