@@ -116,3 +116,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 677 router markers
      - 
      - `b0_eco.rst <b0_eco.rst>`_
+   * - hand-off of the repaired A0, read-back and flat timing
+     - ac5dc62 (build of 5b6855f)
+     - hand-off views, read-back into a chip top, models against flat timing
+     - +33.8 (hand-off constraints, SS)
+     - 0
+     - +7.7 (FF)
+     - 
+     - 
+     - 
+     - `handoff.rst <handoff.rst>`_

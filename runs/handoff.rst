@@ -1,7 +1,30 @@
 Hand-off of A0 and its read-back
 ================================
 
-The hand-off views of A0 were built by ``make handoff-level LEVEL=A0`` at commit 6582248 from the routed build of commit ea83ade (``build/ffa_engine``, DEF sha256 d8cdc1a5…), on 3 threads, in 25 minutes from an empty folder (16 of them in sign-off's parasitics group, 7 in the workload simulation and power analysis). The flat timing of the read-back top was added after that run (commit 3774c10) and takes 9 minutes more. No whole sign-off run of that build existed, so ``A0_SIGNOFF`` was pointed at a run of sign-off's power and ir groups on the same DEF (``signoff run signoff/ffa_engine.toml --only power,ir``). The report check refused it, as it must, because that run is not whole. Every other view and report was built.
+The hand-off of A0 was built twice by ``make handoff-level LEVEL=A0`` on 3 threads. The first, at commit 6582248, read the routed database of commit ea83ade (``route.odb``, DEF sha256 d8cdc1a5…) and met the faults that the sections below describe. The second, at commit ac5dc62, read the repaired database of commit 5b6855f (``final.odb``), which A0's layout ends with since then, and took 35 minutes from an empty folder (18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top). Neither A0 build had a whole sign-off run when its hand-off was made, so ``A0_SIGNOFF`` was pointed at a run of sign-off's power and ir groups on the first DEF. The report check refused it both times, because that run is not whole, and for the second build also because it judged another DEF. Every other view and report was built.
+
+Repaired A0
+-----------
+
+======================================  ====================  ====================
+Figure                                  Routed (ea83ade)      Repaired (5b6855f)
+======================================  ====================  ====================
+setup, func SS                          +17.7 ps              +33.8 ps
+hold, func FF                           +12.6 ps              +7.7 ps (``scan_in``)
+setup, shift SS                         +1,525.7 ps           +1,563.1 ps
+data pins over 120 ps, router's report  136 at SS             none at SS, TT, FF
+model clock-tree arcs, SS, 0 ps         243.9 to 354.9 ps     214.4 to 303.2 ps
+model clock-tree arcs, FF, 0 ps         144.5 to 214.5 ps     122.0 to 180.9 ps
+model minimum period, SS / FF           925.3 / 537.8 ps      909.2 / 547.7 ps
+standard-cell power, busy / idle, TT    36.47 / 3.02 mW       35.35 / 3.04 mW (8.59%)
+read-back worst setup / hold, SS        424.5 / 161.9 ps      467.8 / 106.5 ps (``scan_in[6]``)
+read-back worst setup / hold, FF        661.1 / 86.6 ps       669.1 / 51.2 ps (``scan_in[6]``)
+LEF view                                0.14 MB               0.05 MB
+======================================  ====================  ====================
+
+The read-back of the repaired views again found 236 pins in both the abstract and the model, with the same directions, and an outline equal to the routed die. The scan report traced 11,061 flops in 16 chains of 691 and 692 and flushed them with no wrong bit. The flat timing of the read-back top gave the same picture as below: the models' checks at the stream inputs within 18 ps of flat timing, and every clock-to-output arc optimistic, at SS by up to 27.0 ps for setup and 38.6 ps for hold, at FF by up to 14.6 ps and 23.8 ps. The repaired A0's static IR drop was not measured, since no sign-off run of its power and ir groups was read.
+
+The sections below describe the first hand-off, on the routed database.
 
 Constraints and parasitics
 --------------------------
