@@ -654,7 +654,10 @@ puts "b0: [dict size $changed] cells changed, [dict size $rerouted] nets to rout
 global_route -end_incremental
 
 # routing, antennas, fill and the written database as in A0's repair stage
+# The detailed router weighs slew limits when it routes with timing, and under the 90 ps limit it
+# led hundreds of untouched nets anew and left over 500 markers; the changed nets route without it.
 set_route_options $reports
+lappend route_options -no_timing
 route_in_detail
 repair_routed_antennas
 fill_and_connect
