@@ -47,3 +47,22 @@ Fix
 - Soft placement blockages over the eight macro channels keep global placement out of them, and legalization can still put the port registers and their hold buffers there (952 cells in the channels after placement, against 19,018).
 - Extraction in the flow gives the cut layers the kit's via resistance (``extract_routed``), as sign-off does.
 - After detailed routing the route stage repairs on the extracted wires, aiming 20% under the limit, and routes the changed nets again, for up to five rounds until no pin is over its limit.
+
+Results
+-------
+
+===========================================  ==========================  ==========================
+Figure                                       Before (d31769a)            After (fe655cd)
+===========================================  ==========================  ==========================
+sign-off data pins over 120 ps, SS / TT / FF  506 / 364 / 216             0 / 0 / 0
+sign-off worst data transition, SS           300.9 ps                    under 120 ps
+flow's count over 120 ps, scan case lifted   136 (with sign-off's SPEF)  0 (after the repair stage)
+cells in the macro channels after placement  19,018                      952
+repair rounds after detailed routing         1                           5 in the route stage, then 4 and one sizing in the repair stage
+placed cells (sign-off)                      94,250                      91,085
+setup / hold, sign-off                       +17.8 / +12.5 ps            +33.8 / +7.0 ps
+===========================================  ==========================  ==========================
+
+The route stage's five rounds left 2 pins over the limit on the flow's own extraction, the repair stage's rounds left one (net49096, 122.6 ps, a BUFx3 whose 8.7 um net was routed 107 um), and sizing its driver up one step cleared it.
+
+For the B0 stepping, which holds data nets to 90 ps, the pins between 90 and 120 ps were counted on sign-off's parasitics of this A0 (the B0 ECO's first census, ``runs/b0_eco.rst``): 158 pins at SS, 1 at TT and 1 at FF, on 68 nets. The ECO fixed them with 54 larger drivers and 14 buffers, 68 instances against the budget of about 2,700 (3% of A0's cells), so A0's repair needs to aim no lower than its 20% margin. The flow's own extraction reads these transitions higher than sign-off does (948 pins over 90 ps at SS on the same database, with the scan case analysis lifted); it is conservative at 120 ps, where both count none, and the cause of the difference was not traced.

@@ -1,7 +1,7 @@
 Whole sign-off runs
 ===================
 
-Two whole runs of ``signoff run signoff/ffa_engine.toml`` were made, each on a routed GDS of the full-size design, with 4 and 3 cores.
+Three whole runs of ``signoff run signoff/ffa_engine.toml`` were made, each on a routed GDS of the full-size design, with 4, 3 and 4 cores.
 
 First routed design, 35% outline (commit 96626ce)
 --------------------------------------------------
@@ -57,3 +57,37 @@ coverage (lines / branches)     100% / 99.1%                100% / 99.1%
 Setup and hold now pass in both modes at every corner. The clock slew miss is new: the tree gave one leaf net to the port registers of two macros that stand in different channels of buffer A. The data slew misses doubled with the denser outline, on the same kind of net. The DRC marker has not yet been traced to its net. Power figures rest on the macros' typical-only model and are estimates, and the deck ran on a sample of the die's windows (85 of 425).
 
 Each failing item stands in ``signoff/pending`` with its cause and planned fix.
+
+Closed A0, 47% outline (commit fe655cd)
+---------------------------------------
+
+``make signoff`` at commit fe655cd, in the working checkout, with signoff/pending emptied (committed with this record) and the helper files of the B0 stepping present but not read by A0's build. The build folder was made by ``make gds finish`` from these commits in the same session (synthesis, floorplan, placement, tree, route, repair, finish and GDS), and its DEF equals byte for byte that of an earlier build of the same flow. The run used ``--record`` and wrote runs/signoff.csv.
+
+Verdict: ``SIGNOFF PASS ffa_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, in 85 minutes on 4 cores, most of it in the deck's 85 windows while other runs shared the machine.
+
+==============================  ==========================  ==========================
+Figure                          47% outline (d31769a)       closed A0 (fe655cd)
+==============================  ==========================  ==========================
+setup slack, func, SS           +17.8 ps                    +33.8 ps
+hold slack, func, FF            +12.5 ps                    +7.0 ps
+clock skew / port skew          62 / 31 ps                  30.0 / 9.4 ps
+clock latency, SS               not recorded                304.3 ps
+clock pin slew, TT              92.7 ps (fail)              35.7 ps
+data pins over 120 ps, SS       506 (fail)                  0
+DRC markers judged              1 (fail)                    0 (104,340 stock markers)
+static IR drop                  1.29%                       1.23% (8.6 mV)
+power, workload busy window     131.9 mW                    131.1 mW
+of which macros (estimate)      95.8 mW                     96.1 mW
+synthesized cells               50,210                      50,194
+placed cells                    94,250                      91,085
+utilization after routing       59.0%                       57.9%
+wire length                     1,286,924 um                1,242,464 um
+router violations               0                           0
+mutants caught (all / control)  93.3% / 90.0%               93.3% / 90.0%
+coverage (lines / branches)     100% / 99.1%                100% / 99.1%
+block cycles, workload run      2,088                       2,088
+==============================  ==========================  ==========================
+
+Every check that the run makes passed: lock, design, size, structure, crossings, equiv, placement, grid, lvs, macros, electrical, parasitics, slack (36 items, both modes, every corner), corners, bench, rtl, power, coverage, exceptions, constrained, clocks, sdc, ir, gatesim, routing, drc, mutants and goals. Power and IR figures rest on the macros' typical-only model and are estimates, and the deck ran on 85 of the die's 425 windows.
+
+The project's own checks ran on the same DEF (build identical byte for byte): ``make layout-checks layout-check-faults`` flushed all 16 scan chains (691 to 692 flops, 1,448 shift cycles at 10 ns) and gave an SLVT share of 13.98% of cells, a hold-buffer area of 0.89% of cell area and idle standard-cell power at 8.46% of full load; each fault run failed as it must. The floorplan check (``make check``) gave a starting utilization of 46.9%, a placed utilization of 55.5% and every pin on its side, and the four-state reset simulation passed in CI (9 of 9 steps in a fresh clone of commit 9300ccd, with an empty HOME).

@@ -1,0 +1,19 @@
+name,figure,value
+ffa_engine,bench_block_cycles,2088
+ffa_engine,bench_busy_end_ns,10340
+ffa_engine,bench_busy_start_ns,495
+ffa_engine,bench_idle_end_ns,15368
+ffa_engine,bench_idle_start_ns,12539
+ffa_engine,cell_area_um2,11492
+ffa_engine,core_area_um2,39567.4
+ffa_engine,die_area_um2,41339.9
+ffa_engine,excepted_endpoints,1456
+ffa_engine,exceptions,8
+ffa_engine,hold_slack_ns,0.006963
+ffa_engine,max_delays_ns,6.5658
+ffa_engine,period_ns,0.943
+ffa_engine,power_mw,131.11
+ffa_engine,setup_slack_ns,0.033774
+ffa_engine,synth_cells,50194
+ffa_engine,timed_endpoints,46805
+ffa_engine,wire_length_um,1.24246e+06

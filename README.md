@@ -2,34 +2,43 @@
 
 Jember-FFA is one fast-folding periodicity search engine of a pulsar survey processor. It takes blocks of 64 rows by 128 bins of dedispersed samples on a 128-bit AXI4-Stream port, folds each block into its 64 exact profiles with a six-stage butterfly transform held in two ping-pong buffers of eight 256x64 SRAM macros, scores every profile with wrapped boxcars of widths 1 to 32, and returns the 16 strongest candidates of each block on a 64-bit AXI4-Stream port. It is one flat block, `ffa_engine`, in ASAP7 at 1.06 GHz (943 ps).
 
-![routed layout, signal layers M3 to M7](runs/ffa_engine_route.png)
+![floorplan of the signed-off A0: die, macros with their orientation marks, placed cells, channel blockages](runs/ffa_engine_floorplan.png)
+
+The 16 macros stand in two rows along the north (buffer A) and south (buffer B) edges, in pairs that face each other across an 18.4 um channel (bank 0 mirrored, MY; bank 1 unmirrored, R0). The logic fills the band between the rows. The sample port enters on the west edge, the candidate port leaves on the east edge, and clk, rst_n and the scan ports are on the south edge. The routing and the pins are pictured in [runs/ffa_engine_route.png](runs/ffa_engine_route.png).
 
 ## Status
 
-The design is **not signed off**. It is complete at full size (16 lanes, 16 macros) and routed at the specification's 47% starting utilization with no router marker. The whole sign-off run on that routed design (`SIGNOFF FAIL`, 24 checks passed; drc, clocks, electrical and record failed) is recorded in [runs/signoff.rst](runs/signoff.rst), and every check it failed stands in [signoff/pending](signoff/pending). Setup and hold pass in both modes at every corner. Four mutants survive the bars, two of them new in the reworked scorer and not yet answered ([runs/mutants.rst](runs/mutants.rst)). The B0 hold and slew ECO has not been started.
+**A0 is signed off**: `make signoff` at commit `fe655cd` gave `SIGNOFF PASS ffa_engine: 28 passed` ([runs/signoff.rst](runs/signoff.rst)), with its figures recorded in [runs/signoff.csv](runs/signoff.csv), and the project's own checks pass on the same routed design. signoff/pending is empty for A0.
 
-**RTL freeze** is declared at commit `aab88f2`: LANES = 16, 50,210 synthesized cells (11,063 registers), die 247.75 x 166.86 um (41,340 um2, 1.48 : 1) from 47% starting utilization. Later RTL changes need a reason from a report, a review or a failing test.
+**B0 is not signed off.** The hold and slew ECO (`make b0`) runs on a copy of A0's routed database and passes the project's checks and the equivalence proof, and the sign-off groups run on it so far (placement, frozen) passed; its whole sign-off run has not been made, so it has no verdict ([runs/b0_eco.rst](runs/b0_eco.rst)). The hand-off views (`make handoff`) are built for A0 ([runs/handoff.rst](runs/handoff.rst)); release 1.0 has not been marked, because B0 is not signed off.
 
-Figures come from commit `aab88f2` (RTL) with the flow of commit `d31769a`, unless a row names another run.
+Also open: two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided; the other two are proved equivalent ([runs/mutants.rst](runs/mutants.rst)). The rate at LANES = 8 was last measured before the scorer rework.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained rate | at most 2,650 cycles a block | 2,088 cycles | bench `+test=workload` in the sign-off bench check |
-| Rate at LANES = 8 | listed miss if over 2,650 | 4,028 cycles (before the scorer rework) | `make -f tools/sim.mk sim-lanes8` |
-| Size | about 50,000 cells | 50,210 cells | `make synth` |
-| Starting utilization | 47% | 47% (58.6% after routing, with repair and hold buffers) | `make floorplan`, `make cell-stats` |
-| Outline | about 1.5 : 1 | die 247.75 x 166.86 um | `make floorplan` |
-| Setup at SS with OCV, 943 ps | slack at least 0 | +17.8 ps | `make signoff` |
-| Hold at FF, 5 ps uncertainty | slack at least 0 | +12.5 ps | `make signoff` |
-| Router markers, antennas | none | 0 and 0 | route stage |
-| Scan | 16 balanced chains | 16 chains of 691 to 692 flops, flushed with no wrong bit | `make scan-shift` on the routed DEF |
-| SLVT share | at most 32% of cells | 16.1% | `make cell-stats` on the routed DEF |
-| Hold-buffer area | under 10% of cell area | 0.74% | `make cell-stats` on the routed DEF |
-| Idle standard-cell power | at most 15% of full load | 8.2% (3.04 of 37.30 mW, typical corner, extracted parasitics) | `make idle-power` on the routed DEF and SPEF |
-| Data transition | 120 ps | **open**: 506 pins over at SS, worst 301 ps | `make signoff` |
-| Clock transition | 60 ps | **open**: 7 clock pins over at TT, worst 92.7 ps | `make signoff` |
-| Static IR drop | 3% per rail with 3 mW a macro | 1.29% (workload power; the macros' figure is an estimate) | `make signoff` |
-| DRC, LVS | no marker beyond a stock block's; clean | DRC **open**: 1 marker (V0.M1.AUX.3); LVS clean | `make signoff` |
+**RTL freeze** is at commit `aab88f2`: LANES = 16, 50,194 synthesized cells against the statement of work's estimate of about 50,000 and the specification's ceiling of 100,000, 11,063 registers, die 247.75 x 166.86 um (41,340 um2), which the specification now fixes as its outline goal.
+
+Figures below come from the whole sign-off run of `make signoff` at commit `fe655cd` (A0) unless a row names another run. The B0 column is filled where a B0 run measured the figure.
+
+| Target | Specification | A0 | B0 | Run |
+|---|---|---|---|---|
+| Sustained rate | at most 2,650 cycles a block | 2,088 cycles | same RTL | bench `+test=workload` in sign-off |
+| Rate at LANES = 8 | listed miss if over 2,650 | 4,028 cycles (before the scorer rework) | | `make -f tools/sim.mk sim-lanes8` |
+| Size | about 50,000 cells, at most 100,000 | 50,194 synthesized, 91,085 placed | 91,099 placed | sign-off size; `make b0-checks` |
+| Outline | die at most 41,350 um2 | 247.75 x 166.86 um, 41,340 um2 | frozen | sign-off goals |
+| Starting utilization | 47% | 46.9% (57.9% after routing) | | `make check`, sign-off |
+| Setup at SS with OCV, 943 ps | slack at least 0 | +33.8 ps | see B0 record | sign-off slack |
+| Hold at FF | slack at least 0 (5 ps A0, 10 ps B0 uncertainty) | +7.0 ps | see B0 record | sign-off slack |
+| Data transition | 120 ps (A0), 90 ps (B0) | 0 pins over | see B0 record | sign-off electrical |
+| Clock transition | 60 ps | 35.7 ps at TT | tree frozen | sign-off clocks |
+| Clock skew | | 30.0 ps (latency 304 ps at SS) | tree frozen | sign-off clocks |
+| Static IR drop | 3% per rail with 3 mW a macro | 1.23% (estimate: macros' typical-only model) | | sign-off ir |
+| Power, workload | | 131.1 mW, of which macros 96.1 mW (estimate) | | sign-off power |
+| DRC, LVS | no marker beyond a stock block's; clean | 0 markers (85 of 425 windows); LVS clean | not run | sign-off drc, lvs |
+| Scan | 16 balanced chains | 16 chains of 691 to 692 flops, flushed | registers frozen | `make scan-shift` on the routed DEF |
+| SLVT share | at most 32% of cells | 13.98% | 13.97% | `make cell-stats`, `make b0-checks` |
+| Hold-buffer area | under 10% of cell area | 0.89% | 0.89% | `make cell-stats`, `make b0-checks` |
+| Idle standard-cell power | at most 15% of full load | 8.46% | 8.46% | `make idle-power`, `make b0-checks` |
+| ECO share and moves | at most 3% of instances, 2 um | | 0.075% (14 added, 54 resized), 1.08 um | `make b0-checks` |
+| ECO equivalence | B0 equal to A0 | | proved, register by register | `make b0-equiv` |
 
 ## Building and testing
 
@@ -39,7 +48,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placed-design checks (constraints that match nothing, unconstrained endpoints, macros, supplies) and their fault run, equivalence of the netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check and its fault run, and the four-state reset simulation. It ends with a count of passed and failed steps.
 
-`make signoff` rebuilds the design from a clean checkout through clock tree, routing, extraction and GDS and runs the whole sign-off; it runs outside CI and takes about an hour on 4 cores. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `picture`, `equiv`, `early`, `check`. The project's own target checks are `make scan-shift`, `cell-stats` and `idle-power` (with `CHECK_DEF` and `CHECK_SPEF` for the routed design), each with a `-fault` target that must fail. `THREADS` sets the thread count (4 by default). `build/` holds every result and is never committed; a stage runs again only when the content of its inputs changes.
+`make signoff` rebuilds the design from a clean checkout through clock tree, routing, the repair stage, extraction and GDS, and runs the whole sign-off with `--record`; it runs outside CI and takes about 40 minutes to build and 60 to 90 to judge on 4 cores. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `finish`, `gds`, `picture`, `equiv`, `early`, `check`. The B0 stepping is built by `make b0` (from A0's build, `B0_START`), checked by `make b0-checks`, `b0-checks-faults`, `b0-equiv` and `b0-equiv-fault`, and judged by `make b0-signoff` with `signoff/ffa_engine_b0.toml`. `make handoff` builds the hand-off views of each level. The project's own target checks are `make scan-shift`, `cell-stats` and `idle-power` (with `CHECK_DEF` and `CHECK_SPEF` for the routed design), each with a `-fault` target that must fail. `THREADS` sets the thread count (4 by default). `build/` holds every result and is never committed; a stage runs again only when the content of its inputs changes.
 
 ## Tools
 
@@ -52,4 +61,4 @@ The project needs the `signoff` command, which is the sign-off of every check it
 - [doc/integration.rst](doc/integration.rst): integration notes.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [runs/](runs/README.rst): the table of runs and a record of each run that decided something.
-- [signoff/pending](signoff/pending): every open item with its figure.
+- [signoff/pending](signoff/pending): every open item of A0 with its figure (none).
