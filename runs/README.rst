@@ -76,6 +76,16 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0
      - standard cells 11,944 um2
      - `scorer_rework.rst <scorer_rework.rst>`_, `signoff.rst <signoff.rst>`_
+   * - closure: scan-net repair, via resistance, leaf diameter, channel blockages, repair stage
+     - fe655cd
+     - whole sign-off, SIGNOFF PASS
+     - +33.8
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 91,085 placed cells, 11,492 um2
+     - `signoff.rst <signoff.rst>`_, `data_transition.rst <data_transition.rst>`_, `clock_transition.rst <clock_transition.rst>`_, `drc.rst <drc.rst>`_, `repair_cells.rst <repair_cells.rst>`_
    * - hand-off of A0 and read-back
      - 6582248 (build of ea83ade)
      - hand-off views, read-back into a chip top
