@@ -111,14 +111,14 @@ The engine has one supply, ``VDD`` and ``VSS``, with its pins on M9 as part of i
 =========================================  =====================  ==============================================
 Figure (A0)                                Value                  Run
 =========================================  =====================  ==============================================
-static IR drop, ``VDD`` (estimate)         1.29% (9.03 mV)        sign-off's power and ir groups, earlier DEF
-static IR drop, ``VSS`` (estimate)         1.05% (7.38 mV)        sign-off's power and ir groups, earlier DEF
-power at full load (estimate)              131.9 mW               sign-off's power group, earlier DEF
+static IR drop, ``VDD`` (estimate)         1.23% (8.63 mV)        whole sign-off run of the repaired A0
+static IR drop, ``VSS`` (estimate)         1.02% (7.16 mV)        whole sign-off run of the repaired A0
+power at full load (estimate)              131.1 mW               whole sign-off run of the repaired A0
 standard-cell power, workload busy window  35.35 mW               hand-off power report, TT, extracted wires
 standard-cell power, idle window           3.04 mW (8.6%)         hand-off power report, TT, extracted wires
 =========================================  =====================  ==============================================
 
-The drop and the full-load power were measured on the routed DEF of commit ea83ade, before the repair stage, and are not yet measured on the repaired A0. The drop was taken with ideal supplies on all of the engine's M9 pin stripes and 3 mW for each macro. Both worst points lie at macros of buffer B. The chip's budget of 3% per rail therefore leaves at most 1.71% on ``VDD`` and 1.95% on ``VSS`` for the chip grid up to the engine's pins. The idle figure is taken with the clocks running and no block in flight, and is held to at most 15% of the full-load figure. Sign-off's full-load figure includes 95.8 mW for the macros and the hand-off report 48.1 mW in the busy window. Both rest on the macros' model and are estimates.
+The whole sign-off run of the repaired A0 (``build/signoff/ffa_engine``, verdict PASS, on the hand-off's DEF) is copied into the hand-off's reports. The drop was taken with ideal supplies on all of the engine's M9 pin stripes and 3 mW for each macro. Both worst points lie at macros of buffer B. The chip's budget of 3% per rail therefore leaves at most 1.77% on ``VDD`` and 1.98% on ``VSS`` for the chip grid up to the engine's pins. The idle figure is taken with the clocks running and no block in flight, and is held to at most 15% of the full-load figure. Sign-off's full-load figure includes 96.1 mW for the macros and the hand-off report 48.1 mW in the busy window. Both rest on the macros' model and are estimates.
 
 Scan
 ----
@@ -197,7 +197,7 @@ setup at SS, func                  +33.8 ps                   not yet measured
 hold at FF, func                   +7.7 ps                    not yet measured
 data pins over the transition      none in the hand-off       not yet measured
 insertion delay, models            see Clock                  not yet measured
-static IR drop                     see Power                  not yet measured
+static IR drop                     1.23% (``VDD``)            not yet measured
 =================================  =========================  =================================
 
 The count of data pins over the transition is the router's limit report of the hand-off, at SS, TT and FF; sign-off's electrical check of the repaired A0 was not read. B0's figures will come from its own hand-off, once its build, its whole sign-off run and its constraints exist (by default ``build/b0``, ``build/signoff/ffa_engine_b0`` and ``build/b0/constraints``). The chip should time against B0's models when they exist, because its hold uncertainty is the larger.
