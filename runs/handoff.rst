@@ -1,7 +1,7 @@
 Hand-off of A0 and its read-back
 ================================
 
-The hand-off of A0 was built twice by ``make handoff-level LEVEL=A0`` on 3 threads. The first, at commit 6582248, read the routed database of commit ea83ade (``route.odb``, DEF sha256 d8cdc1a5…) and met the faults that the sections below describe. The second, at commit ac5dc62, read the repaired database of commit 5b6855f (``final.odb``), which A0's layout ends with since then, and took 35 minutes from an empty folder (18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top). Neither A0 build had a whole sign-off run when its hand-off was made, so ``A0_SIGNOFF`` was pointed at a run of sign-off's power and ir groups on the first DEF. The report check refused it both times, because that run is not whole, and for the second build also because it judged another DEF. Every other view and report was built.
+The hand-off of A0 was built twice by ``make handoff-level LEVEL=A0`` on 3 threads. The first, at commit 6582248, read the routed database of commit ea83ade (``route.odb``, DEF sha256 d8cdc1a5…) and met the faults that the sections below describe. The second, at commit ac5dc62, read the repaired database of commit 5b6855f (``final.odb``), which A0's layout ends with since then, and took 35 minutes from an empty folder (18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top). Neither A0 build had a whole sign-off run when its hand-off was started, so ``A0_SIGNOFF`` was first pointed at a run of sign-off's power and ir groups on the first DEF. The report check refused it both times, because that run is not whole, and for the second build also because it judged another DEF. The whole sign-off run of the repaired A0 (``build/signoff/ffa_engine``, verdict PASS) ended later, and ``make handoff-level LEVEL=A0`` then checked and copied its report and wrote the checksums in 41 s, with nothing else to redo.
 
 Repaired A0
 -----------
@@ -22,7 +22,7 @@ read-back worst setup / hold, FF        661.1 / 86.6 ps       669.1 / 51.2 ps (`
 LEF view                                0.14 MB               0.05 MB
 ======================================  ====================  ====================
 
-The read-back of the repaired views again found 236 pins in both the abstract and the model, with the same directions, and an outline equal to the routed die. The scan report traced 11,061 flops in 16 chains of 691 and 692 and flushed them with no wrong bit. The flat timing of the read-back top gave the same picture as below: the models' checks at the stream inputs within 18 ps of flat timing, and every clock-to-output arc optimistic, at SS by up to 27.0 ps for setup and 38.6 ps for hold, at FF by up to 14.6 ps and 23.8 ps. The repaired A0's static IR drop was not measured, since no sign-off run of its power and ir groups was read.
+The read-back of the repaired views again found 236 pins in both the abstract and the model, with the same directions, and an outline equal to the routed die. The scan report traced 11,061 flops in 16 chains of 691 and 692 and flushed them with no wrong bit. The flat timing of the read-back top gave the same picture as below: the models' checks at the stream inputs within 18 ps of flat timing, and every clock-to-output arc optimistic, at SS by up to 27.0 ps for setup and 38.6 ps for hold, at FF by up to 14.6 ps and 23.8 ps. That whole run gives the repaired A0's static IR drop as 1.23% on ``VDD`` (8.63 mV) and 1.02% on ``VSS`` (7.16 mV), against 1.29% and 1.05% on the first DEF, and setup +33.8 ps at SS and hold +7.0 ps, against the hand-off's +33.8 ps and +7.7 ps.
 
 The sections below describe the first hand-off, on the routed database.
 
@@ -122,7 +122,8 @@ What failed or went unchecked
 -----------------------------
 
 * A later call of the fault runs found the sign-off configuration changed in the working copy (its DEF renamed ``final.def``). The content rule redid the parasitics stage, and the report check refused that run, which had judged no DEF (``names no DEF among its inputs``). The views of the run above stand, but the hand-off folder's sums now hold that configuration.
-* No whole sign-off run of A0's build existed, so ``reports/signoff/report.json`` is missing and ``make handoff`` stops at A0 with the report check's refusal. B0 has no build yet, so its hand-off was not made.
+* B0's hand-off was not made, since B0 had no routed database in its build folder, so ``make handoff`` stops at B0 with the missing file named.
+* Hold at FF reads +7.7 ps with the hand-off constraints and +7.0 ps in sign-off, whose reference register differs at each corner.
 * Sixteen scan inputs lie at the die's south corners (``scan_in[0..5]`` and ``scan_in[10..15]`` at x 0.7 to 6.0 um, ``scan_in[6..9]`` at x 245.5 to 247.0 um), not at the foot of the two channels nearest the centre, where the specification's floorplan section places the south pins. The hand-off reports them as they are.
 * The router's limit report of the hand-off counts 136 data pins over 120 ps at SS, and sign-off's electrical check 506 on the same DEF. The difference was not traced.
 * The chip top was not routed, so the pins' access from chip wires and the M8 and M9 gaps were not tried. The flat comparison used no top wires and no chip tree.
