@@ -43,17 +43,29 @@ $(B0_DIR)/sums/eco.sum: $(B0_INPUTS) FORCE
 	@{ echo VT_LIST=$(VT_LIST); sha256sum $(filter-out FORCE,$^) $(wildcard $(B0_SPEF_DIR)/*.spef); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# One round of the ECO, on sign-off's parasitics of A0. A second round on the ECO's own extraction,
-# which reads slew worse than sign-off does at 90 ps (787 pins against 158 at SS), resized 541
-# drivers and left 1,785 router markers.
+# Two rounds of the ECO, each on sign-off's own parasitics of its start: A0's, then the first round's.
+# The ECO's own extraction reads slew worse than sign-off does at 90 ps (787 pins against 158 at SS),
+# and a second round on it resized 541 drivers and left 1,785 router markers.
 # $(call eco_round,START_DB,SPEF_DIR,SPEF_NAME,RESULTS_DIR)
 eco_round = mkdir -p $(4)/reports && VT_TAGS="$(VT_TAGS)" START_DB=$(1) SPEF_DIR=$(2) SPEF_NAME=$(3) \
   SDC_DIR=$(B0_DIR)/constraints RESULTS_DIR=$(4) REPORTS_DIR=$(4)/reports \
   laypnr -threads $(B0_THREADS) -no_splash -exit eco/b0.tcl > $(4)/reports/eco.log 2>&1
-eco_command = $(call eco_round,$(B0_DIR)/start/final.odb,$(B0_SPEF_DIR),CORNER.spef,$(B0_DIR))
+eco_first_command = $(call eco_round,$(B0_DIR)/start/final.odb,$(B0_SPEF_DIR),CORNER.spef,$(B0_DIR)/round1)
+eco_second_command = $(call eco_round,$(B0_DIR)/round1/final.odb,$(B0_ROUND1_SPEF_DIR),CORNER.spef,$(B0_DIR))
 
-$(B0_DIR)/final.odb: $(B0_DIR)/sums/eco.sum
-	$(call b0_timed,eco,eco_command)
+$(B0_DIR)/round1/final.odb: $(B0_DIR)/sums/eco.sum
+	$(call b0_timed,eco_first,eco_first_command)
+
+# sign-off's parasitics of the first round, extracted as A0's are
+B0_ROUND1_SPEF_DIR = $(B0_DIR)/round1/signoff/parasitics
+$(B0_ROUND1_SPEF_DIR)/SS.spef: $(B0_DIR)/round1/final.odb
+	mkdir -p $(B0_DIR)/round1/synth && cp $(B0_DIR)/start/synth/ffa_engine.v $(B0_DIR)/round1/synth/
+	signoff run signoff/ffa_engine.toml -D layout=$(patsubst build/%,%,$(B0_DIR))/round1 --only parasitics \
+	  -j $(B0_THREADS) --out $(B0_DIR)/round1/signoff > $(B0_DIR)/round1/signoff.log 2>&1; tail -3 $(B0_DIR)/round1/signoff.log; \
+	  test -s $@ || { echo "no parasitics in $(B0_ROUND1_SPEF_DIR)"; exit 1; }
+
+$(B0_DIR)/final.odb: $(B0_ROUND1_SPEF_DIR)/SS.spef
+	$(call b0_timed,eco_second,eco_second_command)
 
 # the GDS as A0's gds stage streams it, from the ECO's DEF
 $(B0_DIR)/ffa_engine.gds: private BUILD_DIR = $(B0_DIR)
