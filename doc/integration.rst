@@ -192,12 +192,12 @@ Item                               A0                         B0
 hold uncertainty                   5 ps                       10 ps
 data-net transition                120 ps                     90 ps
 clock tree                         built in the flow          frozen, as in A0
-instances changed from A0          none                       at most 3%
-setup at SS, func                  +33.8 ps                   not yet measured
-hold at FF, func                   +7.7 ps                    not yet measured
-data pins over the transition      none in the hand-off       not yet measured
+instances changed from A0          none                       0.086% (15 added, 63 resized)
+setup at SS, func                  +33.8 ps                   +32.5 ps
+hold at FF, func                   +7.7 ps                    +2.6 ps
+data pins over the transition      none                       9 at SS, 2 at TT (open)
 insertion delay, models            see Clock                  not yet measured
 static IR drop                     1.23% (``VDD``)            not yet measured
 =================================  =========================  =================================
 
-The count of data pins over the transition is the router's limit report of the hand-off, at SS, TT and FF; sign-off's electrical check of the repaired A0 was not read. B0's figures will come from its own hand-off, once its build, its whole sign-off run and its constraints exist (by default ``build/b0``, ``build/signoff/ffa_engine_b0`` and ``build/b0/constraints``). The chip should time against B0's models when they exist, because its hold uncertainty is the larger.
+A0's figures are from its hand-off and its whole sign-off run at commit fe655cd, whose electrical check found no data pin over 120 ps. B0's are from sign-off's slack and electrical groups on the B0 build of commit ab619c1 (not a whole run); B0 is not signed off, and its hand-off has not been built. B0's figures will come from its own hand-off, once its build, its whole sign-off run and its constraints exist (by default ``build/b0``, ``build/signoff/ffa_engine_b0`` and ``build/b0/constraints``). The chip should time against B0's models when they exist, because its hold uncertainty is the larger.

@@ -74,8 +74,40 @@ A0's layout now ends with a repair stage (commit 5b6855f), and its ``final.odb``
 
 The first round resized 54 drivers and added 14 buffers, and its census on estimated wires left 6 pins over at SS. Routing then failed. With M1 to M7 the router left 7,568 markers. With the route stage's own options (M2 to M7, M1 only to reach pins) it left 1,055, 741 and 677 markers after three calls, mostly end-of-line keep-out, shorts and cut spacing between x = 100 and 200 um, so the stage stopped (commit 3617cb8). ``detailed_route -check_only`` on A0's own ``final.odb`` found no marker. No B0 was built from this database, and nothing of it was judged.
 
+B0 on the signed-off A0
+-----------------------
+
+The detailed router weighs slew limits when it routes with timing, and under the 90 ps limit it led untouched nets anew: the first round on A0's repaired database left 747 and then 542 markers even with no wire taken out. With ``-no_timing`` for the ECO's detailed routing (commit 788dbad) the changed nets routed with no marker. A second round on the ECO's own extraction, which reads 787 pins over 90 ps at SS where sign-off's parasitics read 158, resized 541 drivers and left 1,785 markers, so every round now reads sign-off's own parasitics of its start (``tools/eco.mk``): A0's for the first, the first round's for the second.
+
+The start is A0 as signed off at fe655cd (``build/ffa_engine/final.def``). The second round's parasitics were those of the ``make b0-signoff`` run on the first round's DEF, copied into ``build/b0/round1/signoff/parasitics``, where the make rule would have extracted them the same way; the rule itself (``signoff run --only parasitics``) was not run. Each round took under 3 minutes, and each GDS about 4.
+
+==========================================  ===================  ====================  ====================
+Figure (sign-off, B0's limits)              A0, census on        B0 after round 1      B0 after round 2
+                                            sign-off's SPEF      (``b0-signoff``)      (``b0-signoff``)
+==========================================  ===================  ====================  ====================
+setup WNS, func, SS                         +33.8 ps             passed                +32.5 ps
+hold WNS, FF, 10 ps uncertainty             +5.3 ps              passed                +2.6 ps
+data pins over 90 ps, SS / TT / FF          158 / 1 / 1          15 / 2 / 1            9 / 2 / 0
+worst data transition, SS                   106.5 ps             126.9 ps              150.6 ps
+clock pins over 60 ps, TT                   0                    not judged            0 (35.7 ps)
+cells added / resized                                            14 / 54               15 / 63
+share of A0's 91,085 cells                                       0.075%                0.086%
+largest move                                                     1.08 um               1.08 um
+==========================================  ===================  ====================  ====================
+
+In both runs frozen (clock tree, logic, ports, pins, pin order, outline), placement and slack (36 items) passed, and goals failed only because ``bench_block_cycles`` needs the bench, which ``--only`` leaves out. ``make b0-checks`` on round 2 found every register, clock gate, clock-tree cell and macro with its A0 master and place, an SLVT share of 13.97%, a hold-buffer area of 0.89% and idle power at 8.46% of full load; ``make b0-equiv`` proved A0's netlist and B0's equal register by register, and ``make b0-equiv-fault`` found the spoiled copy not equivalent. No delay cell was needed: hold passes with 10 ps of uncertainty at every corner.
+
+Each round fixes the nets it is given but leaves a few new ones over: the second round's nine pins at SS include load_slew59180/A (150.6 ps) and load_slew59125/Y, which were under the limit before it. These are nets whose reroute again ran long, as A0's were before the channel blockages (``runs/data_transition.rst``). The whole sign-off run on B0 was not made, so drc, lvs, ir, power, gatesim and the rest have not judged B0.
+
 What is left open
 -----------------
+
+- B0 is not signed off. Its best figure is that of the second round on the signed-off A0: 9 data pins over 90 ps at SS (worst 150.6 ps), 2 at TT and none at FF, with setup, hold, clocks, frozen and placement passing. A third round on sign-off's parasitics of the second, or buffers spaced along the routed path for nets that reroute long, is the next step; neither was run.
+- The whole sign-off run on B0, its record row and B0's hand-off have not been made.
+
+Earlier trials
+--------------
+
 
 - The ECO does not yet route clean on A0's repaired database. Two trials outside the committed stage narrowed it down. With every edit left out (limits raised out of reach), the same session routed with no marker, so the markers come from the 68 changed cells and their 136 nets. With the 54 larger drivers alone and no buffer, the three calls still left 929, 707 and 521 markers, so resizing in place is enough to cause them. Taking the wires off every signal net that a marker named and routing again made it worse (1,055, 4,384, 586 and 3,093 markers over four calls). Whether the markers lie where the new and larger cells' pins meet A0's M2 wires, which the route stage now draws over the cells, was not traced; that is the next step.
 - On the routed-database trial, sign-off still found 19 pins over 90 ps at SS, 7 at TT and 5 at FF, the same in both modes. Two of them are the clock pins of ``u_buf_a.u_sram_7.enable_q`` and ``write_q`` (104 ps at SS), which electrical holds to the design's 90 ps. They hang on the frozen clock tree, whose leaf serving two channels also left 7 clock pins over 60 ps at TT (worst 91.9 ps). A0's new tree has none over 60 ps by the ECO's census. The other 17 are data pins at 90.4 to 137.1 ps, worst ``u_score.width[3].u_peak.best[2]$_DFFE_PP_/SI``, driven by registers or on nets that rerouted long again.
