@@ -136,3 +136,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 
      - 
      - `handoff.rst <handoff.rst>`_
+   * - B0 ECO on the signed-off A0, two rounds on sign-off's parasitics
+     - 788dbad, ab619c1 (A0 of fe655cd)
+     - ECO route and GDS, sign-off placement, frozen, slack, clocks, electrical
+     - +32.5 (sign-off, SS)
+     - 0
+     - +2.6 (FF, 10 ps uncertainty)
+     - 
+     - 0 router markers
+     - 91,100 cells, 11,495 um2
+     - `b0_eco.rst <b0_eco.rst>`_
