@@ -61,7 +61,7 @@ Each failing item stands in ``signoff/pending`` with its cause and planned fix.
 Closed A0, 47% outline (commit fe655cd)
 ---------------------------------------
 
-``make signoff`` at commit fe655cd, in the working checkout, with signoff/pending emptied (committed with this record) and the helper files of the B0 stepping present but not read by A0's build. The build folder was made by ``make gds finish`` from these commits in the same session (synthesis, floorplan, placement, tree, route, repair, finish and GDS), and its DEF equals byte for byte that of an earlier build of the same flow. The run used ``--record`` and wrote runs/signoff.csv.
+``make signoff`` at commit fe655cd, in the working checkout, with signoff/pending emptied (committed with this record) and uncommitted files of the B0 stepping present, which A0's build does not read. The build folder was made by ``make gds finish`` from these commits (synthesis, floorplan, placement, tree, route, repair, finish and GDS), and its DEF equals byte for byte that of an earlier build of the same flow. The run used ``--record`` and wrote runs/signoff.csv.
 
 Verdict: ``SIGNOFF PASS ffa_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, in 85 minutes on 4 cores, most of it in the deck's 85 windows while other runs shared the machine.
 
