@@ -10,7 +10,7 @@ A0_CONFIG ?= signoff/ffa_engine.toml
 
 # B0's folders follow the ECO's make include, and its whole sign-off run the name of its configuration
 B0_BUILD ?= $(B0_DIR)
-B0_STAGE ?= route
+B0_STAGE ?= final
 B0_SIGNOFF ?= build/signoff/ffa_engine_b0
 B0_SDC_DIR ?= $(B0_BUILD)/constraints
 B0_CONFIG ?= signoff/ffa_engine_b0.toml
