@@ -27,6 +27,7 @@ $(B0_DIR)/start/final.odb: $(B0_DIR)/sums/start.sum
 # sign-off's own parasitics of A0, one file a corner
 B0_SPEF_DIR = $(B0_DIR)/start/signoff/parasitics
 $(B0_SPEF_DIR)/SS.spef: $(B0_DIR)/start/final.odb
+	rm -rf $(B0_DIR)/start/signoff
 	signoff run signoff/ffa_engine.toml -D layout=$(B0_LAYOUT) --only parasitics -j $(B0_THREADS) \
 	  --out $(B0_DIR)/start/signoff > $(B0_DIR)/start/signoff.log 2>&1; tail -3 $(B0_DIR)/start/signoff.log; \
 	  test -s $@ || { echo "no parasitics in $(B0_SPEF_DIR)"; exit 1; }
@@ -43,29 +44,35 @@ $(B0_DIR)/sums/eco.sum: $(B0_INPUTS) FORCE
 	@{ echo VT_LIST=$(VT_LIST); sha256sum $(filter-out FORCE,$^) $(wildcard $(B0_SPEF_DIR)/*.spef); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Two rounds of the ECO, each on sign-off's own parasitics of its start: A0's, then the first round's.
+# Three rounds of the ECO, each on sign-off's own parasitics of its start: A0's, then each round's.
 # The ECO's own extraction reads slew worse than sign-off does at 90 ps (787 pins against 158 at SS),
-# and a second round on it resized 541 drivers and left 1,785 router markers.
+# and a second round on it resized 541 drivers and left 1,785 router markers. A round that finds
+# nothing over a limit writes its start unchanged.
 # $(call eco_round,START_DB,SPEF_DIR,SPEF_NAME,RESULTS_DIR)
 eco_round = mkdir -p $(4)/reports && VT_TAGS="$(VT_TAGS)" START_DB=$(1) SPEF_DIR=$(2) SPEF_NAME=$(3) \
   SDC_DIR=$(B0_DIR)/constraints RESULTS_DIR=$(4) REPORTS_DIR=$(4)/reports \
   laypnr -threads $(B0_THREADS) -no_splash -exit eco/b0.tcl > $(4)/reports/eco.log 2>&1
-eco_first_command = $(call eco_round,$(B0_DIR)/start/final.odb,$(B0_SPEF_DIR),CORNER.spef,$(B0_DIR)/round1)
-eco_second_command = $(call eco_round,$(B0_DIR)/round1/final.odb,$(B0_ROUND1_SPEF_DIR),CORNER.spef,$(B0_DIR))
+eco_round1_command = $(call eco_round,$(B0_DIR)/start/final.odb,$(B0_SPEF_DIR),CORNER.spef,$(B0_DIR)/round1)
+eco_round2_command = $(call eco_round,$(B0_DIR)/round1/final.odb,$(B0_DIR)/round1/signoff/parasitics,CORNER.spef,$(B0_DIR)/round2)
+eco_final_command = $(call eco_round,$(B0_DIR)/round2/final.odb,$(B0_DIR)/round2/signoff/parasitics,CORNER.spef,$(B0_DIR))
 
 $(B0_DIR)/round1/final.odb: $(B0_DIR)/sums/eco.sum
-	$(call b0_timed,eco_first,eco_first_command)
+	$(call b0_timed,eco_round1,eco_round1_command)
 
-# sign-off's parasitics of the first round, extracted as A0's are
-B0_ROUND1_SPEF_DIR = $(B0_DIR)/round1/signoff/parasitics
-$(B0_ROUND1_SPEF_DIR)/SS.spef: $(B0_DIR)/round1/final.odb
-	mkdir -p $(B0_DIR)/round1/synth && cp $(B0_DIR)/start/synth/ffa_engine.v $(B0_DIR)/round1/synth/
-	signoff run signoff/ffa_engine.toml -D layout=$(patsubst build/%,%,$(B0_DIR))/round1 --only parasitics \
-	  -j $(B0_THREADS) --out $(B0_DIR)/round1/signoff > $(B0_DIR)/round1/signoff.log 2>&1; tail -3 $(B0_DIR)/round1/signoff.log; \
-	  test -s $@ || { echo "no parasitics in $(B0_ROUND1_SPEF_DIR)"; exit 1; }
+$(B0_DIR)/round2/final.odb: $(B0_DIR)/round1/signoff/parasitics/SS.spef
+	$(call b0_timed,eco_round2,eco_round2_command)
 
-$(B0_DIR)/final.odb: $(B0_ROUND1_SPEF_DIR)/SS.spef
-	$(call b0_timed,eco_second,eco_second_command)
+# sign-off's parasitics of a round, extracted as A0's are
+$(B0_DIR)/round%/signoff/parasitics/SS.spef: $(B0_DIR)/round%/final.odb
+	rm -rf $(B0_DIR)/round$*/signoff && mkdir -p $(B0_DIR)/round$*/synth && \
+	  cp $(B0_DIR)/start/synth/ffa_engine.v $(B0_DIR)/round$*/synth/
+	signoff run signoff/ffa_engine.toml -D layout=$(patsubst build/%,%,$(B0_DIR))/round$* --only parasitics \
+	  -j $(B0_THREADS) --out $(B0_DIR)/round$*/signoff > $(B0_DIR)/round$*/signoff.log 2>&1; \
+	  tail -3 $(B0_DIR)/round$*/signoff.log; \
+	  test -s $@ || { echo "no parasitics in $(B0_DIR)/round$*/signoff/parasitics"; exit 1; }
+
+$(B0_DIR)/final.odb: $(B0_DIR)/round2/signoff/parasitics/SS.spef
+	$(call b0_timed,eco_final,eco_final_command)
 
 # the GDS as A0's gds stage streams it, from the ECO's DEF
 $(B0_DIR)/ffa_engine.gds: private BUILD_DIR = $(B0_DIR)
@@ -102,10 +109,10 @@ b0-equiv-fault: $(B0_DIR)/final.odb scripts/netlist_fault.py
 	tail -1 $(B0_EQUIV_FAULT_DIR)/eqcheck.out
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(B0_EQUIV_FAULT_DIR)/eqcheck.out
 
-# the ECO against A0: share of changed cells, largest move, frozen cells; then the cell and power limits
+# the ECO against A0: share of changed cells, largest move, frozen cells; then scan shift, the cell and power limits
 b0-checks: $(B0_DIR)/final.odb
 	python3 scripts/eco_compare.py check --start $(B0_DIR)/start/final.def --final $(B0_DIR)/final.def
-	$(MAKE) --no-print-directory cell-stats idle-power CHECK_DEF=$(B0_DIR)/final.def CHECK_SPEF=$(B0_DIR)/final.spef \
+	$(MAKE) --no-print-directory layout-checks CHECK_DEF=$(B0_DIR)/final.def CHECK_SPEF=$(B0_DIR)/final.spef \
 	  CHECK_DIR=$(B0_DIR)/checks CHECK_THREADS=$(B0_THREADS)
 
 # spoiled copies of the B0 DEF, each of which the comparison must fail, and the limits' own fault runs on B0
