@@ -345,6 +345,63 @@ proc distance_um {a b} {
   return [microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
 }
 
+# every signal net's routed length before the edits, to find the nets that the router leads anew
+proc routed_lengths {} {
+  set lengths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { dict set lengths [$net getName] [$wire getLength] }
+  }
+  return $lengths
+}
+set lengths_before [routed_lengths]
+
+# Nets near the data limit before the edits, by their worst slew at any corner: a rerouted net among
+# them that came back longer may break the limit, though it grew less than the rule below asks.
+set watch_slew 70.0
+set watched [dict create]
+free_test_pins
+set_max_transition $watch_slew [current_design]
+dict for {corner process} $corners {
+  foreach entry [slew_violators $corner] {
+    lassign $entry pin slew limit
+    if {$limit < $watch_slew} continue
+    set net [report_net $pin]
+    if {$net eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $watched $name] || $slew > [dict get $watched $name]} { dict set watched $name $slew }
+  }
+}
+set_max_transition $data_slew_limit [current_design]
+hold_test_pins
+puts "b0: [dict size $watched] nets over $watch_slew ps at some corner before the edits"
+
+# A round that finds nothing over a limit writes its start unchanged, so that the router does not
+# touch a finished layout.
+free_test_pins
+set over 0
+dict for {corner process} $corners {
+  foreach entry [slew_violators $corner] {
+    if {[lindex $entry 2] >= $data_slew_limit} { incr over }
+  }
+}
+hold_test_pins
+dict for {corner process} $corners {
+  incr over [llength [hold_ends $corner $hold_aim]]
+}
+if {$over == 0} {
+  puts "b0: nothing over a limit on the start's parasitics; the start is written unchanged"
+  close $fixes
+  close [open $reports/b0_open.txt w]
+  close [open $reports/b0_regrown.txt w]
+  write_routed final
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  extract_routed $results/final.spef
+  exit
+}
+
 # fillers out, and the routes open for edits
 remove_fillers
 global_route -start_incremental
@@ -653,12 +710,82 @@ dict for {name net} $rerouted {
 puts "b0: [dict size $changed] cells changed, [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
+# Detailed routing of the ECO. The router's result turns on small changes: with one driver buffered
+# rather than resized, three calls left 588 markers where the nets crowd the tracks. The nets at the
+# markers then lose their wires and are routed again, up to three times.
+proc route_eco {} {
+  global route_options reports block
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    for {set call 1} {$call <= 3} {incr call} {
+      detailed_route {*}$route_options
+      set file [open $reports/route_drc.rpt]
+      set text [read $file]
+      close $file
+      set markers [llength [regexp -all -inline {violation type:} $text]]
+      puts "b0: $markers router markers after attempt $attempt, call $call"
+      if {$markers == 0} return
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend names $name }
+    }
+    set names [lsort -unique $names]
+    puts "b0: the wires of [llength $names] nets at the markers are taken out and routed again"
+    global_route -start_incremental
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+  }
+  error "$markers router markers left after three attempts of detailed routing"
+}
+
 # routing, antennas, fill and the written database as in A0's repair stage
 # The detailed router weighs slew limits when it routes with timing, and under the 90 ps limit it
 # led hundreds of untouched nets anew and left over 500 markers; the changed nets route without it.
 set_route_options $reports
 lappend route_options -no_timing
-route_in_detail
+route_eco
+
+# The router clears its markers by leading nearby nets anew, and an untouched net can come back
+# several times longer (one went from 10 to 91 um and broke the slew limit). Such nets lose their
+# wires and are routed again, up to three times: those that grew by half and 10 um, and those near
+# the limit whose slew, scaled by their growth, would pass it. Each such pass disturbs the nets around
+# them, so the rule is kept to nets that would break the limit.
+set regrow_factor 1.5
+set regrow_extra [dbu 10.0]
+set file [open $reports/b0_regrown.txt w]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set lengths_after [routed_lengths]
+  set grown {}
+  dict for {name before} $lengths_before {
+    if {[dict exists $rerouted $name] || ![dict exists $lengths_after $name]} continue
+    set after [dict get $lengths_after $name]
+    if {$after <= $before} continue
+    set estimate [expr {[dict exists $watched $name] ? [dict get $watched $name] * $after / $before : 0.0}]
+    if {($after > $regrow_factor * $before && $after - $before > $regrow_extra) || $estimate > $data_slew_limit} {
+      lappend grown $name
+      puts $file [format "pass %d %s %.1f um before, %.1f um after, slew estimate %.1f ps" $pass $name \
+        [microns $before] [microns $after] $estimate]
+    }
+  }
+  puts "b0: pass $pass: [llength $grown] untouched nets routed too long"
+  if {![llength $grown]} break
+  if {$pass == 3} {
+    puts $file "[llength $grown] nets still longer after three passes"
+    break
+  }
+  global_route -start_incremental
+  foreach name $grown {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  route_eco
+}
+close $file
 repair_routed_antennas
 fill_and_connect
 write_routed final
