@@ -93,11 +93,32 @@ $(BUILD_DIR)/ffa_engine.gds: $(BUILD_DIR)/sums/gds.sum
 # within 6.4% of the period, since the extracted wires have read 53 to 63 ps better than the global
 # routes here.
 ROUTED_SETUP_FLOOR := -60
-# the figures of a run that moves them are renewed in runs/signoff.csv, which is then committed
+# Both levels: A0 is built and judged, and the B0 ECO, built from A0's routed design, is judged beside
+# it. The project's own checks run on each level's routed layout, B0's equivalence with A0 too. Every
+# step runs, and the target fails if any did. The two whole runs take turns (a lock file), since each
+# can take most of the machine's memory; the ECO builds while A0 is judged. The figures of a run that moves them are renewed in
+# runs/signoff.csv, which is then committed; SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_RECORD ?= --record
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
+A0_CHECK_DIR = $(BUILD_DIR)/checks_routed
+.PHONY: signoff-a0 signoff-b0
 signoff:
 	$(MAKE) gds finish ROUTE_SETUP_FLOOR=$(ROUTED_SETUP_FLOOR) THREADS=$(THREADS)
-	signoff run signoff/ffa_engine.toml -j $(THREADS) --out build/signoff/ffa_engine $(SIGNOFF_RECORD)
+	@mkdir -p build/signoff
+	@start=$$(date +%s); \
+	  $(MAKE) -j2 --no-print-directory signoff-a0 signoff-b0 ROUTE_SETUP_FLOOR=$(ROUTED_SETUP_FLOOR) THREADS=$(THREADS); \
+	  status=$$?; echo "both levels judged in $$(( $$(date +%s) - start )) s, status $$status"; \
+	  grep -h '^SIGNOFF' build/signoff/a0.log build/signoff/b0.log; exit $$status
+
+signoff-a0:
+	@status=0; \
+	  flock build/signoff/whole.lock signoff run signoff/ffa_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/ffa_engine $(SIGNOFF_RECORD) \
+	    $(SIGNOFF_FLAGS) > build/signoff/a0.log 2>&1 || status=1; tail -1 build/signoff/a0.log; \
+	  $(MAKE) --no-print-directory layout-checks CHECK_DEF=$(BUILD_DIR)/final.def CHECK_SPEF=$(BUILD_DIR)/final.spef \
+	    CHECK_DIR=$(A0_CHECK_DIR) CHECK_THREADS=$(THREADS) > build/signoff/a0_checks.log 2>&1 || status=1; \
+	  grep -E '^(check |[A-Z ]+ (PASS|FAIL))' build/signoff/a0_checks.log; echo "A0 judged, status $$status"; \
+	  exit $$status
 
 # cells by unit, from a build that keeps the units apart
 units: $(BUILD_DIR)/sums/synth.sum
@@ -171,3 +192,12 @@ handoff:
 include tools/eco.mk
 .PHONY: b0
 b0: $(B0_DIR)/ffa_engine.gds
+
+# B0's half of the whole sign-off, after the ECO's make include has named its folder
+signoff-b0: $(B0_DIR)/ffa_engine.gds
+	@status=0; \
+	  $(MAKE) --no-print-directory b0-equiv b0-checks THREADS=$(THREADS) > build/signoff/b0_checks.log 2>&1 || status=1; \
+	  flock build/signoff/whole.lock signoff run signoff/ffa_engine_b0.toml -D eco=$(patsubst build/%,%,$(B0_DIR)) \
+	    -j $(SIGNOFF_JOBS) --out build/signoff/ffa_engine_b0 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > build/signoff/b0.log 2>&1 || status=1; \
+	  tail -1 build/signoff/b0.log; grep -E '^(check |compare: |[A-Z ]+ (PASS|FAIL))|Verdict:' build/signoff/b0_checks.log; \
+	  echo "B0 judged, status $$status"; exit $$status
