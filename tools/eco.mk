@@ -29,7 +29,8 @@ B0_SPEF_DIR = $(B0_DIR)/start/signoff/parasitics
 $(B0_SPEF_DIR)/SS.spef: $(B0_DIR)/start/final.odb
 	rm -rf $(B0_DIR)/start/signoff
 	signoff run signoff/ffa_engine.toml -D layout=$(B0_LAYOUT) --only parasitics -j $(B0_THREADS) \
-	  --out $(B0_DIR)/start/signoff > $(B0_DIR)/start/signoff.log 2>&1; tail -3 $(B0_DIR)/start/signoff.log; \
+	  --out $(B0_DIR)/start/signoff > $(B0_DIR)/start/signoff.log 2>&1; \
+	  status=$$?; tail -3 $(B0_DIR)/start/signoff.log; test $$status -eq 0 || exit 1; \
 	  test -s $@ || { echo "no parasitics in $(B0_SPEF_DIR)"; exit 1; }
 
 # the B0 constraints: A0's with the review's patches; patch writes to its output only, since it refuses a path through a link
@@ -68,7 +69,7 @@ $(B0_DIR)/round%/signoff/parasitics/SS.spef: $(B0_DIR)/round%/final.odb
 	  cp $(B0_DIR)/start/synth/ffa_engine.v $(B0_DIR)/round$*/synth/
 	signoff run signoff/ffa_engine.toml -D layout=$(patsubst build/%,%,$(B0_DIR))/round$* --only parasitics \
 	  -j $(B0_THREADS) --out $(B0_DIR)/round$*/signoff > $(B0_DIR)/round$*/signoff.log 2>&1; \
-	  tail -3 $(B0_DIR)/round$*/signoff.log; \
+	  status=$$?; tail -3 $(B0_DIR)/round$*/signoff.log; test $$status -eq 0 || exit 1; \
 	  test -s $@ || { echo "no parasitics in $(B0_DIR)/round$*/signoff/parasitics"; exit 1; }
 
 $(B0_DIR)/final.odb: $(B0_DIR)/round2/signoff/parasitics/SS.spef
