@@ -96,8 +96,9 @@ ROUTED_SETUP_FLOOR := -60
 # Both levels: A0 is built and judged, and the B0 ECO, built from A0's routed design, is judged beside
 # it. The project's own checks run on each level's routed layout, B0's equivalence with A0 too. Every
 # step runs, and the target fails if any did. The two whole runs take turns (a lock file), since each
-# can take most of the machine's memory; the ECO builds while A0 is judged. The figures of a run that moves them are renewed in
-# runs/signoff.csv, which is then committed; SIGNOFF_FLAGS=--release applies the release bars.
+# can take most of the machine's memory; the ECO builds while A0 is judged. By default each run
+# renews its level's figures in runs/signoff.csv, which is then committed. A release compares with
+# that committed record and can't write it: 'make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release'.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
