@@ -45,23 +45,28 @@ $(B0_DIR)/sums/eco.sum: $(B0_INPUTS) FORCE
 	@{ echo VT_LIST=$(VT_LIST); sha256sum $(filter-out FORCE,$^) $(wildcard $(B0_SPEF_DIR)/*.spef); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Three rounds of the ECO, each on sign-off's own parasitics of its start: A0's, then each round's.
-# The ECO's own extraction reads slew worse than sign-off does at 90 ps (787 pins against 158 at SS),
-# and a second round on it resized 541 drivers and left 1,785 router markers. A round that finds
-# nothing over a limit writes its start unchanged.
-# $(call eco_round,START_DB,SPEF_DIR,SPEF_NAME,RESULTS_DIR)
+# Three rounds of the ECO, each on sign-off's own parasitics of its start: A0's, then each round's,
+# and a last step that changes only the thresholds of drivers, on sign-off's parasitics of the third
+# round, which it leaves valid. The ECO's own extraction reads slew worse than sign-off does at 90 ps
+# (787 pins against 158 at SS), and a second round on it resized 541 drivers and left 1,785 router
+# markers. A round that finds nothing over a limit writes its start unchanged.
+# $(call eco_round,START_DB,SPEF_DIR,SPEF_NAME,RESULTS_DIR[,STEP])
 eco_round = mkdir -p $(4)/reports && VT_TAGS="$(VT_TAGS)" START_DB=$(1) SPEF_DIR=$(2) SPEF_NAME=$(3) \
-  SDC_DIR=$(B0_DIR)/constraints RESULTS_DIR=$(4) REPORTS_DIR=$(4)/reports \
+  SDC_DIR=$(B0_DIR)/constraints RESULTS_DIR=$(4) REPORTS_DIR=$(4)/reports ECO_STEP=$(or $(5),round) \
   laypnr -threads $(B0_THREADS) -no_splash -exit eco/b0.tcl > $(4)/reports/eco.log 2>&1
 eco_round1_command = $(call eco_round,$(B0_DIR)/start/final.odb,$(B0_SPEF_DIR),CORNER.spef,$(B0_DIR)/round1)
 eco_round2_command = $(call eco_round,$(B0_DIR)/round1/final.odb,$(B0_DIR)/round1/signoff/parasitics,CORNER.spef,$(B0_DIR)/round2)
-eco_final_command = $(call eco_round,$(B0_DIR)/round2/final.odb,$(B0_DIR)/round2/signoff/parasitics,CORNER.spef,$(B0_DIR))
+eco_round3_command = $(call eco_round,$(B0_DIR)/round2/final.odb,$(B0_DIR)/round2/signoff/parasitics,CORNER.spef,$(B0_DIR)/round3)
+eco_final_command = $(call eco_round,$(B0_DIR)/round3/final.odb,$(B0_DIR)/round3/signoff/parasitics,CORNER.spef,$(B0_DIR),swap)
 
 $(B0_DIR)/round1/final.odb: $(B0_DIR)/sums/eco.sum
 	$(call b0_timed,eco_round1,eco_round1_command)
 
 $(B0_DIR)/round2/final.odb: $(B0_DIR)/round1/signoff/parasitics/SS.spef
 	$(call b0_timed,eco_round2,eco_round2_command)
+
+$(B0_DIR)/round3/final.odb: $(B0_DIR)/round2/signoff/parasitics/SS.spef
+	$(call b0_timed,eco_round3,eco_round3_command)
 
 # sign-off's parasitics of a round, extracted as A0's are
 $(B0_DIR)/round%/signoff/parasitics/SS.spef: $(B0_DIR)/round%/final.odb
@@ -72,7 +77,12 @@ $(B0_DIR)/round%/signoff/parasitics/SS.spef: $(B0_DIR)/round%/final.odb
 	  status=$$?; tail -3 $(B0_DIR)/round$*/signoff.log; test $$status -eq 0 || exit 1; \
 	  test -s $@ || { echo "no parasitics in $(B0_DIR)/round$*/signoff/parasitics"; exit 1; }
 
-$(B0_DIR)/final.odb: $(B0_DIR)/round2/signoff/parasitics/SS.spef
+$(B0_DIR)/sums/swap.sum: eco/swap.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/swap.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B0_DIR)/final.odb: $(B0_DIR)/round3/signoff/parasitics/SS.spef $(B0_DIR)/sums/swap.sum
 	$(call b0_timed,eco_final,eco_final_command)
 
 # the GDS as A0's gds stage streams it, from the ECO's DEF
