@@ -7,6 +7,9 @@ set sdc_dir $::env(SDC_DIR)
 
 # limits of the reliability review, as the patched constraints set them
 set data_slew_limit 90.0
+# Pins within 2 ps of the limit are taken too: rerouting a round's nets moves the coupling of their
+# neighbours, and the third round on the signed-off A0 left four untouched pins at 90.00 to 90.02 ps.
+set slew_select 88.0
 set slew_aim 86.0
 set hold_aim 1.5
 set setup_floor 30.0
@@ -377,28 +380,46 @@ set_max_transition $data_slew_limit [current_design]
 hold_test_pins
 puts "b0: [dict size $watched] nets over $watch_slew ps at some corner before the edits"
 
-# A round that finds nothing over a limit writes its start unchanged, so that the router does not
-# touch a finished layout.
+# data pins over the selection threshold at one corner, with the test pins free
+proc selected_violators {corner} {
+  global slew_select data_slew_limit
+  set_max_transition $slew_select [current_design]
+  set found [lsearch -all -inline -index 2 -real -exact [slew_violators $corner] $slew_select]
+  set_max_transition $data_slew_limit [current_design]
+  return $found
+}
+
+# A round that finds nothing over its threshold writes its start unchanged, so that the router does
+# not touch a finished layout.
 free_test_pins
 set over 0
 dict for {corner process} $corners {
-  foreach entry [slew_violators $corner] {
-    if {[lindex $entry 2] >= $data_slew_limit} { incr over }
-  }
+  incr over [llength [selected_violators $corner]]
 }
 hold_test_pins
 dict for {corner process} $corners {
   incr over [llength [hold_ends $corner $hold_aim]]
+}
+# the database as it stands, with the ECO's own extraction, for a step that leaves every wire in place
+proc write_in_place {} {
+  global results
+  write_routed final
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  extract_routed $results/final.spef
 }
 if {$over == 0} {
   puts "b0: nothing over a limit on the start's parasitics; the start is written unchanged"
   close $fixes
   close [open $reports/b0_open.txt w]
   close [open $reports/b0_regrown.txt w]
-  write_routed final
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  extract_routed $results/final.spef
+  write_in_place
+  exit
+}
+
+# The last step changes thresholds only and routes nothing (eco/swap.tcl).
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "swap"} {
+  source eco/swap.tcl
   exit
 }
 
@@ -406,14 +427,13 @@ if {$over == 0} {
 remove_fillers
 global_route -start_incremental
 
-# transition: nets over the data limit at any corner, by their driver, with their routed paths taken
-# before any edit removes the wires
+# transition: nets over the selection threshold at any corner, by their driver, with their routed
+# paths taken before any edit removes the wires
 free_test_pins
 set driven [dict create]
 dict for {corner process} $corners {
-  foreach entry [slew_violators $corner] {
+  foreach entry [selected_violators $corner] {
     lassign $entry pin slew limit
-    if {$limit < $data_slew_limit} continue
     set net [report_net $pin]
     if {$net ne "NULL"} { dict set driven [$net getName] $net }
   }
@@ -432,7 +452,7 @@ dict for {name net} $driven {
   if {$driver eq "NULL" || $worst eq "NULL"} continue
   dict set paths $name [routed_path $net [lrange [$driver getAvgXY] 1 2] [lrange [$worst getAvgXY] 1 2]]
 }
-puts "b0: [dict size $driven] nets over $data_slew_limit ps at some corner, [dict size $paths] routed paths"
+puts "b0: [dict size $driven] nets over $slew_select ps at some corner, [dict size $paths] routed paths"
 
 # a larger driver first, where the driver may change
 set to_buffer {}
@@ -443,7 +463,7 @@ dict for {name net} $driven {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   set before [worst_slew $net]
-  if {$before <= $data_slew_limit} continue
+  if {$before <= $slew_select} continue
   if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [frozen $driver]} {
     lappend to_buffer $net
     continue
