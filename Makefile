@@ -98,9 +98,12 @@ ROUTED_SETUP_FLOOR := -60
 # step runs, and the target fails if any did. The two whole runs take turns (a lock file), since each
 # can take most of the machine's memory; the ECO builds while A0 is judged. By default each run
 # renews its level's figures in runs/signoff.csv, which is then committed. A release compares with
-# that committed record and can't write it: 'make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release'.
+# that committed record and can't write it: 'make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release', or
+# per level, such as 'SIGNOFF_A0_ARGS=--release' while B0 is still recorded.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_FLAGS ?=
+SIGNOFF_A0_ARGS ?= $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+SIGNOFF_B0_ARGS ?= $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(THREADS)
 A0_CHECK_DIR = $(BUILD_DIR)/checks_routed
 .PHONY: signoff-a0 signoff-b0
@@ -114,8 +117,8 @@ signoff:
 
 signoff-a0:
 	@status=0; \
-	  flock build/signoff/whole.lock signoff run signoff/ffa_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/ffa_engine $(SIGNOFF_RECORD) \
-	    $(SIGNOFF_FLAGS) > build/signoff/a0.log 2>&1 || status=1; tail -1 build/signoff/a0.log; \
+	  flock build/signoff/whole.lock signoff run signoff/ffa_engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/ffa_engine $(SIGNOFF_A0_ARGS) \
+	    > build/signoff/a0.log 2>&1 || status=1; tail -1 build/signoff/a0.log; \
 	  $(MAKE) --no-print-directory layout-checks CHECK_DEF=$(BUILD_DIR)/final.def CHECK_SPEF=$(BUILD_DIR)/final.spef \
 	    CHECK_DIR=$(A0_CHECK_DIR) CHECK_THREADS=$(THREADS) > build/signoff/a0_checks.log 2>&1 || status=1; \
 	  grep -E '^(check |[A-Z ]+ (PASS|FAIL))' build/signoff/a0_checks.log; echo "A0 judged, status $$status"; \
@@ -199,6 +202,6 @@ signoff-b0: $(B0_DIR)/ffa_engine.gds
 	@status=0; \
 	  $(MAKE) --no-print-directory b0-equiv b0-checks THREADS=$(THREADS) > build/signoff/b0_checks.log 2>&1 || status=1; \
 	  flock build/signoff/whole.lock signoff run signoff/ffa_engine_b0.toml -D eco=$(patsubst build/%,%,$(B0_DIR)) \
-	    -j $(SIGNOFF_JOBS) --out build/signoff/ffa_engine_b0 $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) > build/signoff/b0.log 2>&1 || status=1; \
+	    -j $(SIGNOFF_JOBS) --out build/signoff/ffa_engine_b0 $(SIGNOFF_B0_ARGS) > build/signoff/b0.log 2>&1 || status=1; \
 	  tail -1 build/signoff/b0.log; grep -E '^(check |compare: |[A-Z ]+ (PASS|FAIL))|Verdict:' build/signoff/b0_checks.log; \
 	  echo "B0 judged, status $$status"; exit $$status
