@@ -146,3 +146,23 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0 router markers
      - 91,100 cells, 11,495 um2
      - `b0_eco.rst <b0_eco.rst>`_
+   * - B0 in three rounds, whole sign-off run
+     - c920f7c (A0 of fe655cd)
+     - whole sign-off of B0: 28 passed, electrical failed (4 pins at 90.003 to 90.024 ps, SS)
+     - +32.2 (sign-off, SS)
+     - 0
+     - +2.0 (FF, 10 ps uncertainty)
+     - 
+     - 0 router markers; deck passed
+     - 91,099 cells, 11,495 um2
+     - `signoff.rst <signoff.rst>`_
+   * - release attempt, ``SIGNOFF_FLAGS=--release``
+     - 961e2af
+     - A0 rebuilt byte for byte in 31 minutes; the sign-off command refused ``--release`` with ``--record``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `signoff.rst <signoff.rst>`_

@@ -1,18 +1,24 @@
 B0 hold and slew ECO
 ====================
 
-B0 is a hold and slew ECO on a copy of A0's layout, held to the reliability review's limits: 10 ps of hold uncertainty and a 90 ps data transition, with A0's 60 ps clock transition and 28 ps setup uncertainty. The clock tree, the macros and every register are frozen. ``make b0`` copies A0's build into ``build/b0/start``, patches copies of both mode constraints with ``eco/func.sdc.patch`` and ``eco/shift.sdc.patch``, runs ``eco/b0.tcl`` in the router in three rounds and streams the GDS. The first round reads sign-off's own parasitics of A0 for each corner, each later round the last one's extraction.
+B0 is a hold and slew ECO on a copy of A0's layout, held to the reliability review's limits: 10 ps of hold uncertainty and a 90 ps data transition, with A0's 60 ps clock transition and 28 ps setup uncertainty. The clock tree, the macros and every register are frozen. ``make b0`` copies A0's build into ``build/b0/start``, patches copies of both mode constraints with ``eco/func.sdc.patch`` and ``eco/shift.sdc.patch``, runs ``eco/b0.tcl`` in the router in three rounds and streams the GDS. Each round reads sign-off's own parasitics of its start for each corner (``signoff run --only parasitics``): A0's for the first, the first round's for the second, and the second's for the third.
 
 How the ECO works
 -----------------
 
-Each round finds the nets over 90 ps at any corner with the test pins free of their case analysis, because sign-off judges slew that way and the scan enable's buffer tree counts too. It takes each net's routed path before any edit, then:
+Each round finds the nets with a pin over 88 ps at any corner, 2 ps under the 90 ps limit, with the test pins free of their case analysis, because sign-off judges slew that way and the scan enable's buffer tree counts too. The 2 ps take in pins that a later round's routing would push over the limit by moving their neighbours' coupling. It takes each net's routed path before any edit, then:
 
 1. Sizes the driver up, in its own function and threshold, to the smallest size that brings every pin of the net under 86 ps, unless the nets feeding it would lose setup slack below the lesser of 30 ps and what they had. Registers, clock gates, clock-tree cells and macros are never sized.
 2. Legalizes the resized cells with every other cell locked. A resized cell that cannot stay within 2 um of its place takes its old size and place back, and its net goes to the buffers.
 3. Buffers the rest with ``BUFx6f_ASAP7_75t_R``. Most of these nets run two to five times their pins' distance round the macro rows (``net62675`` had 204 um of wire for 40 um between its pins), so the buffers are spaced along the routed path, outside the macros and their halo. A driver that cannot carry its own load gets a buffer beside it, or, with eight loads or more, a buffer for each share of its loads.
 4. Repairs hold at the pin nearest each endpoint whose setup slack can pay for a delay cell and keep 30 ps, so the long crossbar paths from the same registers keep theirs. It grows one ``HB*xp67`` cell before adding another.
-5. Destroys the wires of every net whose pins changed or moved and routes them again, then fills, writes the DEF, the netlist without fill and taps, and a SPEF.
+5. Destroys the wires of every net whose pins changed or moved and routes them again, without the router's timing. Where the router leaves markers, the nets that they name lose their wires and are routed again, up to three times.
+6. Compares every untouched net's routed length with its length before the round. A net that grew by half and 10 um, or one that was over 70 ps before and whose slew, scaled by its growth, would pass 90 ps, loses its wires and is routed again, up to three passes. The router clears its markers by leading nearby nets anew, and in the second round of the earlier build one untouched net came back from 10 to 91 um (``net55405``, 150.6 ps at SS).
+7. Fills, writes the DEF, the netlist without fill and taps, and a SPEF.
+
+A round that finds nothing over its threshold on its start's parasitics writes its start unchanged.
+
+After the third round, a last step (``eco/swap.tcl``) reads sign-off's parasitics of the third round and gives the driver of each net still over 88 ps a faster threshold of the same cell (RVT to LVT, then SLVT), the first that brings the net under 86 ps without taking the feeding nets' setup slack under the lesser of 30 ps and what they had. A cell's thresholds differ only in their implant layers, so the step moves no wire and changes no other net's parasitics, and sign-off's parasitics of its start still hold for its result.
 
 Trial on A0's routed database
 -----------------------------
@@ -98,6 +104,24 @@ largest move                                                     1.08 um        
 In both runs frozen (clock tree, logic, ports, pins, pin order, outline), placement and slack (36 items) passed, and goals failed only because ``bench_block_cycles`` needs the bench, which ``--only`` leaves out. ``make b0-checks`` on round 2 found every register, clock gate, clock-tree cell and macro with its A0 master and place, an SLVT share of 13.97%, a hold-buffer area of 0.89% and idle power at 8.46% of full load; ``make b0-equiv`` proved A0's netlist and B0's equal register by register, and ``make b0-equiv-fault`` found the spoiled copy not equivalent. No delay cell was needed: hold passes with 10 ps of uncertainty at every corner.
 
 Each round fixes the nets it is given but leaves a few new ones over: the second round's nine pins at SS include load_slew59180/A (150.6 ps) and load_slew59125/Y, which were under the limit before it. These are nets whose reroute again ran long, as A0's were before the channel blockages (``runs/data_transition.rst``). The whole sign-off run on B0 was not made, so drc, lvs, ir, power, gatesim and the rest have not judged B0.
+
+Three rounds, then thresholds (commits c920f7c and 92a7de5)
+-----------------------------------------------------------
+
+The second round of the earlier build had left ``net55405`` at 91 um, rerouted by the router to clear markers near the round's changes; it was 10 um in A0. The ECO now keeps every net's routed length and routes again the untouched nets that ran long (item 6 above), and runs a third round (commit c920f7c). On the signed-off A0 that build changed 0.081% of A0's cells (14 added, 60 resized), and its whole sign-off run failed electrical alone: four untouched pins at 90.003 to 90.024 ps at SS (Whole sign-off runs record, B0 in three rounds). The selection then took pins within 2 ps of the limit, and a last step swaps thresholds (commit 92a7de5).
+
+Counts from the ECO's census, SS corner, on sign-off's parasitics of each step's start (build ``build/b0g``, made by the command lines of ``tools/eco.mk`` with 4 threads; the third round's parasitics were taken from the B0 sign-off run of that round's DEF, and its result moved to ``round3``, where the make rule puts it):
+
+=================  ==================  ============  =====================================  ==========
+Step               pins > 90 at start  nets > 88     fixes                                  reroutes
+=================  ==================  ============  =====================================  ==========
+round 1 (on A0)    158 (worst 106.5)   195           176 larger drivers, 19 buffers         14, 4, 3
+round 2            20 (worst 100.8)    49            48 larger drivers, 1 buffer            8, 5, 4
+round 3            7 (worst 103.6)     22            22 larger drivers                      3, 3, 0
+thresholds         2 (worst 91.7)      13            13 faster thresholds (12 LVT, 1 SLVT)  none
+=================  ==================  ============  =====================================  ==========
+
+The reroutes column counts the untouched nets routed again in each of the three passes; a net left over after the third pass, such as ``net63311`` (35.8 um in A0, 44.6 um after), is caught by the next round. No round left a router marker. The setup slack at SS on sign-off's parasitics went from +33.8 ps (A0) to +33.1, +31.9 and +32.1 ps at the starts of rounds 2, 3 and the threshold step. A larger driver took at most 8.4 ps of setup slack from a feeding net, none under the lesser of 30 ps and its own slack; the threshold swaps added slack on every feeding net but one (0.2 ps lost).
 
 What is left open
 -----------------

@@ -91,3 +91,23 @@ block cycles, workload run      2,088                       2,088
 Every check that the run makes passed: lock, design, size, structure, crossings, equiv, placement, grid, lvs, macros, electrical, parasitics, slack (36 items, both modes, every corner), corners, bench, rtl, power, coverage, exceptions, constrained, clocks, sdc, ir, gatesim, routing, drc, mutants and goals. Power and IR figures rest on the macros' typical-only model and are estimates, and the deck ran on 85 of the die's 425 windows.
 
 The project's own checks ran on the same DEF (build identical byte for byte): ``make layout-checks layout-check-faults`` flushed all 16 scan chains (691 to 692 flops, 1,448 shift cycles at 10 ns) and gave an SLVT share of 13.98% of cells, a hold-buffer area of 0.89% of cell area and idle standard-cell power at 8.46% of full load; each fault run failed as it must. The floorplan check (``make check``) gave a starting utilization of 46.9%, a placed utilization of 55.5% and every pin on its side, and the four-state reset simulation passed in CI (9 of 9 steps in a fresh clone of commit 9300ccd, with an empty HOME).
+
+B0 in three rounds (commit c920f7c)
+-----------------------------------
+
+``signoff run signoff/ffa_engine_b0.toml -D eco=b0 -j 6 --record`` on the B0 that ``make b0`` built at commit c920f7c from the signed-off A0 (three ECO rounds, each on sign-off's parasitics of its start, with the reroute of untouched nets that ran long). Its record rows were not committed, since the run failed.
+
+Verdict: ``SIGNOFF FAIL ffa_engine_b0 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record``, in 54 minutes on 6 cores.
+
+::
+
+    electrical  slew/func/SS   4 pins over; worst load_slew54096/A 0.09002 ns (at most 0.09),
+                               u_score.record_sum[10]$_DFFE_PP_/SI 0.09001 ns (at most 0.09)
+    electrical  slew/shift/SS  the same 4 pins
+
+The four pins lie between 90.003 and 90.024 ps, on nets that no round changed: rerouting a round's nets moves the coupling of their neighbours by a fraction of a picosecond. Every other check passed, among them frozen, placement, slack (36 items; setup +32.2 ps at SS, hold +2.0 ps with 10 ps of uncertainty), clocks, lvs, drc (85 of 425 windows), routing, ir, power (131.1 mW, macros' share an estimate), gatesim, bench, mutants and goals (the ECO's share 0.081%). The ECO now also takes every pin within 2 ps of the limit.
+
+Release attempt at commit 961e2af
+---------------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder. The A0 build took 31 minutes (synthesis 49 s, floorplan 3, placement 40, tree 98, route 1,202, repair 194, GDS 226, finish 58) and its DEF equals the signed-off A0's byte for byte (sha256 66c59cce...). The project's own checks passed on it (16 chains flushed, SLVT 13.98%, hold-buffer area 0.89%, idle power 8.46%). The sign-off command then refused the run, ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, because ``make signoff`` passes ``--record`` by default, and the make stopped after the ECO's first parasitics run (926 s). A release is ``make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`` (commit c96460e), after a run that recorded both levels.
