@@ -166,3 +166,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 
      - 
      - `signoff.rst <signoff.rst>`_
+   * - closed B0: three rounds and the threshold step, whole sign-off run
+     - 92a7de5 (A0 of fe655cd)
+     - SIGNOFF PASS ffa_engine_b0, 29 passed
+     - +32.1 (sign-off, SS)
+     - 0
+     - +2.7 (FF, 10 ps uncertainty)
+     - 
+     - 0 router markers; deck passed
+     - 91,105 cells, 11,499 um2
+     - `signoff.rst <signoff.rst>`_

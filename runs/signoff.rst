@@ -111,3 +111,35 @@ Release attempt at commit 961e2af
 ---------------------------------
 
 ``make signoff THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in a fresh clone with an empty build folder. The A0 build took 31 minutes (synthesis 49 s, floorplan 3, placement 40, tree 98, route 1,202, repair 194, GDS 226, finish 58) and its DEF equals the signed-off A0's byte for byte (sha256 66c59cce...). The project's own checks passed on it (16 chains flushed, SLVT 13.98%, hold-buffer area 0.89%, idle power 8.46%). The sign-off command then refused the run, ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, because ``make signoff`` passes ``--record`` by default, and the make stopped after the ECO's first parasitics run (926 s). A release is ``make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`` (commit c96460e), after a run that recorded both levels.
+
+Closed B0 (commit 92a7de5)
+--------------------------
+
+``signoff run signoff/ffa_engine_b0.toml -D eco=b0g -j 8 --record`` on the B0 built in the working checkout into ``build/b0g`` from the signed-off A0 (``final.def`` sha256 66c59cce..., the start of every B0 here): three ECO rounds, each on sign-off's own parasitics of its start, taking pins over 88 ps, and the threshold step on sign-off's parasitics of the third round. The rounds were run by ``make b0`` with ``eco/b0.tcl`` as commit 92a7de5 has it but for the four lines that hand the last step to ``eco/swap.tcl``, which the rounds do not reach; the threshold step was run by that commit's ``eco/b0.tcl`` and ``eco/swap.tcl`` with the command line of ``tools/eco.mk``, and the third round's parasitics came from the B0 sign-off run of that round's DEF. The run wrote B0's rows of runs/signoff.csv.
+
+Verdict: ``SIGNOFF PASS ffa_engine_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, in 39 minutes on 8 cores.
+
+==============================  ==========================  ==========================
+Figure                          B0 in three rounds          closed B0 (92a7de5)
+                                (c920f7c)
+==============================  ==========================  ==========================
+setup slack, func, SS           +32.2 ps                    +32.1 ps
+hold slack, FF, 10 ps unc.      +2.0 ps                     +2.7 ps
+data pins over 90 ps, SS        4 (fail, at most 90.02 ps)  0
+clock skew / latency, SS        30.1 / 304.4 ps             30.1 / 304.4 ps
+clock pin slew                  35.8 ps                     35.8 ps
+DRC markers judged              0                           0 (106,312 stock markers)
+static IR drop                  1.23%                       1.23% (8.6 mV)
+power, workload busy window     131.1 mW                    131.1 mW
+of which macros (estimate)      96.1 mW                     96.1 mW
+placed cells                    91,099                      91,105
+cells added / resized           14 / 60                     20 / 252
+ECO share of A0's cells         0.081%                      0.299%
+nets rerouted (frozen check)                                12,728
+wire length                     1,240,550 um                1,236,696 um
+mutants caught (all / control)  93.3% / 90.0%               93.3% / 90.0%
+==============================  ==========================  ==========================
+
+Every check passed: lock, design, size, structure, crossings, equiv, rtl, placement, frozen (clock tree, logic, ports, pins, pin order, outline), grid, lvs, macros, electrical (13 items, both modes, every corner), parasitics, slack (36 items), corners, bench, coverage, power, gatesim, ir, exceptions, constrained, clocks, sdc, routing, drc, mutants and goals (the ECO's share among them). Power and IR figures rest on the macros' typical-only model and are estimates, and the deck ran on 85 of the die's 425 windows.
+
+The project's own checks ran on the same build: ``scripts/eco_compare.py`` found 20 cells added and 252 resized (0.299% of A0's 91,085 against 3%), a largest move of 1.404 um against 2 um, and every register, clock gate, clock-tree cell and macro with its A0 master and place; the equivalence tool proved A0's netlist and B0's equal register by register (``scan_en`` held at 0, the 16 macros compared at their pins); ``make layout-checks`` on B0's DEF flushed all 16 scan chains and measured an SLVT share of 13.97% of cells, a hold-buffer area of 0.89% of cell area and idle standard-cell power at 8.46% of full load.
