@@ -126,10 +126,10 @@ Figure                          B0 in three rounds          closed B0 (92a7de5)
 setup slack, func, SS           +32.2 ps                    +32.1 ps
 hold slack, FF, 10 ps unc.      +2.0 ps                     +2.7 ps
 data pins over 90 ps, SS        4 (fail, at most 90.02 ps)  0
-clock skew / latency, SS        30.1 / 304.4 ps             30.1 / 304.4 ps
-clock pin slew                  35.8 ps                     35.8 ps
-DRC markers judged              0                           0 (106,312 stock markers)
-static IR drop                  1.23%                       1.23% (8.6 mV)
+clock skew / latency, SS        passed (figure not kept)    30.1 / 304.4 ps
+clock pin slew                  passed (figure not kept)    35.8 ps
+DRC markers judged              0 (104,597 stock markers)   0 (106,312 stock markers)
+static IR drop                  passed (figure not kept)    1.23% (8.6 mV)
 power, workload busy window     131.1 mW                    131.1 mW
 of which macros (estimate)      96.1 mW                     96.1 mW
 placed cells                    91,099                      91,105
@@ -137,9 +137,9 @@ cells added / resized           14 / 60                     20 / 252
 ECO share of A0's cells         0.081%                      0.299%
 nets rerouted (frozen check)                                12,728
 wire length                     1,240,550 um                1,236,696 um
-mutants caught (all / control)  93.3% / 90.0%               93.3% / 90.0%
+mutants caught (all / control)  passed, same survivors      93.3% / 90.0%
 ==============================  ==========================  ==========================
 
-Every check passed: lock, design, size, structure, crossings, equiv, rtl, placement, frozen (clock tree, logic, ports, pins, pin order, outline), grid, lvs, macros, electrical (13 items, both modes, every corner), parasitics, slack (36 items), corners, bench, coverage, power, gatesim, ir, exceptions, constrained, clocks, sdc, routing, drc, mutants and goals (the ECO's share among them). Power and IR figures rest on the macros' typical-only model and are estimates, and the deck ran on 85 of the die's 425 windows.
+The three-round run's report was replaced by the next run in the same folder; its figures above come from its log and its record rows. Every check of the closed B0 passed: lock, design, size, structure, crossings, equiv, rtl, placement, frozen (clock tree, logic, ports, pins, pin order, outline), grid, lvs, macros, electrical (13 items, both modes, every corner), parasitics, slack (36 items), corners, bench, coverage, power, gatesim, ir, exceptions, constrained, clocks, sdc, routing, drc, mutants and goals (the ECO's share among them). Power and IR figures rest on the macros' typical-only model and are estimates, and the deck ran on 85 of the die's 425 windows.
 
 The project's own checks ran on the same build: ``scripts/eco_compare.py`` found 20 cells added and 252 resized (0.299% of A0's 91,085 against 3%), a largest move of 1.404 um against 2 um, and every register, clock gate, clock-tree cell and macro with its A0 master and place; the equivalence tool proved A0's netlist and B0's equal register by register (``scan_en`` held at 0, the 16 macros compared at their pins); ``make layout-checks`` on B0's DEF flushed all 16 scan chains and measured an SLVT share of 13.97% of cells, a hold-buffer area of 0.89% of cell area and idle standard-cell power at 8.46% of full load.
