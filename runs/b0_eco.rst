@@ -126,8 +126,9 @@ The reroutes column counts the untouched nets routed again in each of the three 
 What is left open
 -----------------
 
-- B0 is not signed off. Its best figure is that of the second round on the signed-off A0: 9 data pins over 90 ps at SS (worst 150.6 ps), 2 at TT and none at FF, with setup, hold, clocks, frozen and placement passing. A third round on sign-off's parasitics of the second, or buffers spaced along the routed path for nets that reroute long, is the next step; neither was run.
-- The whole sign-off run on B0, its record row and B0's hand-off have not been made.
+- Nothing of B0's limits: its whole sign-off run on the build of commit 92a7de5 passed (Whole sign-off runs record, Closed B0), and the project's own checks pass on it.
+- The ECO's own extraction still reads slew higher than sign-off's (539 to 787 pins over 90 ps at SS after a round, against 0 to 20 on sign-off's parasitics), so every round needs a sign-off parasitics run of its start (about 15 minutes each); the cause was not traced.
+- The hold repair found nothing to do on the signed-off A0, whose hold slack is +5.3 ps at FF with 10 ps of uncertainty; it is untried on routed data.
 
 Earlier trials
 --------------
