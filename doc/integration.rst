@@ -184,7 +184,7 @@ The port budgets in the hand-off constraints name a reference register pin (``-r
 A0 and B0
 ---------
 
-A0 is the routed design on the specification's base limits. B0 is a hold and slew ECO of A0's routed database. B0 keeps A0's outline, pins, macros, flops and clock tree, so its LEF view should equal A0's; the hand-off of B0 will show whether it does.
+A0 is the routed design on the specification's base limits. B0 is a hold and slew ECO of A0's routed database, on the limits of the reliability review. B0 keeps A0's outline, pins, macros, flops and clock tree: its LEF view, written by its own hand-off, equals A0's byte for byte.
 
 =================================  =========================  =================================
 Item                               A0                         B0
@@ -192,12 +192,13 @@ Item                               A0                         B0
 hold uncertainty                   5 ps                       10 ps
 data-net transition                120 ps                     90 ps
 clock tree                         built in the flow          frozen, as in A0
-instances changed from A0          none                       0.086% (15 added, 63 resized)
-setup at SS, func                  +33.8 ps                   +32.5 ps
-hold at FF, func                   +7.7 ps                    +2.6 ps
-data pins over the transition      none                       9 at SS, 2 at TT (open)
-insertion delay, models            see Clock                  not yet measured
-static IR drop                     1.23% (``VDD``)            not yet measured
+instances changed from A0          none                       0.299% (20 added, 252 resized)
+setup at SS, func                  +33.8 ps                   +32.1 ps
+hold at FF, func                   +7.0 ps                    +2.7 ps
+data pins over the transition      none                       none
+clock latency / skew, SS           304 / 30.0 ps              304 / 30.1 ps
+static IR drop                     1.23% (``VDD``)            1.23% (``VDD``)
+LEF view                           see Pins                   equal to A0's
 =================================  =========================  =================================
 
-A0's figures are from its hand-off and its whole sign-off run at commit fe655cd, whose electrical check found no data pin over 120 ps. B0's are from sign-off's slack and electrical groups on the B0 build of commit ab619c1 (not a whole run); B0 is not signed off, and its hand-off has not been built. B0's figures will come from its own hand-off, once its build, its whole sign-off run and its constraints exist (by default ``build/b0``, ``build/signoff/ffa_engine_b0`` and ``build/b0/constraints``). The chip should time against B0's models when they exist, because its hold uncertainty is the larger.
+Both levels' figures are from their whole sign-off runs: A0's at commit fe655cd, B0's on the B0 build of commit 92a7de5; both passed. The hand-off constraints of the two levels differ in the hold uncertainty, the data transition and the reference register of the port budgets, which each level's hand-off picks as the register nearest its own mean clock arrival (``u_ctrl.score_start`` for A0, ``u_out.skid_data[9]`` for B0). The chip should time against B0's models, because its hold uncertainty is the larger.
