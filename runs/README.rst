@@ -176,3 +176,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0 router markers; deck passed
      - 91,105 cells, 11,499 um2
      - `signoff.rst <signoff.rst>`_
+   * - hand-off of the signed-off B0, read-back and flat timing
+     - 4e4ce74 (B0 of 92a7de5)
+     - hand-off views, read-back into a chip top, models against flat timing
+     - +32.1 (hand-off constraints, SS)
+     - 0
+     - +2.9 (FF, 10 ps uncertainty)
+     - 
+     - 
+     - 
+     - `handoff.rst <handoff.rst>`_

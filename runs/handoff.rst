@@ -1,5 +1,5 @@
-Hand-off of A0 and its read-back
-================================
+Hand-off of A0 and B0 and their read-back
+=========================================
 
 The hand-off of A0 was built twice by ``make handoff-level LEVEL=A0`` on 3 threads. The first, at commit 6582248, read the routed database of commit ea83ade (``route.odb``, DEF sha256 d8cdc1a5…) and met the faults that the sections below describe. The second, at commit ac5dc62, read the repaired database of commit 5b6855f (``final.odb``), which A0's layout ends with since then, and took 35 minutes from an empty folder (18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top). Neither A0 build had a whole sign-off run when its hand-off was started, so ``A0_SIGNOFF`` was first pointed at a run of sign-off's power and ir groups on the first DEF. The report check refused it both times, because that run is not whole, and for the second build also because it judged another DEF. The whole sign-off run of the repaired A0 (``build/signoff/ffa_engine``, verdict PASS) ended later, and ``make handoff-level LEVEL=A0`` then checked and copied its report and wrote the checksums in 41 s, with nothing else to redo.
 
@@ -23,6 +23,27 @@ LEF view                                0.14 MB               0.05 MB
 ======================================  ====================  ====================
 
 The read-back of the repaired views again found 236 pins in both the abstract and the model, with the same directions, and an outline equal to the routed die. The scan report traced 11,061 flops in 16 chains of 691 and 692 and flushed them with no wrong bit. The flat timing of the read-back top gave the same picture as below: the models' checks at the stream inputs within 18 ps of flat timing, and every clock-to-output arc optimistic, at SS by up to 27.0 ps for setup and 38.6 ps for hold, at FF by up to 14.6 ps and 23.8 ps. That whole run gives the repaired A0's static IR drop as 1.23% on ``VDD`` (8.63 mV) and 1.02% on ``VSS`` (7.16 mV), against 1.29% and 1.05% on the first DEF, and setup +33.8 ps at SS and hold +7.0 ps, against the hand-off's +33.8 ps and +7.7 ps.
+
+Signed-off B0
+-------------
+
+``make handoff-level LEVEL=B0 B0_DIR=build/b0g B0_SIGNOFF_ARGS="-D eco=b0g" HANDOFF_THREADS=3`` at commit 4e4ce74 built every view of B0 from the B0 of commit 92a7de5 (Whole sign-off runs record, Closed B0) and checked and copied that whole run's report, in about 27 minutes from an empty folder, most of it in sign-off's parasitics group (885 s) and the workload power run (221 s). The make variables name the build folder of that B0 and pass its folder to the parasitics run; by default B0 is ``build/b0``.
+
+======================================  ====================  ====================
+Figure                                  A0 (fe655cd)          B0 (92a7de5)
+======================================  ====================  ====================
+setup, func SS                          +33.8 ps              +32.1 ps
+hold, func FF                           +7.7 ps               +2.9 ps (10 ps unc.)
+setup, shift SS                         +1,563.1 ps           +1,562.7 ps
+standard-cell power, busy / idle, TT    35.35 / 3.04 mW       35.34 / 3.04 mW (8.60%)
+read-back worst setup / hold, SS        467.8 / 106.5 ps      467.7 / 106.5 ps (``scan_in[6]``)
+read-back worst setup / hold, FF        669.1 / 51.2 ps       669.1 / 51.7 ps (``scan_in[6]``)
+model less flat, SS setup / hold        up to +27.0 / +38.6   up to +27.2 / +38.5 ps
+model less flat, FF setup / hold        up to +14.6 / +23.8   up to +14.5 / +23.7 ps
+LEF view                                                      equal to A0's, byte for byte
+======================================  ====================  ====================
+
+The read-back found the same 236 pins and outline as A0's, the scan report flushed all 16 chains, and the hand-off constraints differ from A0's in the hold uncertainty (10 ps), the data transition (90 ps) and the reference register of the port budgets (``u_out.skid_data[9]``, against A0's ``u_ctrl.score_start``). As for A0, every clock-to-output arc of the models is optimistic against flat timing, by up to 27.2 ps for setup and 38.5 ps for hold at SS; a chip that times against the models keeps that margin.
 
 The sections below describe the first hand-off, on the routed database.
 
