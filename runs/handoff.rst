@@ -27,7 +27,7 @@ The read-back of the repaired views again found 236 pins in both the abstract an
 Signed-off B0
 -------------
 
-``make handoff-level LEVEL=B0 B0_DIR=build/b0g B0_SIGNOFF_ARGS="-D eco=b0g" HANDOFF_THREADS=3`` at commit 4e4ce74 built every view of B0 from the B0 of commit 92a7de5 (Whole sign-off runs record, Closed B0) and checked and copied that whole run's report, in about 27 minutes from an empty folder, most of it in sign-off's parasitics group (885 s) and the workload power run (221 s). The make variables name the build folder of that B0 and pass its folder to the parasitics run; by default B0 is ``build/b0``.
+``make handoff-level LEVEL=B0 B0_DIR=build/b0g B0_SIGNOFF_ARGS="-D eco=b0g" HANDOFF_THREADS=3`` at commit 4e4ce74 built every view of B0 from the B0 of commit 92a7de5 (Whole sign-off runs record, Closed B0) and checked and copied that whole run's report, in about 29 minutes from an empty folder, most of it in sign-off's parasitics group (885 s) and the workload power run (221 s). The make variables name the build folder of that B0 and pass its folder to the parasitics run; by default B0 is ``build/b0``.
 
 ======================================  ====================  ====================
 Figure                                  A0 (fe655cd)          B0 (92a7de5)
