@@ -143,3 +143,12 @@ mutants caught (all / control)  passed, same survivors      93.3% / 90.0%
 The three-round run's report was replaced by the next run in the same folder; its figures above come from its log and its record rows. Every check of the closed B0 passed: lock, design, size, structure, crossings, equiv, rtl, placement, frozen (clock tree, logic, ports, pins, pin order, outline), grid, lvs, macros, electrical (13 items, both modes, every corner), parasitics, slack (36 items), corners, bench, coverage, power, gatesim, ir, exceptions, constrained, clocks, sdc, routing, drc, mutants and goals (the ECO's share among them). Power and IR figures rest on the macros' typical-only model and are estimates, and the deck ran on 85 of the die's 425 windows.
 
 The project's own checks ran on the same build: ``scripts/eco_compare.py`` found 20 cells added and 252 resized (0.299% of A0's 91,085 against 3%), a largest move of 1.404 um against 2 um, and every register, clock gate, clock-tree cell and macro with its A0 master and place; the equivalence tool proved A0's netlist and B0's equal register by register (``scan_en`` held at 0, the 16 macros compared at their pins); ``make layout-checks`` on B0's DEF flushed all 16 scan chains and measured an SLVT share of 13.97% of cells, a hold-buffer area of 0.89% of cell area and idle standard-cell power at 8.46% of full load.
+
+Release run at commit c759e16
+-----------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_A0_ARGS=--release SIGNOFF_B0_ARGS=--record`` in a fresh clone with an empty build folder, started at 21:39 UTC. A0 is judged under the release bars against its committed record; B0, whose record was not yet committed at that commit, is recorded.
+
+A0 built in 24 minutes (synthesis 39 s, floorplan 3, placement 26, tree 68, route 940, repair 136, GDS 176, finish 48), and its DEF equals the signed-off A0's byte for byte (sha256 66c59cce...). Its whole run under ``--release`` gave ``SIGNOFF PASS ffa_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` in 51 minutes on 6 cores, with the record check passing 20 of 20 figures (setup +33.8 ps at SS, hold +7.0 ps at FF, skew 30.0 ps, IR 1.23%, power 131.1 mW, 91,085 placed cells, no DRC marker). The project's own checks passed on the rebuilt layout: 16 chains flushed, SLVT 13.98%, hold-buffer area 0.89%, idle power 8.46%.
+
+The B0 ECO of that run rebuilt the same rounds as the closed B0's: the DEFs of its first and third rounds equal those of ``build/b0g`` byte for byte (sha256 50ecd760... and 325a6695...), with 4 threads as there.
