@@ -10,11 +10,11 @@ The 16 macros stand in two rows along the north (buffer A) and south (buffer B) 
 
 **A0 is signed off**: `make signoff` at commit `fe655cd` gave `SIGNOFF PASS ffa_engine: 28 passed` ([runs/signoff.rst](runs/signoff.rst)), with its figures recorded in [runs/signoff.csv](runs/signoff.csv), and the project's own checks pass on the same routed design. A clean checkout rebuilds that A0 byte for byte (the same DEF at commits `961e2af` and `c759e16`).
 
-**B0 is signed off**: the hold and slew ECO (`make b0`: three rounds on sign-off's own parasitics, then a threshold step) changes 0.299% of A0's cells (20 added, 252 resized), moves none over 1.404 um, keeps every register, macro and the clock tree, and is proved equal to A0 by the equivalence tool. Its whole sign-off run on the build of commit `92a7de5` gave `SIGNOFF PASS ffa_engine_b0: 29 passed` with `--record` ([runs/signoff.rst](runs/signoff.rst), [runs/b0_eco.rst](runs/b0_eco.rst)). signoff/pending is empty.
+**B0 is signed off**: the hold and slew ECO (`make b0`: three rounds on sign-off's own parasitics, then a threshold step) changes 0.299% of A0's cells (20 added, 252 resized), moves none over 1.404 um, keeps every register, macro and the clock tree, and is proved equal to A0 by the equivalence tool. Its whole sign-off run on the build of commit `92a7de5` gave `SIGNOFF PASS ffa_engine_b0: 29 passed` with `--record` ([runs/signoff.rst](runs/signoff.rst), [runs/b0_eco.rst](runs/b0_eco.rst)). signoff/pending is empty. `make handoff` builds every view of both levels and reads them back; B0's LEF view equals A0's ([runs/handoff.rst](runs/handoff.rst)).
+
+**Release 1.0 is not marked yet.** The release run of `make signoff` from a clean checkout at commit `c759e16` rebuilt A0 byte for byte and passed it under the release bars (`SIGNOFF PASS ffa_engine: 29 passed`, record check 20 of 20); its B0 half, which rebuilds the ECO and records B0, was still running when this README was written, and `signoff run --release` on B0 was running on the closed B0's build against B0's committed record ([runs/signoff.rst](runs/signoff.rst), Release run). A first release attempt at `961e2af` was refused by the sign-off command, which does not take `--release` with `--record`.
 
 **Not closed**:
-- Release 1.0 is not marked. The release run of `make signoff` from a clean checkout at commit `c759e16` (A0 under the release bars, B0 recorded) was still running when this README was written, and `signoff run --release` has not been run on B0, which needs B0's record committed first ([runs/signoff.rst](runs/signoff.rst), Release attempt). A first release attempt at `961e2af` was refused by the sign-off command, which does not take `--release` with `--record`.
-- The hand-off views of B0 were being built from the signed-off B0 when this README was written; A0's are built and read back ([runs/handoff.rst](runs/handoff.rst)).
 - Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided; the other two are proved equivalent ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%).
 - The rate at LANES = 8 was last measured before the scorer rework.
 - The flow's own extraction reads data transitions higher than sign-off's (787 against 158 pins over 90 ps at SS on A0); the ECO therefore reads sign-off's parasitics, and the cause was not traced.
