@@ -186,3 +186,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 
      - 
      - `handoff.rst <handoff.rst>`_
+   * - release run of make signoff (A0 under --release, B0 recorded), and B0 under --release
+     - c759e16 (clean clone); B0's release run on its byte-equal build at 4e4ce74 and later
+     - A0: SIGNOFF PASS, 29 passed, release; B0: SIGNOFF PASS, 30 passed, release
+     - +33.8 (A0), +32.1 (B0)
+     - 0
+     - +7.0 (A0), +2.7 (B0, 10 ps uncertainty)
+     - 
+     - 0 markers
+     - 91,085 / 91,105 cells
+     - `signoff.rst <signoff.rst>`_

@@ -152,3 +152,12 @@ Release run at commit c759e16
 A0 built in 24 minutes (synthesis 39 s, floorplan 3, placement 26, tree 68, route 940, repair 136, GDS 176, finish 48), and its DEF equals the signed-off A0's byte for byte (sha256 66c59cce...). Its whole run under ``--release`` gave ``SIGNOFF PASS ffa_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` in 51 minutes on 6 cores, with the record check passing 20 of 20 figures (setup +33.8 ps at SS, hold +7.0 ps at FF, skew 30.0 ps, IR 1.23%, power 131.1 mW, 91,085 placed cells, no DRC marker). The project's own checks passed on the rebuilt layout: 16 chains flushed, SLVT 13.98%, hold-buffer area 0.89%, idle power 8.46%.
 
 The B0 ECO of that run rebuilt the same rounds as the closed B0's: the DEFs of its first and third rounds equal those of ``build/b0g`` byte for byte (sha256 50ecd760... and 325a6695...), with 4 threads as there.
+
+The B0 ECO of the release run ended with a ``final.def`` equal byte for byte to the closed B0's (sha256 dc88b504...). Its B0 half then went on to B0's whole run with ``--record``, which had not ended when this record was committed.
+
+B0 under the release bars
+-------------------------
+
+``signoff run signoff/ffa_engine_b0.toml -D eco=b0g -j 8 --release`` on the closed B0's build (equal byte for byte to the release run's B0), in the working checkout, whose tracked files equal the commits from 4e4ce74 on (B0's record committed; the commits during the run change documents only). Verdict: ``SIGNOFF PASS ffa_engine_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults``, in 41 minutes on 8 cores, with the record check passing 21 of 21 figures (setup +32.1 ps at SS, hold +2.7 ps at FF with 10 ps of uncertainty, the ECO's share 0.299%).
+
+Both levels have now passed ``signoff run --release``: A0 in the release run's clean clone at c759e16, B0 on the same B0 that the release run rebuilt.
