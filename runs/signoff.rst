@@ -153,7 +153,7 @@ A0 built in 24 minutes (synthesis 39 s, floorplan 3, placement 26, tree 68, rout
 
 The B0 ECO of that run rebuilt the same rounds as the closed B0's: the DEFs of its first and third rounds equal those of ``build/b0g`` byte for byte (sha256 50ecd760... and 325a6695...), with 4 threads as there.
 
-The B0 ECO of the release run ended with a ``final.def`` equal byte for byte to the closed B0's (sha256 dc88b504...). Its B0 half then went on to B0's whole run with ``--record``, which had not ended when this record was committed.
+The B0 ECO of the release run ended with a ``final.def`` equal byte for byte to the closed B0's (sha256 dc88b504...). Its B0 half then ran B0's equivalence with A0 (proved), the project's checks (0.299% changed, 1.404 um, 16 chains flushed, SLVT 13.97%, hold-buffer area 0.89%, idle power 8.46%) and B0's whole run with ``--record``: ``SIGNOFF PASS ffa_engine_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, whose 19 record rows equal the committed ones. The make ended with status 0 (``both levels judged in 7665 s``) after 9,111 s (2 h 32 min) from the empty folder.
 
 B0 under the release bars
 -------------------------

@@ -12,7 +12,7 @@ The 16 macros stand in two rows along the north (buffer A) and south (buffer B) 
 
 **B0 is signed off**: the hold and slew ECO (`make b0`: three rounds on sign-off's own parasitics, then a threshold step) changes 0.299% of A0's cells (20 added, 252 resized), moves none over 1.404 um, keeps every register, macro and the clock tree, and is proved equal to A0 by the equivalence tool. Its whole sign-off run on the build of commit `92a7de5` gave `SIGNOFF PASS ffa_engine_b0: 29 passed` with `--record` ([runs/signoff.rst](runs/signoff.rst), [runs/b0_eco.rst](runs/b0_eco.rst)). signoff/pending is empty. `make handoff` builds every view of both levels and reads them back; B0's LEF view equals A0's ([runs/handoff.rst](runs/handoff.rst)).
 
-**Release 1.0**: design and flow at commit `c759e16`, records at the commit that adds this paragraph. Both levels passed `signoff run --release`: A0 in the release run of `make signoff` from a clean checkout at `c759e16` (`SIGNOFF PASS ffa_engine: 29 passed`, rebuilt byte for byte, record check 20 of 20), and B0 on the closed B0's build (`SIGNOFF PASS ffa_engine_b0: 30 passed`, record check 21 of 21), which the release run's ECO rebuilt byte for byte. The release run's own whole run of B0 (with `--record`) had not ended when this was committed; its verdict is not part of this release record ([runs/signoff.rst](runs/signoff.rst), Release run). A first release attempt at `961e2af` was refused by the sign-off command, which does not take `--release` with `--record`.
+**Release 1.0**: design and flow at commit `c759e16`, records at the commit that adds this paragraph. Both levels passed `signoff run --release`: A0 in the release run of `make signoff` from a clean checkout at `c759e16` (`SIGNOFF PASS ffa_engine: 29 passed`, rebuilt byte for byte, record check 20 of 20), and B0 on the closed B0's build (`SIGNOFF PASS ffa_engine_b0: 30 passed`, record check 21 of 21), which the release run's ECO rebuilt byte for byte. The release run itself ended with status 0 after 2 h 32 min: its B0 half rebuilt the ECO, proved B0 equal to A0, passed the project's checks and gave `SIGNOFF PASS ffa_engine_b0: 29 passed`, recording the same figures as committed ([runs/signoff.rst](runs/signoff.rst), Release run). A first release attempt at `961e2af` was refused by the sign-off command, which does not take `--release` with `--record`.
 
 **Not closed**:
 - Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided; the other two are proved equivalent ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%).
