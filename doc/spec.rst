@@ -286,7 +286,25 @@ south    ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``,    36      M5
          ``scan_in``, ``scan_out``
 =======  ================================================  ======  ======
 
-The west and east pins are spread over the band's span of their edge. The south edge is covered by the macros of buffer B except at the row ends and the channels. The south pins are therefore placed at the foot of the two channels nearest the centre, and their nets run up the channels into the band. The pins are placed by the floorplan script.
+The west and east pins are spread over the band's span of their edge. The south edge is covered by the macros of buffer B except at the row ends and the channels. The south pins are on M5, above the macros' pins and obstructions, so a south pin can stand at the foot of a macro and its net reaches the band over the macro on M5 to M7. The floorplan script fixes ``clk`` at the middle of the edge, beside the root clock gates, and ``rst_n`` 2 um east of it. It gives the other south pins the whole edge, and the pin placer places them for least wire length on a pitch of 0.48 um.
+
+The south pins of release 1.0 (floorplan of commit 5b6855f, kept by A0 and B0) are placed as in the table, with x in um from the die's lower left corner. The pins of a group are listed from west to east, and ``scan_out`` runs from west to east in the order 3, 0, 15, 11, 5, 10, 4, 12, 7, 14, 1, 2, 9, 13, 6, 8. A rebuild must place every south pin within 0.02 um of its place in the table.
+
+=================================  =====  =================  =================================================
+Pins                               Count  x                  Place
+=================================  =====  =================  =================================================
+``scan_in`` 0, 10 to 15, 1 to 5    12     0.73 to 6.01       west corner, at the foot of the west row end
+``scan_en``                        1      84.25              foot of ``u_buf_b.u_sram_1``
+``scan_out``                       16     106.81 to 114.01   foot of the channel of pair 1 (``scan_out[3]``)
+                                                             and of ``u_buf_b.u_sram_5``
+``scan_mode``                      1      118.81             foot of ``u_buf_b.u_sram_5``
+``clk``                            1      123.90             foot of ``u_buf_b.u_sram_2``, 0.05 um from its
+                                                             west side
+``rst_n``                          1      125.87             foot of ``u_buf_b.u_sram_2``
+``scan_in`` 6 to 9                 4      245.53 to 246.97   east corner, at the core's edge and beyond it
+=================================  =====  =================  =================================================
+
+The scan inputs stand at the corners because they have no load when the pins are placed. The chains are stitched only after the first global placement, so the pin placer finds 16 pins without a sink, and it puts them on free slots at the two ends of the edge, in the sort order of their names. Each scan input then reaches the first flop of its chain through the buffers of the placement's repair. That flop lies wherever the stitching cut the chain, up to about 300 um of Manhattan distance from the pin in the released placement.
 
 Signals route on M1 to M7, and M5 to M7 pass over the macros, whose own pins and obstructions are on M4 and below.
 

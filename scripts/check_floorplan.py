@@ -23,6 +23,20 @@ SCAN_CHAINS = 16
 UNSTITCHED = re.compile(r"^u_rst_sync\.sync_stage")
 TOP_SIGNAL_LAYER = 7
 
+# south pins of release 1.0 by group, west to east
+SOUTH_LAYER = "M5"
+SOUTH_PITCH = 0.48
+SOUTH_TOLERANCE = 0.02
+SOUTH_PINS = (
+    (0.73, 6.01, [f"scan_in[{bit}]" for bit in (0, 10, 11, 12, 13, 14, 15, 1, 2, 3, 4, 5)]),
+    (84.25, 84.25, ["scan_en"]),
+    (106.81, 114.01, [f"scan_out[{bit}]" for bit in (3, 0, 15, 11, 5, 10, 4, 12, 7, 14, 1, 2, 9, 13, 6, 8)]),
+    (118.81, 118.81, ["scan_mode"]),
+    (123.90, 123.90, ["clk"]),
+    (125.87, 125.87, ["rst_n"]),
+    (245.53, 246.97, [f"scan_in[{bit}]" for bit in (6, 7, 8, 9)]),
+)
+
 
 def read_lef_sizes(platform):
     sizes, classes = {}, {}
@@ -205,6 +219,22 @@ def check(design, settings, synth_area, sizes, classes):
             wrong.append(f"{name} on {pin['layer']}")
     out.expect(not wrong, "pin sides", f"{len(design['pins'])} pins, {len(wrong)} misplaced {wrong[:3]}")
 
+    # south pins where release 1.0 has them
+    listed = {name for _, _, names in SOUTH_PINS for name in names}
+    south = {n for n, p in design["pins"].items() if sides["south"](p)}
+    out.expect(south == listed, "south pin set",
+               f"{len(south)} pins on the south edge, unlisted {sorted(south - listed)[:3]}, away {sorted(listed - south)[:3]}")
+    for first, last, names in SOUTH_PINS:
+        group = f"{len(names)} pins from {names[0]} to {names[-1]}" if len(names) > 1 else names[0]
+        where = f"x {first:.2f} to {last:.2f}" if len(names) > 1 else f"x {first:.2f}"
+        span = first + (len(names) - 1) * SOUTH_PITCH
+        moved = [name for index, name in enumerate(names)
+                 if name not in design["pins"] or design["pins"][name]["layer"] != SOUTH_LAYER
+                 or not sides["south"](design["pins"][name])
+                 or abs(design["pins"][name]["x"] - (first + index * SOUTH_PITCH)) > SOUTH_TOLERANCE]
+        out.expect(abs(span - last) <= SOUTH_TOLERANCE and not moved, "south pin places",
+                   f"{group} on {SOUTH_LAYER} at {where}, moved {moved[:3]}")
+
     # routing layers
     layers = [settings["signal_layers"], settings["clock_layers"]]
     ok = all(s and re.fullmatch(r"M(\d)-M(\d)", s) and 1 <= int(s[1]) and int(s.split("-")[1][1:]) <= TOP_SIGNAL_LAYER
@@ -310,7 +340,22 @@ def mutations(design, settings):
     def layer_raised(d, s):
         s["signal_layers"] = "M2-M8"
 
-    for spoil in (macro_turned, pin_moved, taps_removed, cell_in_halo, chain_broken, layer_raised):
+    def scan_in_to_channel(d, s):
+        d["pins"]["scan_in[0]"]["x"] = 97.95
+
+    def scan_ins_swapped(d, s):
+        first, second = d["pins"]["scan_in[0]"], d["pins"]["scan_in[1]"]
+        first["x"], second["x"] = second["x"], first["x"]
+
+    def south_pin_on_m4(d, s):
+        d["pins"]["scan_en"]["layer"] = "M4"
+
+    def south_pin_added(d, s):
+        d["pins"]["test_mode"] = dict(d["pins"]["scan_en"], x=90.0)
+
+    spoils = (macro_turned, pin_moved, taps_removed, cell_in_halo, chain_broken, layer_raised,
+              scan_in_to_channel, scan_ins_swapped, south_pin_on_m4, south_pin_added)
+    for spoil in spoils:
         d, s = copy.deepcopy(design), dict(settings)
         spoil(d, s)
         yield spoil.__name__, d, s
@@ -331,14 +376,15 @@ def main():
     synth_area = netlist_area(args.netlist, sizes, classes)
 
     if args.self_test:
-        missed = []
+        missed, tried = [], 0
         known = set(check(design, settings, synth_area, sizes, classes).failures)
         for name, spoiled, spoiled_settings in mutations(design, settings):
+            tried += 1
             new = sorted(set(check(spoiled, spoiled_settings, synth_area, sizes, classes).failures) - known)
             print(f"{'caught' if new else 'MISSED'}  {name}: {', '.join(new) or 'no new failure'}")
             if not new:
                 missed.append(name)
-        print(f"{6 - len(missed)} passed, {len(missed)} failed")
+        print(f"{tried - len(missed)} passed, {len(missed)} failed")
         return 1 if missed else 0
 
     result = check(design, settings, synth_area, sizes, classes)
