@@ -101,6 +101,8 @@ south    ``scan_in[6..9]``                                               4      
 
 The order within a group is the pin placer's, not the order of the bits. On the west edge it starts at the bottom with ``s_axis_tdata[99]``, and on the east edge with ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast``. The position of every pin is in the LEF view and in the read-back's pin table (``reports/readback/SS.pins.txt`` of the hand-off). B0 keeps A0's pins.
 
+The scan inputs stand at the die's corners because they had no load when the pins were placed, before the scan chains were stitched, so the pin placer put them at the two ends of the edge. Each reaches the first flop of its chain through buffers inside the block. The other south pins lie near the middle of the edge, most of them at the foot of buffer B's macros, on M5 above the macros' obstructions.
+
 Signals inside the engine use M1 to M7, and the engine's supply mesh uses M8 (horizontal) and M9 (vertical) stripes 1.6 um wide, ``VDD`` and ``VSS`` alternating every 10.8 um, which leaves gaps of 9.2 um. The LEF view blocks M1 to M7 over the whole die except within 2 um of its edge, where it keeps the true shapes for access to the pins. Chip routing can cross the engine only on M8 and M9, between the mesh stripes.
 
 Power
