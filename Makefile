@@ -89,17 +89,13 @@ $(BUILD_DIR)/final.spef: $(BUILD_DIR)/sums/finish.sum
 $(BUILD_DIR)/ffa_engine.gds: $(BUILD_DIR)/sums/gds.sum
 	$(stream_gds)
 
-# The whole sign-off runs outside CI. Detailed routing starts when setup on the global routes is
-# within 6.4% of the period, since the extracted wires have read 53 to 63 ps better than the global
-# routes here.
-ROUTED_SETUP_FLOOR := -60
-# Both levels: A0 is built and judged, and the B0 ECO, built from A0's routed design, is judged beside
-# it. The project's own checks run on each level's routed layout, B0's equivalence with A0 too. Every
-# step runs, and the target fails if any did. The two whole runs take turns (a lock file), since each
-# can take most of the machine's memory; the ECO builds while A0 is judged. By default each run
-# renews its level's figures in runs/signoff.csv, which is then committed. A release compares with
-# that committed record and can't write it: 'make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release', or
-# per level, such as 'SIGNOFF_A0_ARGS=--release' while B0 is still recorded.
+# The whole sign-off runs outside CI. Both levels: A0 is built and judged, and the B0 ECO, built from A0's
+# routed design, is judged beside it. The project's own checks run on each level's routed layout, B0's
+# equivalence with A0 too. Every step runs, and the target fails if any did. The two whole runs take turns
+# (a lock file), since each can take most of the machine's memory; the ECO builds while A0 is judged. By
+# default each run renews its level's figures in runs/signoff.csv, which is then committed. A release
+# compares with that committed record and can't write it: 'make signoff SIGNOFF_RECORD=
+# SIGNOFF_FLAGS=--release', or per level, such as 'SIGNOFF_A0_ARGS=--release' while B0 is still recorded.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_FLAGS ?=
 SIGNOFF_A0_ARGS ?= $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
@@ -108,10 +104,10 @@ SIGNOFF_JOBS ?= $(THREADS)
 A0_CHECK_DIR = $(BUILD_DIR)/checks_routed
 .PHONY: signoff-a0 signoff-b0
 signoff:
-	$(MAKE) gds finish ROUTE_SETUP_FLOOR=$(ROUTED_SETUP_FLOOR) THREADS=$(THREADS)
+	$(MAKE) gds finish THREADS=$(THREADS)
 	@mkdir -p build/signoff
 	@start=$$(date +%s); \
-	  $(MAKE) -j2 --no-print-directory signoff-a0 signoff-b0 ROUTE_SETUP_FLOOR=$(ROUTED_SETUP_FLOOR) THREADS=$(THREADS); \
+	  $(MAKE) -j2 --no-print-directory signoff-a0 signoff-b0 THREADS=$(THREADS); \
 	  status=$$?; echo "both levels judged in $$(( $$(date +%s) - start )) s, status $$status"; \
 	  grep -h '^SIGNOFF' build/signoff/a0.log build/signoff/b0.log; exit $$status
 

@@ -55,3 +55,20 @@ global wire length                1,919,034 um     1,512,989 um
 detailed route wire length                         1,288,452 um
 router markers                    not reached      0
 ================================  ===============  ===============
+
+Detailed-routing gate of the released A0
+----------------------------------------
+
+The route stage goes on to detailed routing only while setup on the global routes is above a floor (-30 ps, or ``ROUTE_SETUP_FLOOR``) and hold above -5 ps, so that a run far from timing stops before its longest step. Release 1.0's ``make signoff`` set the floor to -60 ps for both levels without a reason beside it. The route stage's log of the release run at commit c759e16 (the flow's own timer and extraction) gives these figures for the released A0:
+
+==========================================  ===============  ===============
+Step of the route stage                     Setup, slow      Hold, fast
+==========================================  ===============  ===============
+global routes, before repair                -196.5 ps        -3.7 ps
+global routes, after the first repair       -73.0 ps         +9.5 ps
+global routes, at the gate                  -23.4 ps         +9.4 ps
+detailed routes, extracted                  +23.4 ps         +10.8 ps
+detailed routes, after repair               +23.8 ps         +10.9 ps
+==========================================  ===============  ===============
+
+The extracted wires read 46.8 ps better than the global routes, where the stage's comment expects about 20 ps. The released A0 passes the gate at either floor, so ``make signoff`` now leaves the floor at the stage's own -30 ps and one value serves every build. The gate decides only whether detailed routing runs, so the released DEF does not change (sha256 66c59cce... before and after).
