@@ -144,6 +144,107 @@ The three-round run's report was replaced by the next run in the same folder; it
 
 The project's own checks ran on the same build: ``scripts/eco_compare.py`` found 20 cells added and 252 resized (0.299% of A0's 91,085 against 3%), a largest move of 1.404 um against 2 um, and every register, clock gate, clock-tree cell and macro with its A0 master and place; the equivalence tool proved A0's netlist and B0's equal register by register (``scan_en`` held at 0, the 16 macros compared at their pins); ``make layout-checks`` on B0's DEF flushed all 16 scan chains and measured an SLVT share of 13.97% of cells, a hold-buffer area of 0.89% of cell area and idle standard-cell power at 8.46% of full load.
 
+Worst paths of the released levels
+----------------------------------
+
+The released A0 and B0 are the closed A0 (``final.def`` sha256 66c59cce...) and the closed B0 (dc88b504...), which the release run rebuilt byte for byte. Their whole sign-off runs are ``build/signoff/ffa_engine`` and ``build/signoff/ffa_engine_b0`` (the two records above); B0's run under the release bars (``build/signoff/ffa_engine_b0_release``) judged the same DEF and gives the same worst slacks. The paths are those of the func mode: setup at SS, hold at FF.
+
+Sources. The slacks in the tables are the sign-off runs': the slack group's ``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``, which hold the slack and startpoint of every endpoint, and its ``setup.rpt`` and ``hold.rpt``, which give the five worst paths in full. The hand-off reports (``reports/timing/func_SS.setup.txt`` and ``func_FF.hold.txt`` of release 1.0's hand-off of each level) also give five full paths each, after the 50 worst endpoints. Neither source prints the input pins, so the delay on each cell's line holds the wire into that cell too, and neither gives a wire's delay. The depth, launch, cell and wire columns therefore come from a read-only OpenROAD 26Q2 session for each level and corner (2 threads, about 2.5 minutes each): the hand-off netlist ``ffa_engine.v`` of the level with ``ffa_engine_SS.spef`` or ``ffa_engine_FF.spef`` and ``ffa_engine_func.sdc``, that corner's libraries alone, read as ``handoff/common.tcl`` reads them, and ``report_checks -path_delay max`` (or ``min``) ``-group_path_count 60 -format full_clock_expanded -fields {input_pin slew cap fanout}``. The hand-off SPEF equals sign-off's but for its date line. The session's slack equals sign-off's within 0.01 ps on each of the 50 worst setup endpoints of both levels, and on each of the 50 worst hold endpoints but the port path (below).
+
+Columns. Slack: sign-off's, in ps. Depth: the cells on the data path between the start pin and the end pin, the launching register left out and a full adder whose carry feeds its own sum counted once; in brackets, the buffers and inverters among them. Launch: the start register's clock-to-output delay and its cell (for the port, the delay of the driving cell that the constraints give it). Largest cell: the largest delay of one cell from its input pin to its output pin, the launch left out. Largest wire: the largest delay from a driver's output pin to a load's input pin, with the two cells (start and end are the path's registers). Delays are in ps with the constraints' derates (1.05 late at SS, 0.95 early at FF). Cell names drop ``ASAP7_75t``, and register names the synthesis suffix (``$_DFF_P_``, ``$_DFFE_PP_``).
+
+A0, setup at SS (slack: ``build/signoff/ffa_engine``; other columns: the session):
+
+===  =========================  =========================  ======  =======  =============  ============  ====================================
+No.  Startpoint                 Endpoint                   Slack   Depth    Launch         Largest cell  Largest wire
+===  =========================  =========================  ======  =======  =============  ============  ====================================
+1    u_score.window[385]        u_score.width[2].box[395]  +33.77  27 (10)  78.0 SDFHx1_L  47.0 FAx1_SL  25.3 rebuffer14121 to load_slew67126
+2    u_score.window[385]        u_score.width[2].box[394]  +33.97  26 (9)   78.0 SDFHx1_L  47.0 FAx1_SL  25.3 rebuffer14121 to load_slew67126
+3    u_score.window[385]        u_score.width[2].box[393]  +34.58  25 (9)   78.0 SDFHx1_L  47.0 FAx1_SL  25.3 rebuffer14121 to load_slew67126
+4    u_score.width[2].box[54]   u_score.width[4].box[78]   +36.98  27 (7)   74.2 SDFHx1_L  44.5 FAx1_SL  0.8 _073155_ to _079318_
+5    u_score.width[2].box[469]  u_score.width[4].box[457]  +38.08  23 (6)   76.0 SDFHx1_L  64.0 FAx1_L   2.6 rebuffer14282 to _093693_
+===  =========================  =========================  ======  =======  =============  ============  ====================================
+
+B0, setup at SS (slack: ``build/signoff/ffa_engine_b0``; other columns: the session):
+
+===  =========================  =========================  ======  =======  =============  ============  ====================================
+No.  Startpoint                 Endpoint                   Slack   Depth    Launch         Largest cell  Largest wire
+===  =========================  =========================  ======  =======  =============  ============  ====================================
+1    u_score.window[385]        u_score.width[2].box[395]  +32.05  27 (10)  78.0 SDFHx1_L  47.7 FAx1_SL  25.5 rebuffer14121 to load_slew67126
+2    u_score.window[385]        u_score.width[2].box[394]  +32.25  26 (9)   78.0 SDFHx1_L  47.7 FAx1_SL  25.5 rebuffer14121 to load_slew67126
+3    u_score.window[385]        u_score.width[2].box[393]  +32.86  25 (9)   78.0 SDFHx1_L  47.7 FAx1_SL  25.5 rebuffer14121 to load_slew67126
+4    u_score.width[2].box[54]   u_score.width[4].box[78]   +36.09  27 (7)   74.4 SDFHx1_L  44.0 FAx1_SL  1.0 _073155_ to _079318_
+5    u_score.width[2].box[469]  u_score.width[4].box[457]  +38.52  23 (6)   76.0 SDFHx1_L  64.0 FAx1_L   2.6 rebuffer14282 to _093693_
+===  =========================  =========================  ======  =======  =============  ============  ====================================
+
+The five worst setup paths of each level are two families of the scorer's boxcar chain: the window into the width-2 sums (the three worst, all from the one register ``window[385]``) and the width-2 sums into the width-4 sums. B0's five are A0's: the three of the window family 1.7 ps tighter, the other two 0.9 ps tighter and 0.4 ps looser. The worst path of each other family among the 50 worst, a family being the start bus and the end bus:
+
+A0 (slack: sign-off; other columns: the session):
+
+====  ==========================================  ==========================================  ======  =======  =============  ===============  ===============================
+Rank  Startpoint                                  Endpoint                                    Slack   Depth    Launch         Largest cell     Largest wire
+====  ==========================================  ==========================================  ======  =======  =============  ===============  ===============================
+7     u_rot.bottom_odd[64]                        u_perm.wr_data[334]                         +41.60  26 (9)   93.5 SDFHx1_R  66.6 AO332x1_R   0.8 rebuffer13076 to _090804_
+9     u_score.width[0].u_peak.level[2].value[17]  u_score.width[0].u_peak.level[4].value[0]   +43.16  21 (6)   94.4 SDFHx1_R  53.2 AO32x1_L    2.6 load_slew62730 to end
+12    u_score.width[4].box[402]                   u_score.width[5].u_peak.level[1].value[55]  +44.24  28 (6)   82.8 SDFHx1_L  40.8 FAx1_SL     13.2 _064226_ to load_slew52154
+13    u_score.width[2].box[19]                    u_score.width[3].u_peak.level[1].value[5]   +44.44  26 (6)   73.7 SDFHx1_L  53.2 FAx1_SL     2.2 rebuffer16296 to _079889_
+14    u_rot.bottom_even[97]                       u_perm.wr_data[367]                         +44.80  25 (8)   86.5 SDFHx1_R  39.1 XNOR2x2_SL  0.9 rebuffer13361 to _083859_
+21    u_rot.top[112]                              u_perm.wr_data[382]                         +45.46  29 (12)  63.3 SDFHx1_L  48.7 AO332x1_L   0.8 rebuffer13300 to _081137_
+24    u_score.width[2].box[92]                    u_score.width[2].u_peak.level[2].value[19]  +45.57  25 (6)   82.8 SDFHx1_L  45.0 AO32x1_L    11.0 remap66098 to end
+====  ==========================================  ==========================================  ======  =======  =============  ===============  ===============================
+
+B0 (slack: sign-off; other columns: the session):
+
+====  ==========================================  ==========================================  ======  =======  =============  ===============  ===============================
+Rank  Startpoint                                  Endpoint                                    Slack   Depth    Launch         Largest cell     Largest wire
+====  ==========================================  ==========================================  ======  =======  =============  ===============  ===============================
+8     u_rot.bottom_odd[64]                        u_perm.wr_data[334]                         +41.47  26 (9)   93.5 SDFHx1_R  66.6 AO332x1_R   0.8 rebuffer13076 to _090804_
+10    u_score.width[0].u_peak.level[2].value[17]  u_score.width[0].u_peak.level[4].value[0]   +42.68  21 (6)   94.4 SDFHx1_R  53.2 AO32x1_L    2.6 load_slew62730 to end
+11    u_score.width[4].box[402]                   u_score.width[5].u_peak.level[1].value[55]  +44.01  28 (6)   82.8 SDFHx1_L  40.8 FAx1_SL     13.0 _064226_ to load_slew52154
+12    u_score.width[2].box[19]                    u_score.width[3].u_peak.level[1].value[5]   +44.09  26 (6)   73.6 SDFHx1_L  53.1 FAx1_SL     2.3 rebuffer16296 to _079889_
+16    u_rot.bottom_even[97]                       u_perm.wr_data[367]                         +44.79  25 (8)   86.5 SDFHx1_R  39.1 XNOR2x2_SL  0.9 rebuffer13361 to _083859_
+18    u_rot.top[112]                              u_perm.wr_data[382]                         +44.98  29 (12)  63.3 SDFHx1_L  48.7 AO332x1_L   0.8 rebuffer13300 to _081137_
+34    u_score.width[2].box[92]                    u_score.width[2].u_peak.level[2].value[19]  +46.64  25 (6)   82.8 SDFHx1_L  45.0 AO32x1_L    10.9 remap66098 to end
+====  ==========================================  ==========================================  ======  =======  =============  ===============  ===============================
+
+A0, hold at FF, 5 ps of uncertainty (slack: ``build/signoff/ffa_engine``; other columns: the session):
+
+===  =========================  =========================  ======  =====  ==============  ============  ===============================
+No.  Startpoint                 Endpoint                   Slack   Depth  Launch          Largest cell  Largest wire
+===  =========================  =========================  ======  =====  ==============  ============  ===============================
+1    scan_in[6]                 u_buf_a.rd_data[449]       +6.96   2 (2)  4.4 drive       21.5 BUFx4_R  2.5 load_slew23353 to hold52055
+2    u_score.gain[7]            u_score.partial[100]       +10.35  0 (0)  29.4 SDFHx2_SL  none          0.1 start to end
+3    u_score.width[2].box[522]  u_score.width[2].box[450]  +10.50  0 (0)  30.1 SDFHx1_SL  none          0.1 start to end
+4    u_rot.bottom_even[6]       u_rot.bottom_first[133]    +13.64  0 (0)  37.6 SDFHx1_R   none          0.1 start to end
+5    u_rot.bottom_first[56]     u_rot.bottom_first[104]    +13.91  0 (0)  39.3 SDFHx1_R   none          0.1 start to end
+===  =========================  =========================  ======  =====  ==============  ============  ===============================
+
+B0, hold at FF, 10 ps of uncertainty (slack: ``build/signoff/ffa_engine_b0``; other columns: the session):
+
+===  =========================  =========================  =====  =====  ==============  ============  ===============================
+No.  Startpoint                 Endpoint                   Slack  Depth  Launch          Largest cell  Largest wire
+===  =========================  =========================  =====  =====  ==============  ============  ===============================
+1    scan_in[6]                 u_buf_a.rd_data[449]       +2.66  2 (2)  4.4 drive       21.5 BUFx4_R  2.5 load_slew23353 to hold52055
+2    u_score.gain[7]            u_score.partial[100]       +5.35  0 (0)  29.4 SDFHx2_SL  none          0.1 start to end
+3    u_score.width[2].box[522]  u_score.width[2].box[450]  +5.77  0 (0)  30.0 SDFHx1_SL  none          0.1 start to end
+4    u_rot.bottom_even[6]       u_rot.bottom_first[133]    +8.68  0 (0)  37.6 SDFHx1_R   none          0.1 start to end
+5    u_score.width[4].box[320]  u_score.width[4].box[0]    +8.95  0 (0)  27.3 SDFHx1_SL  none          0.1 start to end
+===  =========================  =========================  =====  =====  ==============  ============  ===============================
+
+The five worst hold paths of each level are not one bus but one kind: each ends on a scan input (SI), four of them from the scan flop before it in the chain, with no cell between, and one from the ``scan_in[6]`` pin. Of the 50 worst hold endpoints, 49 of each level end on a scan input, 47 of them with no cell. The one other kind among them is the reset synchronizer, ``u_rst_sync.sync_stage2`` to ``u_rst_sync.asserted[1]`` (+15.35 ps on A0, +10.35 ps on B0, tenth; no cell, launch 24.7 ps, wire 0.1 ps); the worst scan hop through a cell is ``u_score.window[416]`` to ``u_score.width[2].box[491]`` (+17.11 and +12.43 ps; one BUFx6f_SL of 11.9 ps). B0's 50 worst hold endpoints are A0's, 4.3 to 5.1 ps tighter (28 of them by exactly 5.0 ps), which is its 5 ps of extra uncertainty.
+
+The two sources compared. They agree on each level's worst setup slack (+33.8 and +32.1 ps) and its three worst paths, and differ below them:
+
+* Setup at SS. The hand-off reports put the peak finder of width 0 (``u_score.width[0].u_peak.level[2].value[17]`` to ``level[4].value[0]``) fourth, at +34.63 ps on A0 and +34.16 ps on B0, where sign-off and the session give +43.16 and +42.68 ps (ninth and tenth), so that their fifth path is ``width[4].box[78]`` (+36.90 and +36.02 ps) and not ``box[457]``. Over the 50 worst endpoints, the paths through no cell that has one net on several of its inputs agree within 0.11 ps, and the paths through such cells (AO and OA cells that synthesis gave one signal on two or three pins) read up to 8.5 ps worse in the hand-off reports. On the peak path one of them, ``_091364_`` (OA332x1_SL, one net on A1, B1 and C1), takes 46.3 ps there and 38.8 ps in OpenROAD, wire included. The hand-off reports of release 1.0 come from the layout tool's timer, which by default takes the inputs of a gate that carry one signal as switching together, where sign-off's timer takes them one at a time (the tools' notes, Notes). The hand-off of release 1.0.1 times them as sign-off does (the hand-off record, Release 1.0.1). Four of the hand-off reports' 50 worst endpoints (peak-finder values of widths 0 and 2, and ``width[4].box[578]``) are not among sign-off's 50 worst.
+* Hold at FF. Only the port path differs: ``scan_in[6]`` holds by +6.96 ps on A0 and +2.66 ps on B0 in sign-off, by +7.73 and +2.91 ps in the hand-off reports, and by +7.79 and +2.97 ps in the session. The port's budget counts from a reference register's clock, which sign-off picks at each corner (at FF ``u_score.window[357]`` on A0, ``u_ctrl.load_allowed`` on B0) and the hand-off constraints name once (``u_ctrl.score_start`` and ``u_out.skid_data[9]``), as the hand-off record says; in the hand-off the reference arrives 0.8 ps (A0) and 0.3 ps (B0) later. Every other hold endpoint of the 50 agrees within 0.1 ps.
+
+What limits each group of paths:
+
+* The scorer holds all five worst setup paths of each level and 43 of A0's 50 worst (45 of B0's). These are its boxcar chain, where a register stage holds two additions (window to width-2 sums, width-2 to width-4 sums, width-4 sums through the width-5 adder into the first compare level), so a path runs through 21 to 29 cells, most of them full adders and majority gates in a ripple, the slowest of them 64.0 ps. The worst path (10 full adders and 7 majority gates among its 27 cells) also crosses 85 um of the die, from ``window[385]`` at x 152 um to ``width[2].box[395]`` at x 237 um, on the longest wire of all these paths (25.3 ps, a 25 fF net into ``load_slew67126``), and its clock costs it about 30 ps: the launching register's clock arrives at 327.8 ps and the capturing register's at 274.5 ps (both derated), of which the reconvergence credit returns 23.0 ps. The compare trees of the peak finders come about 9 ps behind: AO and OA comparator gates whose results are buffered out to 15 and 17 loads, launched by an RVT flop (94.4 ps).
+* The crossbar is the only other group among the 50 worst setup paths: rotator registers through the butterfly into the permutation's ``wr_data`` (7 of A0's, 5 of B0's), 8 to 9 ps behind the scorer (+41.60 and +41.47 ps). The worst is the butterfly's addition, 13 full adders and a majority gate in a ripple, then the permutation's AO332 select, an RVT cell and at 66.6 ps the slowest single cell of these paths, launched by an RVT flop (93.5 ps). Its two registers stand 20 um apart in x and in y, and no wire on it reaches 1 ps, so the adder's depth limits it, not distance. The hop across to the macro rows costs little: the worst path into a macro's pins, ``u_perm.wr_data[497]`` to ``u_buf_a.u_sram_7`` ``wd_in[49]``, has +180.5 ps (A0) and +179.8 ps (B0). At FF the rotator's worst paths are scan hops (+13.64 and +8.68 ps).
+* The ports are set by their budgets, and none is among the 50 worst setup paths. At SS the tightest are ``m_axis_tready`` into ``u_out.skid_user`` (+72.6 ps on A0 and +72.7 ps on B0 in sign-off, +74.3 ps in the hand-off reports) and the candidate outputs (+79.3 and +80.5 ps in sign-off; the hand-off's +63.0 and +64.3 ps count from its own reference register). At FF the worst hold path of both levels is a port's, ``scan_in[6]`` into ``u_buf_a.rd_data[449]``: its minimum budget is 0 ps from the reference register's clock (163.8 ps in A0's sign-off run), the capturing flop's clock arrives at 191.7 ps, and the data goes 83 um from the pin at the die's south-east corner through a slew buffer and a hold buffer (20.3 and 21.5 ps), which against 8.8 ps of hold time and 5 or 10 ps of uncertainty leaves +7.0 and +2.7 ps. The sample inputs hold by +23.1 ps (A0) and +18.9 ps (B0).
+* The macros limit nothing: paths out of their read ports have +528 ps of setup at SS, paths into their pins +180 ps of setup at SS and +21.3 ps (A0) and +16.2 ps (B0) of hold at FF. These figures rest on the macros' typical-only model with its 10% derate.
+
 Release run at commit c759e16
 -----------------------------
 
