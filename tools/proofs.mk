@@ -55,7 +55,44 @@ control_score_tail_edit := s/score_tail <= score_active ? 3'(TAIL) : score_tail 
 control_score_tail_expect := 0
 control_score_tail_mode := replace
 
-PROOFS := candidates_pop candidates_no_pop scorer_take_best scorer_step_row control_score_tail
+# The engine at 16 lanes from a reset, with m_axis_tdata compared only while m_axis_tvalid is high. The
+# wrapper masks the data in the reference and the netlist alike. It is synthesized with the engine, because
+# the stages that guide the search name the top that they were written for. The claim is one way (mode
+# replace with a reset), because the two-way claim of mode reset found no answer even for the RTL's own netlist.
+VALID_FILES := $(RTL_FILES) tests/cases/ffa_engine_valid_data.v
+VALID_RESET := {rst_n: 0}
+VALID_BUDGET ?= 1200
+
+define valid_claim
+$(1)_unit := ffa_engine_valid_data
+$(1)_files := $(VALID_FILES)
+$(1)_boxes := --blackbox fakeram_256x64
+$(1)_mode := replace
+$(1)_reset := $(VALID_RESET)
+$(1)_reset_cycles := 8
+$(1)_budget := $(VALID_BUDGET)
+endef
+
+VALID_PROOFS := engine_valid out_marker_valid candidates_no_pop_valid control_score_tail_valid
+$(foreach name,$(VALID_PROOFS),$(eval $(call valid_claim,$(name))))
+
+# the unchanged RTL, so that the claim is seen to hold
+engine_valid_expect := 0
+
+# fault runs: a wrong reset marker shows in the first beat after reset, the list that never pops only after a block
+out_marker_valid_edited := rtl/ffa_axis_out.sv
+out_marker_valid_edit := s/RESET_MARKER = {8'h04, 56'd0};/RESET_MARKER = {8'h05, 56'd0};/
+out_marker_valid_expect := 1
+
+candidates_no_pop_valid_edited := $(candidates_no_pop_edited)
+candidates_no_pop_valid_edit := $(candidates_no_pop_edit)
+candidates_no_pop_valid_expect := 1
+
+control_score_tail_valid_edited := $(control_score_tail_edited)
+control_score_tail_valid_edit := $(control_score_tail_edit)
+control_score_tail_valid_expect := 0
+
+PROOFS := candidates_pop candidates_no_pop scorer_take_best scorer_step_row control_score_tail $(VALID_PROOFS)
 
 PROOF_LIBS = $(addprefix --lib ,$(SLOW_LIBS))
 proof_job = printf '%s\n' \
@@ -63,7 +100,7 @@ proof_job = printf '%s\n' \
     "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
     "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]" \
     "golden_x: free" "coarse_cells: true" "clock: [clk]" "threads: $(PROOF_THREADS)" \
-    "budget_wall_s: $(PROOF_BUDGET)" "report_json: $(3).json" "log_file: $(3).log"
+    "budget_wall_s: $(or $(4),$(PROOF_BUDGET))" "report_json: $(3).json" "log_file: $(3).log"
 
 .PHONY: mutant-proofs $(addprefix proof-,$(PROOFS))
 
@@ -73,10 +110,10 @@ mutant-proofs: $(addprefix proof-,$(PROOFS))
 define prove_mutant
 	rm -rf $(PROOF_DIR)/$(1)
 	mkdir -p $(PROOF_DIR)/$(1)/in $(PROOF_DIR)/$(1)/rtl
-	cp $($(1)_files) $(PROOF_DIR)/$(1)/rtl/
-	sed -i -e "$($(1)_edit)" $(PROOF_DIR)/$(1)/$($(1)_edited)
-	! cmp -s $($(1)_edited) $(PROOF_DIR)/$(1)/$($(1)_edited)
-	diff $($(1)_edited) $(PROOF_DIR)/$(1)/$($(1)_edited) > $(PROOF_DIR)/$(1)/mutant.diff || true
+	cp --parents $($(1)_files) $(PROOF_DIR)/$(1)/
+	$(if $($(1)_edit),sed -i -e "$($(1)_edit)" $(PROOF_DIR)/$(1)/$($(1)_edited))
+	$(if $($(1)_edit),! cmp -s $($(1)_edited) $(PROOF_DIR)/$(1)/$($(1)_edited))
+	$(if $($(1)_edit),diff $($(1)_edited) $(PROOF_DIR)/$(1)/$($(1)_edited) > $(PROOF_DIR)/$(1)/mutant.diff || true)
 	@echo "$(1): references, synthesis and the two proofs in $(PROOF_DIR)/$(1)"
 	@dir=$$(realpath $(PROOF_DIR)/$(1)) && cd $$dir && \
 	  gatesyn ref --top $($(1)_unit) $($(1)_params) $($(1)_boxes) $(PROOF_LIBS) -o $$dir/in/reference.v \
@@ -87,9 +124,10 @@ define prove_mutant
 	    --threads $(PROOF_THREADS) --stages $$dir/in/stages -o $$dir/in/netlist.v $($(1)_files) > synth.log 2>&1 && \
 	  { $(call proof_job,$($(1)_unit),mutant,netlist); echo "mode: replace"; echo "hints: [in/stages]"; } > netlist.yaml && \
 	  eqcheck --config netlist.yaml > netlist.out 2>&1 && \
-	  { $(call proof_job,$($(1)_unit),reference,claim); \
+	  { $(call proof_job,$($(1)_unit),reference,claim,$($(1)_budget)); \
 	    $(if $(filter replace,$($(1)_mode)),echo "mode: replace"; echo "hints: [in/stages]";,echo "mode: reset"; \
-	    echo "reset: $(UNIT_RESET)"; echo "reset_cycles: 1";) } > claim.yaml && \
+	    echo "reset: $(UNIT_RESET)"; echo "reset_cycles: 1";) \
+	    $(if $($(1)_reset),echo "reset: $($(1)_reset)"; echo "reset_cycles: $($(1)_reset_cycles)";) } > claim.yaml && \
 	  { eqcheck --config claim.yaml > claim.out 2>&1; status=$$?; \
 	    echo "$(1): the equivalence checker gave exit $$status, expected $($(1)_expect)" | tee result.txt; \
 	    grep -m 1 "Verdict" claim.out; test $$status -eq $($(1)_expect); }
