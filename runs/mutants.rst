@@ -39,7 +39,15 @@ The target ``make mutant-proofs`` (rules in ``tools/``) applies each mutant to a
 
 The ``take_best`` claim found no answer in its 900-s budget (exit 2). The mutant's ``take_best`` and S/N pipeline differ from the RTL's in states that the scorer reaches and agree only where ``step_valid`` marks them, and the equivalence checker found no relation between the registers that shows this. Three further 900-s runs, made by hand with the same job, gave it hint lines with these conditional equalities (``step_valid[k]`` implies an equal pipeline stage k, every other register paired), and one more compared the scorer with its boxcar peaks as boxes. All four ended undecided, so this survivor stays open and its answer rests on reading the RTL.
 
-The control mutant needs the whole engine, because it changes the gate enable that ``ffa_control`` puts out. A claim from a reset can't decide it: it gave exit 1, and so did the RTL's own netlist against the RTL, with a trace whose only difference is the power-up value of ``m_axis_tdata`` while ``m_axis_tvalid`` is low, since that register has no reset. The target therefore makes the one-way claim that the synthesis proof makes (mode replace). Run with a 600-s budget, it found no relation between the registers (exit 2). This survivor stays open as well. A claim that compares ``m_axis_tdata`` only while ``m_axis_tvalid`` is high was not tried.
+The control mutant needs the whole engine, because it changes the gate enable that ``ffa_control`` puts out. A claim from a reset can't decide it: it gave exit 1, and so did the RTL's own netlist against the RTL, with a trace whose only difference is the power-up value of ``m_axis_tdata`` while ``m_axis_tvalid`` is low, since that register has no reset. The target therefore makes the one-way claim that the synthesis proof makes (mode replace). Run with a 600-s budget, it found no relation between the registers (exit 2). This survivor stays open as well.
+
+A claim that compares ``m_axis_tdata`` only while ``m_axis_tvalid`` is high was tried next, on the RTL of commit d76a8ac at 16 lanes. The equivalence checker has no condition on an output, so a wrapper (``tests/cases/ffa_engine_valid_data.v``) holds the data at zero while valid is low, in the reference and in the netlist alike. The wrapper is synthesized together with the engine, because the synthesis stages that guide the search serve only for the top that they were written for, and around the plain netlist they were set aside.
+
+From a reset of eight cycles the two-way claim (mode reset) did not decide even the RTL's own netlist. Five runs by hand, each with a 600-s budget, took the power-up of the registers without reset at the checker's default, coupled by name or chosen after the reset, with and without the stages. All ended in exit 2. With the stages the relation was found to step, but the checker could not show that every power-up of the RTL has a start of the netlist that leads into it. The likely cause is that synthesis merged registers without reset (585 register bits of the RTL have no partner in the netlist), which can power up unlike each other in the RTL. The targets therefore make the one-way claim from the same reset (mode replace with a reset). It states that every run of the netlist from the reset is a run of the RTL from the reset, for some power-up of the RTL's registers without reset. This is the earlier one-way claim confined to the states that the reset leads to. Note that the mask is not what lets this claim be met. Without the wrapper the same claim also held for the RTL's own netlist (exit 0 in 17 s, by hand), since the RTL's power-up of ``m_axis_tdata`` can be chosen to match.
+
+The targets ran with ``PROOF_DIR=build/mutants_valid PROOF_THREADS=4`` and a 1,200-s budget for the claim (``VALID_BUDGET``). Every netlist matched its own wrapped reference (exit 0, 22 to 30 s). The claim held for the unchanged RTL and failed on a new fault in the output stage, the reset marker sent with code 05 in place of 04, at ``m_axis_tdata[56]`` in the first beat after reset, so it can be met and can fail. The list's pop stuck at 0, applied to the whole engine, ended undecided. The search found runs in which the list's registers differ, but none that reaches a port, since the first packet that holds candidates leaves only after a whole block. That fault run is a listed miss, and it shows that the claim's search does not reach differences that take a block to show.
+
+On the control mutant the claim ended undecided as well (exit 2). The search for a relation used up its share at 1,004 s, with ``score_tail[1]`` the only point that differs from the RTL and no run found in which a port differs. Exit 2 is no answer, and the missed list fault shows that the search would not have found a difference that takes a block to appear. This survivor stays open, and its answer still rests on the reasoning above.
 
 .. list-table::
    :header-rows: 1
@@ -74,5 +82,25 @@ The control mutant needs the whole engine, because it changes the gate enable th
      - must differ
      - ``make proof-candidates_no_pop``
      - exit 1 in 3 s
+   * - ffa_control: ``score_tail[1]`` stuck at 0, data compared while valid
+     - the scorer's gate closes two cycles early
+     - open, proof undecided (engine from a reset, one way)
+     - ``make proof-control_score_tail_valid``
+     - exit 2 after 1,004 s of search (1,200-s budget)
+   * - unchanged RTL, data compared while valid
+     - nothing
+     - must hold
+     - ``make proof-engine_valid``
+     - exit 0 in 26 s, 17 s on a repeat
+   * - fault run: reset marker code 04 sent as 05
+     - the first beat after reset
+     - must differ
+     - ``make proof-out_marker_valid``
+     - exit 1 in 134 s, 93 s on a repeat
+   * - fault run: pop stuck at 0 in the list, whole engine
+     - every packet that holds candidates
+     - must differ, listed miss
+     - ``make proof-candidates_no_pop_valid``
+     - exit 2 after 995 s of search (1,200-s budget)
 
 The check was run again with the bench unchanged (``--out build/mutants_tests/run2``, 986 s on 3 cores) and gave the same figures: 28 of 30 caught over all modules with one proved equivalent, 18 of 20 in control logic with one set aside, the same four survivors, and ``bench_block_cycles`` 2,088. The check still counts the list and ``step_row`` mutants as survivors, because its own proof, about 20 s of solver time on the whole engine, did not decide them.

@@ -23,4 +23,6 @@ LANES = 16 lands at 51,278 cells, within 3% of the planned 50,000, so 16 lanes s
 
 At LANES = 8 the bench's workload run gives 4,028 cycles a block (``make -f tools/sim.mk sim-lanes8``), against 2,088 at 16 lanes. That is over the specification's 2,650 cycles, as the plan predicted, so 8 lanes would be a listed miss (design review finding R9).
 
+That figure was measured before the scorer rework. The run was repeated on the frozen RTL of commit d76a8ac with a folder of its own (``make sim-lanes8 SIM_DIR=build/lanes8_study SIM_THREADS=4``, the Verilator compile on 4 jobs). It gave the same 4,028 cycles a block and ended in BENCH PASS. The make call took 1,098 s of wall time, nearly all of it in the compile, and the simulation itself took 0.15 s. The 8-lane figure stays over the specification's 2,650 cycles and remains a listed miss.
+
 Not run: timing of the 8-lane build beyond synthesis.
