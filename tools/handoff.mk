@@ -28,19 +28,24 @@ HANDOFF_THREADS ?= 3
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODEL_CORNERS := SS FF
+HANDOFF_MODEL_MODES := func shift
+# the functional model keeps the name that it had before the shift model came
+model_file = $(H)/ffa_engine_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call model_file,$(mode),$(corner))))
 
 H := $(HANDOFF_DIR)
-HANDOFF_COMMON := handoff/common.tcl flow/settings.tcl
+HANDOFF_COMMON := handoff/common.tcl flow/settings.tcl tools/handoff_timer.tcl
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/reports/timing/$(mode)_$(corner).summary.txt))
 HANDOFF_VIEWS := $(H)/ffa_engine.odb $(H)/ffa_engine.def $(H)/ffa_engine.gds $(H)/ffa_engine.lef \
-  $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(H)/ffa_engine_$(corner).lib) \
+  $(HANDOFF_MODELS) \
   $(foreach mode,$(HANDOFF_MODES),$(H)/ffa_engine_$(mode).sdc) $(H)/reports/timing/summary.txt \
   $(H)/reports/power/window.txt $(H)/reports/scan/chains.txt $(H)/reports/signoff/report.json \
   $(H)/reports/readback/summary.txt $(H)/reports/flat/summary.txt
 
 .PHONY: handoff-level handoff-inputs handoff-flat handoff-faults handoff-sdc-fault handoff-readback-fault handoff-signoff-fault
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(H)/sums/sdc_$(mode).sum) \
-  $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(H)/sums/liberty_$(corner).sum)
+  $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(H)/sums/liberty_$(mode)_$(corner).sum \
+    $(H)/work/models/$(mode)_$(corner).raw.lib $(H)/sums/flat_$(mode)_$(corner).sum))
 
 handoff-level: handoff-inputs $(HANDOFF_VIEWS)
 	cd $(H) && find . -path ./work -prune -o -path ./sums -prune -o -path ./logs -prune -o -type f -print | \
@@ -69,7 +74,7 @@ endef
 
 # $(call handoff_session,SCRIPT,LOG,SETTINGS) runs one session of the router on the level's database
 handoff_session = start=$$(date +%s); \
-  $(3) LEVEL_DB=$(H)/ffa_engine.odb HANDOFF_DIR=$(H) VT_TAGS="$(VT_TAGS)" \
+  $(3) LEVEL_DB=$(H)/ffa_engine.odb HANDOFF_DIR=$(H) VT_TAGS="$(VT_TAGS)" TIMER_SETUP=tools/handoff_timer.tcl \
   laypnr -threads $(HANDOFF_THREADS) -no_splash -exit handoff/$(1).tcl > $(H)/logs/$(2).log 2>&1; status=$$?; \
   echo "$(2) $$(( $$(date +%s) - start )) s" >> $(H)/logs/times.txt; \
   test $$status -eq 0 || { rm -f $@; tail -n 20 $(H)/logs/$(2).log; exit 1; }
@@ -99,10 +104,10 @@ $(H)/ffa_engine.lef $(H)/ffa_engine.v $(H)/ffa_engine_pg.v &: $(H)/sums/layout.s
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(H)/ffa_engine_$(corner).spef)
 PARASITICS_RUN = $(H)/work/signoff
 
-$(H)/sums/parasitics.sum: $(H)/ffa_engine.def $(LEVEL_CONFIG) FORCE
+$(H)/sums/parasitics.sum: $(H)/ffa_engine.def $(LEVEL_CONFIG) handoff/signoff_run.py FORCE
 	$(call handoff_sums,$(LEVEL_CONFIG) $(LEVEL_SIGNOFF_ARGS))
 
-$(HANDOFF_SPEF) &: $(H)/sums/parasitics.sum handoff/signoff_run.py
+$(HANDOFF_SPEF) &: $(H)/sums/parasitics.sum
 	start=$$(date +%s); \
 	signoff run $(LEVEL_CONFIG) $(LEVEL_SIGNOFF_ARGS) --only parasitics -j $(HANDOFF_THREADS) --out $(PARASITICS_RUN) \
 	  > $(H)/logs/parasitics.log 2>&1; \
@@ -131,12 +136,22 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 $(H)/reports/timing/summary.txt: $(HANDOFF_TIMING)
 	cat $^ > $@
 
-# timing models, one corner a session
-$(H)/sums/liberty_%.sum: $(H)/ffa_engine_func.sdc $(H)/ffa_engine.v $(H)/ffa_engine_%.spef $(HANDOFF_COMMON) handoff/liberty.tcl FORCE
-	$(call handoff_sums,VT_LIST=$(VT_LIST))
+# Timing models, one mode and corner a session. The model writer leaves the constraints' derates out of
+# the clock-to-output and clock-tree arcs, so a generator scales those arcs by them and gives the cell
+# the die's outline as its area.
+define handoff_model_rule
+$(H)/sums/liberty_$(1)_$(2).sum: $(H)/ffa_engine_$(1).sdc $(H)/ffa_engine.v $(H)/ffa_engine_$(2).spef $(HANDOFF_COMMON) handoff/liberty.tcl FORCE
+	$$(call handoff_sums,VT_LIST=$(VT_LIST))
 
-$(H)/ffa_engine_%.lib: $(H)/sums/liberty_%.sum
-	$(call handoff_session,liberty,liberty_$*,CORNER=$*)
+$(H)/work/models/$(1)_$(2).raw.lib: $(H)/sums/liberty_$(1)_$(2).sum
+	@mkdir -p $$(@D)
+	$$(call handoff_session,liberty,liberty_$(1)_$(2),MODE=$(1) CORNER=$(2) MODEL_FILE=$$@)
+
+$(call model_file,$(1),$(2)): $(H)/work/models/$(1)_$(2).raw.lib $(H)/ffa_engine_$(1).sdc $(H)/ffa_engine.def handoff/model_derates.py
+	python3 handoff/model_derates.py --model $$< --sdc $(H)/ffa_engine_$(1).sdc --def $(H)/ffa_engine.def --out $$@.new
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_model_rule,$(mode),$(corner)))))
 
 # power of the workload's busy and idle windows at the typical corner, by the project's idle-power check
 HANDOFF_CHECKS = $(H)/work/checks
@@ -170,54 +185,92 @@ $(H)/reports/signoff/report.json: handoff-inputs $(H)/ffa_engine.def handoff/sig
 	  > $(@D)/check.txt; status=$$?; cat $(@D)/check.txt; exit $$status
 	cp $(LEVEL_SIGNOFF)/report.json $@
 
-# the abstract and the models read back into a small chip top, as integration reads them
+# the abstract and the models read back into a small chip top, as integration reads them, with the chip's
+# constraints of each mode
 READBACK_DIR = $(H)/reports/readback
-readback_session = mkdir -p $(READBACK_DIR) && \
-  CORNER=$(1) HANDOFF_DIR=$(H) TOP_NETLIST=$(H)/work/chip_top.v TOP_SDC=tests/handoff_top/top.sdc \
-  REPORT_PREFIX=$(2)/$(1) $(3) openroad -threads $(HANDOFF_THREADS) -no_splash -exit tests/handoff_top/readback.tcl \
-  > $(2)/$(1).log 2>&1
+model_library = ffa_engine_$(if $(filter func,$(1)),,$(1)_)$(2)
+readback_session = mkdir -p $(3) && \
+  MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(H) MODEL_LIB=$(call model_file,$(1),$(2)) MODEL_LIBRARY=$(call model_library,$(1),$(2)) \
+  TOP_NETLIST=$(H)/work/chip_top.v TOP_SDC=tests/cases/handoff_top_$(1).sdc REPORT_PREFIX=$(3)/$(1)_$(2) $(4) \
+  openroad -threads $(HANDOFF_THREADS) -no_splash -exit tests/handoff_top/readback.tcl > $(3)/$(1)_$(2).log 2>&1
 
 $(H)/work/chip_top.v: tests/handoff_top/make_top.py
 	@mkdir -p $(@D)
 	python3 $< --out $@
 
-$(READBACK_DIR)/summary.txt: $(H)/ffa_engine.lef $(H)/ffa_engine.def $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(H)/ffa_engine_$(corner).lib) \
-    $(H)/work/chip_top.v tests/handoff_top/readback.tcl tests/handoff_top/top.sdc
+HANDOFF_CASES := $(foreach mode,$(HANDOFF_MODEL_MODES),tests/cases/handoff_top_$(mode).sdc)
+$(READBACK_DIR)/summary.txt: $(H)/ffa_engine.lef $(H)/ffa_engine.def $(HANDOFF_MODELS) $(H)/work/chip_top.v \
+    tests/handoff_top/readback.tcl tests/handoff_top/pin_slack.tcl $(HANDOFF_CASES)
 	@mkdir -p $(@D)
-	status=0; for corner in $(HANDOFF_MODEL_CORNERS); do \
-	  $(call readback_session,$$corner,$(READBACK_DIR)) || status=1; done; \
-	cat $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(READBACK_DIR)/$(corner).summary.txt) > $@.new; \
+	status=0; \
+	$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),\
+	  $(call readback_session,$(mode),$(corner),$(READBACK_DIR)) || status=1;)) \
+	cat $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(READBACK_DIR)/$(mode)_$(corner).summary.txt)) > $@.new; \
 	cat $@.new; test $$status -eq 0 && mv $@.new $@
 
-# The same chip top timed without wires of its own, once with the models and once flat with the
-# engine's netlist and parasitics, to measure what the models leave out; a measurement, not a check,
-# which fails only when a session or the comparison can't run.
+# The model check: the same chip top timed without wires of its own, once with a model and once flat with
+# the engine's netlist, sign-off's parasitics and its port nets written as the top's, at each mode and
+# corner. A pin whose slack the model gives more than 2 ps better, or 20 ps worse, than flat timing fails.
 FLAT_DIR = $(H)/reports/flat
-flat_session = CORNER=$(1) ENGINE_VIEW=$(2) HANDOFF_DIR=$(H) TOP_NETLIST=$(H)/work/chip_top.v \
-  TOP_SDC=tests/handoff_top/top.sdc REPORT_PREFIX=$(FLAT_DIR)/$(2)_$(1) \
-  openroad -threads $(HANDOFF_THREADS) -no_splash -exit tests/handoff_top/flat.tcl > $(FLAT_DIR)/$(2)_$(1).log 2>&1
+MODEL_OPTIMISM_PS ?= 2
+MODEL_PESSIMISM_PS ?= 20
+flat_session = MODE=$(1) CORNER=$(2) ENGINE_VIEW=$(3) HANDOFF_DIR=$(H) TOP_NETLIST=$(H)/work/chip_top.v \
+  TOP_SDC=tests/cases/handoff_top_$(1).sdc TOP_SPEF=$(H)/work/chip_top_$(2).spef REPORT_PREFIX=$(4) $(5) \
+  sta -threads $(HANDOFF_THREADS) -no_splash -exit tests/handoff_top/flat.tcl > $(4).log 2>&1
+compare_models = python3 tests/handoff_top/compare_slack.py --model $(1) --flat $(2) --label "$(LEVEL) $(3)" \
+  --optimistic $(MODEL_OPTIMISM_PS) --pessimistic $(MODEL_PESSIMISM_PS)
 
-$(FLAT_DIR)/summary.txt: $(H)/ffa_engine.v $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(H)/ffa_engine_$(corner).lib) \
-    $(HANDOFF_SPEF) $(H)/work/chip_top.v tests/handoff_top/flat.tcl tests/handoff_top/pin_slack.tcl \
-    tests/handoff_top/top.sdc tests/handoff_top/compare_slack.py
-	@mkdir -p $(@D)
-	rm -f $@.new
-	for corner in $(HANDOFF_MODEL_CORNERS); do \
-	  $(call flat_session,$$corner,model) && $(call flat_session,$$corner,netlist) && \
-	  python3 tests/handoff_top/compare_slack.py --corner $$corner --model $(FLAT_DIR)/model_$$corner.slack.txt \
-	    --flat $(FLAT_DIR)/netlist_$$corner.slack.txt >> $@.new || exit 1; \
-	done
+$(H)/work/chip_top_%.spef: $(H)/ffa_engine_%.spef $(H)/work/chip_top.v tests/handoff_top/port_parasitics.py
+	python3 tests/handoff_top/port_parasitics.py --spef $< --top $(H)/work/chip_top.v --out $@.new
 	mv $@.new $@
-	cat $@
+
+FLAT_COMMON := $(H)/ffa_engine.v $(H)/work/chip_top.v tests/handoff_top/flat.tcl tests/handoff_top/pin_slack.tcl
+define handoff_flat_rule
+$(H)/sums/flat_$(1)_$(2).sum: $(FLAT_COMMON) $(H)/ffa_engine_$(1).sdc $(H)/ffa_engine_$(2).spef \
+    $(H)/work/chip_top_$(2).spef tests/cases/handoff_top_$(1).sdc FORCE
+	$$(call handoff_sums,flat)
+
+$(FLAT_DIR)/netlist_$(1)_$(2).slack.txt: $(H)/sums/flat_$(1)_$(2).sum
+	@mkdir -p $$(@D)
+	$$(call flat_session,$(1),$(2),netlist,$$(basename $$(basename $$@)))
+
+$(FLAT_DIR)/model_$(1)_$(2).slack.txt: $(FLAT_COMMON) $(H)/ffa_engine_$(1).sdc $(call model_file,$(1),$(2)) tests/cases/handoff_top_$(1).sdc
+	@mkdir -p $$(@D)
+	$$(call flat_session,$(1),$(2),model,$$(basename $$(basename $$@)),MODEL_LIB=$(call model_file,$(1),$(2)))
+
+$(FLAT_DIR)/$(1)_$(2).check.txt: $(FLAT_DIR)/model_$(1)_$(2).slack.txt $(FLAT_DIR)/netlist_$(1)_$(2).slack.txt tests/handoff_top/compare_slack.py
+	$$(call compare_models,$$<,$(FLAT_DIR)/netlist_$(1)_$(2).slack.txt,$(1) $(2)) > $$@.new; \
+	  status=$$$$?; cat $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_flat_rule,$(mode),$(corner)))))
+
+FLAT_CHECKS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).check.txt))
+$(FLAT_DIR)/summary.txt: $(FLAT_CHECKS)
+	cat $^ > $@.new
+	grep -h '^MODEL CHECK' $@.new
+	! grep -q '^MODEL CHECK .* FAIL' $@.new
+	mv $@.new $@
 
 handoff-flat: $(FLAT_DIR)/summary.txt
+
+# The cause of the models' old error, shown at SS: a model written with no derates against flat timing with
+# none, where only the timers' own differences are left. A measurement, which fails only if it can't run.
+CAUSE_DIR = $(H)/work/cause
+handoff-model-cause: $(FLAT_COMMON) $(H)/ffa_engine_func.sdc $(H)/ffa_engine_SS.spef $(H)/work/chip_top_SS.spef
+	@mkdir -p $(CAUSE_DIR)
+	rm -f $(CAUSE_DIR)/*.slack.txt
+	$(call handoff_session,liberty,liberty_cause,MODE=func CORNER=SS MODEL_DERATES=none MODEL_FILE=$(CAUSE_DIR)/underated.lib)
+	$(call flat_session,func,SS,model,$(CAUSE_DIR)/model,FLAT_DERATES=none MODEL_LIB=$(CAUSE_DIR)/underated.lib)
+	$(call flat_session,func,SS,netlist,$(CAUSE_DIR)/netlist,FLAT_DERATES=none)
+	python3 tests/handoff_top/compare_slack.py --model $(CAUSE_DIR)/model.slack.txt --flat $(CAUSE_DIR)/netlist.slack.txt \
+	  --label "$(LEVEL) func SS, no derates" --measure | tee $(CAUSE_DIR)/compare.txt
 
 # Faults the checks above must refuse: the project's own constraints, which source the sign-off
 # installation, read as hand-off constraints; an abstract with one scan output taken out; and a sign-off
 # report whose input sums name other files.
 HANDOFF_FAULT_DIR = $(H)/work/faults
 
-handoff-faults: handoff-sdc-fault handoff-readback-fault handoff-signoff-fault
+handoff-faults: handoff-sdc-fault handoff-readback-fault handoff-signoff-fault handoff-model-fault
 
 handoff-sdc-fault: $(H)/ffa_engine.v $(H)/ffa_engine_SS.spef
 	@mkdir -p $(HANDOFF_FAULT_DIR)
@@ -230,10 +283,20 @@ handoff-readback-fault: $(READBACK_DIR)/summary.txt
 	awk '/^  PIN scan_out\[3\]$$/ {skip = 1} !skip {print} /^  END scan_out\[3\]$$/ {skip = 0}' \
 	  $(H)/ffa_engine.lef > $(HANDOFF_FAULT_DIR)/ffa_engine.lef
 	! grep -q 'scan_out\[3\]' $(HANDOFF_FAULT_DIR)/ffa_engine.lef
-	if $(call readback_session,SS,$(HANDOFF_FAULT_DIR),BLOCK_LEF=$(HANDOFF_FAULT_DIR)/ffa_engine.lef); then \
+	if $(call readback_session,func,SS,$(HANDOFF_FAULT_DIR),BLOCK_LEF=$(HANDOFF_FAULT_DIR)/ffa_engine.lef); then \
 	  echo "the read-back passed an abstract without scan_out[3]"; exit 1; fi
-	grep 'FAIL' $(HANDOFF_FAULT_DIR)/SS.summary.txt
-	grep -q 'scan_out\[3\] is in the timing model and not in the abstract' $(HANDOFF_FAULT_DIR)/SS.summary.txt
+	grep 'FAIL' $(HANDOFF_FAULT_DIR)/func_SS.summary.txt
+	grep -q 'scan_out\[3\] is in the timing model and not in the abstract' $(HANDOFF_FAULT_DIR)/func_SS.summary.txt
+
+# the model as the writer left it, before its derates were put in, must fail the model check
+handoff-model-fault: $(FLAT_DIR)/netlist_func_SS.slack.txt
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	$(call flat_session,func,SS,model,$(HANDOFF_FAULT_DIR)/model_raw,MODEL_LIB=$(H)/work/models/func_SS.raw.lib)
+	if $(call compare_models,$(HANDOFF_FAULT_DIR)/model_raw.slack.txt,$<,func SS as written) \
+	    > $(HANDOFF_FAULT_DIR)/model_raw.txt; then \
+	  echo "the model check passed the model as written"; exit 1; fi
+	grep -E 'FAIL|CHECK' $(HANDOFF_FAULT_DIR)/model_raw.txt | tail -n 5
+	grep -q 'FAIL m_axis_tdata.* optimistic' $(HANDOFF_FAULT_DIR)/model_raw.txt
 
 handoff-signoff-fault: handoff-inputs $(H)/ffa_engine.def handoff/signoff_run.py
 	@mkdir -p $(HANDOFF_FAULT_DIR)
