@@ -35,6 +35,9 @@ proc open_level {corners} {
   foreach corner $corners {
     read_spef -corner $corner $out/${design}_$corner.spef
   }
+  if {[info exists ::env(TIMER_SETUP)]} {
+    source $::env(TIMER_SETUP)
+  }
 }
 
 # messages of the timer while a file is read, for a session that must stop on any of them

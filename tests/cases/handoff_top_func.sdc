@@ -19,3 +19,7 @@ set_load 4 [all_outputs]
 # functional mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
+
+# reset
+# rst_n is asynchronous to clk, and the engine's constraints give it no hold relation
+set_false_path -hold -from [get_ports rst_n]

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set views $::env(HANDOFF_DIR)
 set lef_file [expr {[info exists ::env(BLOCK_LEF)] ? $::env(BLOCK_LEF) : "$views/ffa_engine.lef"}]
 set prefix $::env(REPORT_PREFIX)
@@ -13,7 +14,7 @@ read_lef $lef_file
 foreach family {INVBUF SEQ} {
   read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_RVT_${corner}_nldm_*.lib*]] 0]
 }
-read_liberty $views/ffa_engine_$corner.lib
+read_liberty $::env(MODEL_LIB)
 read_verilog $::env(TOP_NETLIST)
 link_design chip_top
 
@@ -49,7 +50,7 @@ foreach mterm [$master getMTerms] {
   dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
 }
 set model_pins [dict create]
-foreach port [get_lib_pins ffa_engine_$corner/ffa_engine/*] {
+foreach port [get_lib_pins $::env(MODEL_LIBRARY)/ffa_engine/*] {
   if {![$port is_bus]} { dict set model_pins [get_name $port] [get_property $port direction] }
 }
 foreach name [lsort [dict keys $lef_pins]] {
@@ -121,17 +122,17 @@ dict for {name row} [write_pin_slack $prefix.slack.txt -to] {
 }
 
 # the stream pins must all be timed through the model; rst_n and the scan pins are listed as found
-set summary [list [format "readback %s: worst setup %.1f ps (%s), worst hold %.1f ps (%s), on the chip's paths through the engine's pins" \
-  $corner [lindex [dict get $worst max] 1] [lindex [dict get $worst max] 0] [lindex [dict get $worst min] 1] [lindex [dict get $worst min] 0]]]
+set summary [list [format "readback %s %s: worst setup %.1f ps (%s), worst hold %.1f ps (%s), on the chip's paths through the engine's pins" \
+  $mode $corner [lindex [dict get $worst max] 1] [lindex [dict get $worst max] 0] [lindex [dict get $worst min] 1] [lindex [dict get $worst min] 0]]]
 foreach {side check} {max setup min hold} {
   set names [dict get $untimed $side]
-  lappend summary "readback $corner: pins without a $check path: [expr {[llength $names] ? [join $names { }] : {none}}]"
+  lappend summary "readback $mode $corner: pins without a $check path: [expr {[llength $names] ? [join $names { }] : {none}}]"
   foreach name $names {
-    if {[string match *_axis_* $name]} { lappend failures "no $corner $check path through stream pin $name" }
+    if {[string match *_axis_* $name]} { lappend failures "no $mode $corner $check path through stream pin $name" }
   }
 }
-foreach failure $failures { lappend summary "readback $corner: FAIL $failure" }
-lappend summary "READBACK $corner [expr {[llength $failures] ? "FAIL" : "PASS"}]"
+foreach failure $failures { lappend summary "readback $mode $corner: FAIL $failure" }
+lappend summary "READBACK $mode $corner [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 set file [open $prefix.summary.txt w]
 puts $file [join $summary "\n"]
 close $file
