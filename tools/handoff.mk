@@ -40,20 +40,23 @@ HANDOFF_VIEWS := $(H)/ffa_engine.odb $(H)/ffa_engine.def $(H)/ffa_engine.gds $(H
   $(HANDOFF_MODELS) \
   $(foreach mode,$(HANDOFF_MODES),$(H)/ffa_engine_$(mode).sdc) $(H)/reports/timing/summary.txt \
   $(H)/reports/power/window.txt $(H)/reports/scan/chains.txt $(H)/reports/signoff/report.json \
-  $(H)/reports/readback/summary.txt $(H)/reports/flat/summary.txt
+  $(H)/reports/readback/summary.txt
 
 .PHONY: handoff-level handoff-inputs handoff-flat handoff-faults handoff-sdc-fault handoff-readback-fault handoff-signoff-fault
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(H)/sums/sdc_$(mode).sum) \
   $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(H)/sums/liberty_$(mode)_$(corner).sum \
     $(H)/work/models/$(mode)_$(corner).raw.lib $(H)/sums/flat_$(mode)_$(corner).sum))
 
+# The model check runs after every view is built and its reports are summed with them; the level then
+# fails if any model failed it.
 handoff-level: handoff-inputs $(HANDOFF_VIEWS)
-	cd $(H) && find . -path ./work -prune -o -path ./sums -prune -o -path ./logs -prune -o -type f -print | \
-	  sort | sed 's|^\./||' | grep -v '^SHA256SUMS$$' | xargs sha256sum > SHA256SUMS
-	@cat $(H)/reports/timing/summary.txt $(H)/reports/readback/summary.txt $(H)/reports/flat/summary.txt
-	@grep -E '^check|^IDLE POWER' $(H)/reports/power/window.txt
-	@cat $(H)/reports/scan/shift.txt
-	@echo "hand-off of $(LEVEL) from $(LEVEL_BUILD) in $(H)"
+	@status=0; $(MAKE) --no-print-directory -k handoff-flat > $(H)/logs/model_check.log 2>&1 || status=1; \
+	  cd $(H) && find . -path ./work -prune -o -path ./sums -prune -o -path ./logs -prune -o -type f -print | \
+	  sort | sed 's|^\./||' | grep -v '^SHA256SUMS$$' | xargs sha256sum > SHA256SUMS; cd - > /dev/null; \
+	  cat $(H)/reports/timing/summary.txt $(H)/reports/readback/summary.txt; \
+	  grep -h -E '^model check .* FAIL|^MODEL CHECK' $(H)/logs/model_check.log; \
+	  grep -E '^check|^IDLE POWER' $(H)/reports/power/window.txt; cat $(H)/reports/scan/shift.txt; \
+	  echo "hand-off of $(LEVEL) from $(LEVEL_BUILD) in $(H), model check status $$status"; exit $$status
 
 # every file of the level must be there
 handoff-inputs:
