@@ -3,7 +3,7 @@ Jember-FFA integration notes
 
 The engine ``ffa_engine`` is delivered as a flat hard block with one clock, one reset input, a 128-bit AXI4-Stream slave port for samples on its west edge, a 64-bit AXI4-Stream master port for candidates on its east edge, and 16 scan chains. The survey processor places 24 of them behind its dedispersion array. Port functions, beat layouts and registers are defined in the engine interface manual. These notes give what the chip needs around the block.
 
-Measured figures come from the hand-off of level A0 (``make handoff-level LEVEL=A0``, see Hand-off views) on the repaired build of commit 5b6855f (its final database), recorded in the hand-off's run record, unless a figure names another run. A figure marked *not yet measured* has no run behind it.
+Measured figures come from the hand-off of level A0 (``make handoff-level LEVEL=A0``, see Hand-off views) on the repaired build of commit 5b6855f (its final database, as released), recorded in the hand-off's run record, unless a figure names another run. The timing models and their accuracy are those of release 1.0.1. A figure marked *not yet measured* has no run behind it.
 
 Clock
 -----
@@ -15,12 +15,12 @@ The insertion delay from the ``clk`` pin is given by the timing models as their 
 =============================================  ==============  ==============
 Insertion delay, rising edge (A0)              SS              FF
 =============================================  ==============  ==============
-model, shortest branch (min_clock_tree_path)   214 to 220 ps   122 to 126 ps
-model, longest branch (max_clock_tree_path)    303 to 309 ps   181 to 185 ps
+model, shortest branch (min_clock_tree_path)   204 to 209 ps   116 to 120 ps
+model, longest branch (max_clock_tree_path)    318 to 325 ps   190 to 194 ps
 register the port budgets count from           304 ps          176 ps
 =============================================  ==============  ==============
 
-The model figures are for an input transition of 0 to 20 ps at ``clk``. The last row is the mean of the early and late arrival at the register nearest the mean arrival of all registers, which the hand-off constraints name as their reference pin. The shortest branch leads to the macros, whose clock is built about 60 ps early to meet their hold requirement.
+The model figures are for an input transition of 0 to 20 ps at ``clk``, with the constraints' derates (0.95 early, 1.05 late). The last row is the mean of the early and late arrival at the register nearest the mean arrival of all registers, which the hand-off constraints name as their reference pin. The shortest branch leads to the macros, whose clock is built about 60 ps early to meet their hold requirement.
 
 Reset
 -----
@@ -76,7 +76,21 @@ Ports                 Setup at SS (A0)      Hold at FF (A0)
 ``rst_n``             +385.4 ps             no hold check
 ====================  ====================  ====================
 
-Against flat timing of the engine's netlist (hand-off's run record), the models' checks at the stream inputs agree within 18 ps, the model being the more pessimistic where they differ. At ``scan_in`` the model is up to 25 ps optimistic for hold at SS. Every clock-to-output arc is optimistic, at SS by up to 27 ps for setup and 39 ps for hold, and at FF by up to 15 ps and 24 ps. The chip must keep these margins on the paths from the engine's outputs and into ``scan_in``, or time them flat.
+The timing models carry the engine's derates (5% on cells and wires, 10% on the macros) in every arc, so a chip timer must not derate the ``ffa_engine`` cell again. Each model was held to flat timing of the engine's netlist with sign-off's parasitics in a small chip top (the hand-off's model check). The chip's slack through each pin, model less flat, positive where the model is optimistic, at both modes and both corners (A0, release 1.0.1):
+
+=======================  ===================  ===================
+Pins                     Setup                Hold
+=======================  ===================  ===================
+``s_axis`` inputs        -0.5 to -0.1 ps      0.0 to +0.4 ps
+``s_axis_tready``        -0.7 to -0.4 ps      -0.1 to +0.3 ps
+``m_axis`` outputs       -0.9 to -0.3 ps      -0.3 to +0.6 ps
+``m_axis_tready``        -0.1 ps              0.0 to +0.1 ps
+``scan_in``              -2.2 to 0.0 ps       0.0 to +3.1 ps
+``scan_out``             -0.9 to -0.3 ps      -0.5 to 0.0 ps
+``rst_n``                -0.2 to +3.0 ps      no hold check
+=======================  ===================  ===================
+
+Three figures exceed the 2 ps that the check allows, and the chip must keep them as margin or time those pins flat: hold at ``scan_in[4]`` (3.1 ps at SS, 2.6 ps at FF) and ``scan_in[3]`` (2.1 ps at SS), whose port nets of about 8 fF run up to 300 um from the pin and reach the chip's driver only as a lumped pin load, and setup at ``rst_n`` in shift mode (3.0 ps at SS, 1.5 ps at FF), a static pin in that mode.
 
 Pin loads at SS, from the timing model, are at most 0.9 fF on ``s_axis_*``, 1.9 fF on ``rst_n``, 2.6 fF on ``m_axis_tready``, 7.0 fF on ``scan_en``, 7.6 fF on ``clk``, 8.8 fF on ``scan_in`` and 10.5 fF on ``scan_mode`` (the chain inputs whose pins lie at the die's corners). Outputs are modelled up to 92 fF and 120 ps of transition.
 
@@ -99,7 +113,7 @@ south    ``scan_mode``, ``clk``, ``rst_n``                               3      
 south    ``scan_in[6..9]``                                               4       M5     x 245.53 to 246.97
 =======  ==============================================================  ======  =====  =====================
 
-The order within a group is the pin placer's, not the order of the bits. On the west edge it starts at the bottom with ``s_axis_tdata[99]``, and on the east edge with ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast``. The position of every pin is in the LEF view and in the read-back's pin table (``reports/readback/SS.pins.txt`` of the hand-off). B0 keeps A0's pins.
+The order within a group is the pin placer's, not the order of the bits. On the west edge it starts at the bottom with ``s_axis_tdata[99]``, and on the east edge with ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast``. The position of every pin is in the LEF view and in the read-back's pin table (``reports/readback/func_SS.pins.txt`` of the hand-off). B0 keeps A0's pins.
 
 The scan inputs stand at the die's corners because they had no load when the pins were placed, before the scan chains were stitched, so the pin placer put them at the two ends of the edge. Each reaches the first flop of its chain through buffers inside the block. The other south pins lie near the middle of the edge, most of them at the foot of buffer B's macros, on M5 above the macros' obstructions.
 
@@ -146,7 +160,7 @@ capture      0            1              10 ns      one functional edge between 
 
 ``scan_en`` also opens the root clock gates, and all chains shift on each edge. In test, ``rst_n`` acts directly as a reset and must be held high during shift. Capture at the shift clock is not a mode of the specification's limits and is not timed on its own. Its setup paths are the functional paths at ten times the period.
 
-The timing models are written in functional mode, where ``scan_en`` and ``scan_mode`` are held at 0, so they give no arcs for those two pins and time ``scan_in`` and ``scan_out`` at the functional clock. Shift timing at the chip must come from the hand-off's shift constraints and flat timing, or from the shift-mode reports (worst setup +1,563.1 ps at SS, hold +7.7 ps at FF).
+The hand-off has timing models of each mode. The functional models hold ``scan_en`` and ``scan_mode`` at 0 and the shift models at 1, so neither gives arcs for those two pins. The shift models time ``scan_in``, ``scan_out`` and every stream port at the 10 ns shift clock, and ``rst_n`` also reaches ``s_axis_tready`` and ``m_axis_tvalid`` through combinational arcs there. The shift-mode reports give worst setup +1,563.1 ps at SS and hold +7.7 ps at FF inside the engine.
 
 Macro models
 ------------
@@ -156,7 +170,7 @@ The 16 ``fakeram_256x64`` macros have a typical-only timing model, used at every
 Hand-off views
 --------------
 
-``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0), and ``A0_SIGNOFF_ARGS`` passes the configuration's variables to sign-off's parasitics run. A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back and the report each refusing a bad input. From A0's repaired build, a hand-off from an empty folder took 35 minutes on 3 threads, on a machine shared with other runs: 18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top and about 2 in the rest.
+``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0), and ``A0_SIGNOFF_ARGS`` passes the configuration's variables to sign-off's parasitics run. A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back, the report and the models each refusing a bad input. The model check runs last. It fails on the three pins named in Port timing, so ``make handoff-level`` ends in an error after it has built every view and written the checksums. From A0's repaired build, release 1.0's hand-off from an empty folder took 35 minutes on 3 threads, on a machine shared with other runs: 18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top and about 2 in the rest. Release 1.0.1 adds two models and four flat timing runs of about 4 minutes each.
 
 ==========================  ==================================================================================
 File                        Content
@@ -165,7 +179,10 @@ File                        Content
 ``ffa_engine.gds``          the merged layout; the kit ships no layout of the macros, which stay empty cells
 ``ffa_engine.lef``          outline, pins, supply pins on M9, and obstructions as described in Pins
 ``ffa_engine_SS.lib``,      timing models at the slow and fast corners, functional mode, each written with only
-``ffa_engine_FF.lib``       its corner loaded and without driving cells on the inputs
+``ffa_engine_FF.lib``       its corner loaded and without driving cells on the inputs, then given the
+                            constraints' derates and the outline (``handoff/model_derates.py``)
+``ffa_engine_shift_SS.lib``,  the same for the shift mode
+``ffa_engine_shift_FF.lib``
 ``ffa_engine.v``            netlist with scan chains, lockup latches and clock gates, without taps and fill
 ``ffa_engine_pg.v``         the same with supply pins, taps and fill, for LVS and power-aware simulation
 ``ffa_engine_*.spef``       sign-off's extraction of the routed design for SS, TT and FF; the kit has one set of
@@ -176,12 +193,13 @@ File                        Content
 ``reports/power/``          standard-cell and macro power of the workload's busy and idle windows
 ``reports/scan/``           the scan chains traced in the netlist, and the verdict of their flush in simulation
 ``reports/signoff/``        the report of the level's last whole sign-off run
-``reports/readback/``       the read-back of the LEF view and timing models into a small chip top
-``reports/flat/``           the same top timed with the models and flat, and the difference at each engine pin
+``reports/readback/``       the read-back of the LEF view and the four timing models into a small chip top
+``reports/flat/``           the model check: the same top timed with each model and flat, and the difference
+                            at each engine pin
 ``SHA256SUMS``              the checksum of every file above
 ==========================  ==================================================================================
 
-The port budgets in the hand-off constraints name a reference register pin (``-reference_pin``) rather than a number, so that one file serves every corner. The pin is the register nearest the mean clock arrival over SS, TT and FF. The constraints are in the kit's units (ps and fF), so they are read after the kit's Liberty files. The models are Liberty cells named ``ffa_engine`` in libraries ``ffa_engine_SS`` and ``ffa_engine_FF``. Their area is the cell area of the block, not its outline, which the LEF gives.
+The port budgets in the hand-off constraints name a reference register pin (``-reference_pin``) rather than a number, so that one file serves every corner. The pin is the register nearest the mean clock arrival over SS, TT and FF. The constraints are in the kit's units (ps and fF), so they are read after the kit's Liberty files. The models are Liberty cells named ``ffa_engine`` in libraries ``ffa_engine_SS``, ``ffa_engine_FF``, ``ffa_engine_shift_SS`` and ``ffa_engine_shift_FF``. Their area is the die's outline, 41,339.9 um2, as the LEF gives it.
 
 A0 and B0
 ---------

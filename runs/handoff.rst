@@ -3,6 +3,55 @@ Hand-off of A0 and B0 and their read-back
 
 The hand-off of A0 was built twice by ``make handoff-level LEVEL=A0`` on 3 threads. The first, at commit 6582248, read the routed database of commit ea83ade (``route.odb``, DEF sha256 d8cdc1a5…) and met the faults that the sections below describe. The second, at commit ac5dc62, read the repaired database of commit 5b6855f (``final.odb``), which A0's layout ends with since then, and took 35 minutes from an empty folder (18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top). Neither A0 build had a whole sign-off run when its hand-off was started, so ``A0_SIGNOFF`` was first pointed at a run of sign-off's power and ir groups on the first DEF. The report check refused it both times, because that run is not whole, and for the second build also because it judged another DEF. The whole sign-off run of the repaired A0 (``build/signoff/ffa_engine``, verdict PASS) ended later, and ``make handoff-level LEVEL=A0`` then checked and copied its report and wrote the checksums in 41 s, with nothing else to redo.
 
+Release 1.0.1: models against flat timing
+-----------------------------------------
+
+Release 1.0's models were optimistic on every clock-to-output arc, by up to 27.7 ps (setup) and 37.9 ps (hold) at SS. The cause was traced on the hand-off of the released A0 (``final.def`` sha256 66c59cce...) and fixed in the hand-off scripts. The layout is unchanged.
+
+Two faults lay in the comparison itself. The flat run had read sign-off's SPEF under the engine instance, and the timer keys a net's parasitics to the highest net of its hierarchy, so the engine's port nets (``clk``, every stream pin and the scan pins) were timed with no wire. The ``clk`` net alone is 6.5 fF, and ``clkbuf_0_clk`` read 26.6 ps flat against 31.4 ps in the model's session. ``tests/handoff_top/port_parasitics.py`` now writes those nets again as nets of the chip top. The flat run also moved from OpenROAD's ``link_design -hier`` to OpenSTA (``sta``). The layout tool's timer, which writes the models, also took gate inputs that carry one signal as switching together, where sign-off takes them one at a time (the tools' notes, Notes). That moved the models' hold arcs at ``s_axis`` inputs by up to 15.7 ps and at ``m_axis_tready`` by 5.6 ps. Every hand-off session now times them as sign-off does.
+
+With the comparison corrected, the cause in the models shows plainly. Models of A0's func mode at SS written from the constraints with and without their ``set_timing_derate`` lines differ only in the port checks (``setup_rising``, ``hold_rising``) and the minimum period. The clock-to-output arcs and the clock-tree arcs are the same in both, so the model writer leaves the derates out of them. With no derates on either side (``make handoff-model-cause``), model and flat timing agree within 0.9 ps at every pin but ``scan_in[4]`` (2.4 ps, below):
+
+::
+
+    model check A0 func SS, no derates: m_axis outputs     setup   -0.9 ps (m_axis_tdata[1]) to   -0.5 ps (m_axis_tdata[58])
+    model check A0 func SS, no derates: m_axis outputs     hold    -0.3 ps (m_axis_tdata[13]) to   +0.0 ps (m_axis_tdata[63])
+    model check A0 func SS, no derates: scan_out           hold    -0.5 ps (scan_out[12]) to   -0.1 ps (scan_out[13])
+
+Every cell and wire of a clock-to-output path carries the same 5% derate, and no such path passes a macro, so ``handoff/model_derates.py`` scales the written delay tables of those arcs by the constraints' early derate (the groups with an ``sdf_cond``, which the writer's header gives as early) or late derate, and leaves transitions and checks as written. It also sets the cell's area to the die's outline (41,339.9 um2, where the writer gave the cell area). The model check (``make handoff-flat``) fails a pin whose slack the model gives more than 2 ps better or 20 ps worse than flat timing, and ``make handoff-model-fault`` sees it fail on the model as written (``scan_out[8]`` setup 31.1 ps optimistic).
+
+Model less flat on the released A0, in ps (positive is optimistic), from ``make handoff-level LEVEL=A0`` at commit 70b83b3:
+
+=======================  ==============  ==============  ==============  ==============  ==============
+Pins                     Written, SS     func SS         func FF         shift SS        shift FF
+=======================  ==============  ==============  ==============  ==============  ==============
+``s_axis`` inputs        -0.5 to +0.4    -0.5 to +0.4    -0.2 to +0.2    -0.5 to +0.4    -0.2 to +0.2
+``s_axis_tready``        +25.5 to +29.3  -0.7 to +0.3    -0.4 to 0.0     -0.7 to -0.1    -0.5 to 0.0
+``m_axis`` outputs       +22.3 to +32.4  -0.9 to 0.0     -0.6 to 0.0     -0.9 to +0.6    -0.6 to +0.1
+``m_axis_tready``        -0.1 to 0.0     -0.1 to 0.0     -0.1 to +0.1    -0.1 to 0.0     -0.1 to +0.1
+``scan_in``              -1.7 to +3.1    -1.7 to +3.1    -2.2 to +2.6    -1.7 to +3.1    -2.2 to +2.6
+``scan_out``             +26.9 to +33.1  -0.9 to -0.1    -0.6 to 0.0     -0.9 to -0.1    -0.6 to 0.0
+``rst_n`` (setup only)   -0.2            -0.2            -0.2            +3.0            +1.5
+=======================  ==============  ==============  ==============  ==============  ==============
+
+Each range covers setup and hold. "Written" is the functional model as the writer left it, timed against the corrected flat reference. No pin is more than 2.2 ps pessimistic, so no group needs a reason for pessimism. Three pins stay optimistic beyond 2 ps, and the model check fails on them:
+
+* ``scan_in[4]`` hold, 3.1 ps at SS and 2.6 ps at FF, and ``scan_in[3]`` hold, 2.1 ps at SS, in both modes. A scan input's pin lies up to 300 um from its chain's first buffer, on a port net of 8.3 fF. The model can give that net only as a lumped pin capacitance, so the chip's driver sees a plain load (34.8 ps of transition in the check's top) and the model's arcs carry the net from an ideal edge of that transition (4.3 ps of wire, 48.3 ps at the buffer). Flat timing drives the real RC network (19.2 ps to the buffer, 42.3 ps of transition there), and the buffer behind it is 1.8 ps faster. OpenSTA reproduces the model's own figures when the same net is driven by an ideal edge of 34.81 ps, so the writer is not at fault: the error lies in a Liberty pin's lumped load on a long port net, and it grows with the chip's driver. It is the same without derates (2.4 ps at ``scan_in[4]``).
+* ``rst_n`` setup in shift at SS, 3.0 ps (1.5 ps at FF). The engine times ``rst_n`` in shift by a maximum delay that ignores clock latency, since the reset changes only while the shift clock is stopped, and the writer folds that into a clock-relative setup arc. The capture clock of the worst path (``u_buf_b.u_sram_7.write_q``) arrives within 0.2 ps in both runs, and the pin net's drive differs by 0.6 ps. The remaining 2.4 ps of the arc was not traced.
+
+The timer passes no clock edge through a clock gate whose enable is held at 1 (the sign-off help's closing notes), and in shift ``scan_en`` holds every gate's test enable. Held at the port, it left 30 of the 32 scan pins without a path in the flat run. The flat run of the shift mode therefore holds ``scan_en`` at the 11,061 scan flops' SE pins and takes the static pin out of timing. The gates' test enables are then free, and the clock at the worst ``rst_n`` endpoint above arrives within 0.2 ps of the model writer's.
+
+The read-back now reads all four models into the chip top, with the chip's constraints of each mode (``tests/cases/handoff_top_func.sdc`` and ``handoff_top_shift.sdc``). Each found the 236 pins of the abstract with their directions, and the stream pins timed both ways:
+
+::
+
+    readback func SS: worst setup 478.6 ps (s_axis_tvalid), worst hold 121.7 ps (scan_in[6]), on the chip's paths through the engine's pins
+    readback func FF: worst setup 662.9 ps (m_axis_tdata[33]), worst hold 60.2 ps (scan_in[6]), on the chip's paths through the engine's pins
+    readback shift SS: worst setup 9224.9 ps (rst_n), worst hold 121.7 ps (scan_in[6]), on the chip's paths through the engine's pins
+    readback shift FF: worst setup 9571.2 ps (rst_n), worst hold 60.2 ps (scan_in[6]), on the chip's paths through the engine's pins
+
+With joint inputs timed one at a time, the hand-off's timing reports agree with sign-off's on the path that read 8.5 ps apart in release 1.0 (``u_score.width[0].u_peak.level[4].value[0]``: +43.10 ps, sign-off +43.16 ps, release 1.0's hand-off +34.63 ps). Sign-off's parasitics of A0, made again for this hand-off, equal release 1.0's but for the date line.
+
 Repaired A0
 -----------
 
@@ -141,6 +190,8 @@ The flat run needs ``link_design -hier``, which OpenROAD marks as in development
 
 What failed or went unchecked
 -----------------------------
+
+These are the items that release 1.0 left. The models' error, their area, the missing shift model and the specification's account of the south pins were answered in release 1.0.1 (the section above and the specification's floorplan section).
 
 * A later call of the fault runs found the sign-off configuration changed in the working copy (its DEF renamed ``final.def``). The content rule redid the parasitics stage, and the report check refused that run, which had judged no DEF (``names no DEF among its inputs``). The views of the run above stand, but the hand-off folder's sums now hold that configuration.
 * B0's hand-off was not made, since B0 had no routed database in its build folder, so ``make handoff`` stops at B0 with the missing file named.
