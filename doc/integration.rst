@@ -90,7 +90,7 @@ Pins                     Setup                Hold
 ``rst_n``                -0.2 to +3.0 ps      no hold check
 =======================  ===================  ===================
 
-Three figures exceed the 2 ps that the check allows, and the chip must keep them as margin or time those pins flat: hold at ``scan_in[4]`` (3.1 ps at SS, 2.6 ps at FF) and ``scan_in[3]`` (2.1 ps at SS), whose port nets of about 8 fF run up to 300 um from the pin and reach the chip's driver only as a lumped pin load, and setup at ``rst_n`` in shift mode (3.0 ps at SS, 1.5 ps at FF), a static pin in that mode.
+Three figures exceed the 2 ps that the check allows, and the chip must keep them as margin or time those pins flat: hold at ``scan_in[4]`` (3.1 ps at SS, 2.6 ps at FF) and ``scan_in[3]`` (2.1 ps at SS), whose port nets of about 8 fF run up to 300 um from the pin and reach the chip's driver only as a lumped pin load, and setup at ``rst_n`` in shift mode (3.0 ps at SS, 1.5 ps at FF), a static pin in that mode. B0's models give the same figures within 0.1 ps.
 
 Pin loads at SS, from the timing model, are at most 0.9 fF on ``s_axis_*``, 1.9 fF on ``rst_n``, 2.6 fF on ``m_axis_tready``, 7.0 fF on ``scan_en``, 7.6 fF on ``clk``, 8.8 fF on ``scan_in`` and 10.5 fF on ``scan_mode`` (the chain inputs whose pins lie at the die's corners). Outputs are modelled up to 92 fF and 120 ps of transition.
 

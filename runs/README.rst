@@ -196,3 +196,33 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0 markers
      - 91,085 / 91,105 cells
      - `signoff.rst <signoff.rst>`_
+   * - extraction against sign-off on the released A0
+     - 5657f02 (A0 of c759e16)
+     - finish stage's extraction, in the layout tool and in OpenROAD
+     - +23.8 (flow's SPEF), +33.8 (sign-off's or OpenROAD's)
+     - 
+     - 
+     - 
+     - 
+     - 948 against 158 data pins over 90 ps at SS
+     - `extraction.rst <extraction.rst>`_
+   * - hand-off of release 1.0.1, both levels, with the model check
+     - 691a884 (A0 of c759e16, B0 of 92a7de5)
+     - every view; model check fails on scan_in[3], scan_in[4] hold and rst_n in shift
+     - +33.8 (A0), +32.1 (B0), hand-off constraints, SS
+     - 0
+     - +7.7 (A0), +2.9 (B0), FF
+     - 
+     - 
+     - models within 0.9 ps of flat timing but 3 pins (up to 3.1 ps)
+     - `handoff.rst <handoff.rst>`_
+   * - release 1.0.1: both levels under --release on the released builds
+     - d76a8ac to 691a884 (A0 of c759e16, B0 of 92a7de5)
+     - A0: SIGNOFF PASS, 29 passed, release; B0: SIGNOFF PASS, 30 passed, release
+     - +33.8 (A0), +32.1 (B0)
+     - 0
+     - +7.0 (A0), +2.7 (B0, 10 ps uncertainty)
+     - 
+     - 0 markers
+     - 91,085 / 91,105 cells
+     - `signoff.rst <signoff.rst>`_

@@ -50,6 +50,8 @@ The read-back now reads all four models into the chip top, with the chip's const
     readback shift SS: worst setup 9224.9 ps (rst_n), worst hold 121.7 ps (scan_in[6]), on the chip's paths through the engine's pins
     readback shift FF: worst setup 9571.2 ps (rst_n), worst hold 60.2 ps (scan_in[6]), on the chip's paths through the engine's pins
 
+B0's hand-off (``make handoff-level LEVEL=B0 B0_DIR=build/b0g B0_SIGNOFF_ARGS="-D eco=b0g"``, the released B0, from an empty folder) gives the same picture within 0.1 ps at every pin group, with the same three pins over the bound (``scan_in[4]`` hold 3.0 ps at SS and 2.6 ps at FF, ``scan_in[3]`` 2.2 ps, ``rst_n`` in shift 3.0 ps at SS). Its read-back found the same 236 pins, its LEF equals A0's byte for byte, and its timing reports give setup +32.1 ps at SS and hold +2.9 ps at FF with B0's 10 ps of hold uncertainty.
+
 With joint inputs timed one at a time, the hand-off's timing reports agree with sign-off's on the path that read 8.5 ps apart in release 1.0 (``u_score.width[0].u_peak.level[4].value[0]``: +43.10 ps, sign-off +43.16 ps, release 1.0's hand-off +34.63 ps). Sign-off's parasitics of A0, made again for this hand-off, equal release 1.0's but for the date line.
 
 Repaired A0

@@ -262,3 +262,14 @@ B0 under the release bars
 ``signoff run signoff/ffa_engine_b0.toml -D eco=b0g -j 8 --release`` on the closed B0's build (equal byte for byte to the release run's B0), in the working checkout, whose tracked files equal the commits from 4e4ce74 on (B0's record committed; the commits during the run change documents only). Verdict: ``SIGNOFF PASS ffa_engine_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults``, in 41 minutes on 8 cores, with the record check passing 21 of 21 figures (setup +32.1 ps at SS, hold +2.7 ps at FF with 10 ps of uncertainty, the ECO's share 0.299%).
 
 Both levels have now passed ``signoff run --release``: A0 in the release run's clean clone at c759e16, B0 on the same B0 that the release run rebuilt.
+
+Release 1.0.1 runs
+------------------
+
+Release 1.0.1 changes no layout, so its release runs judge the released builds where they stand: A0's ``build/ffa_engine`` (``final.def`` sha256 66c59cce..., rebuilt byte for byte by 1.0's release run) and B0's ``build/b0g`` (dc88b504...). Both ran in the working checkout, from commit d76a8ac on, one after the other behind the whole-run lock, on 4 cores while the hand-off and other work shared the machine. The commits made during the runs changed documents, project scripts, the hand-off and the Makefile's routing floor; every file that the runs read (RTL, bench, constraints, the sign-off configurations and the builds) has the sums that the reports list, equal to release 1.0's.
+
+``signoff run signoff/ffa_engine.toml -j 4 --release --out build/signoff/ffa_engine_release101`` gave ``SIGNOFF PASS ffa_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` in 5,635 s, with the record check passing 20 of 20 figures (setup +33.8 ps at SS, hold +7.0 ps at FF, power 131.1 mW, 50,194 synthesized cells).
+
+``signoff run signoff/ffa_engine_b0.toml -D eco=b0g -j 4 --release --out build/signoff/ffa_engine_b0_release101``, started when A0's run had ended, gave ``SIGNOFF PASS ffa_engine_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults`` in about 72 minutes (its last check at 4,342 s), with the record check passing 21 of 21 figures (setup +32.1 ps at SS, hold +2.7 ps at FF with 10 ps of uncertainty, the ECO's share 0.299%).
+
+``final.def`` of A0 and B0 read 66c59cce... and dc88b504... before the runs and after them.
