@@ -20,7 +20,7 @@ With the comparison corrected, the cause in the models shows plainly. Models of 
 
 Every cell and wire of a clock-to-output path carries the same 5% derate, and no such path passes a macro, so ``handoff/model_derates.py`` scales the written delay tables of those arcs by the constraints' early derate (the groups with an ``sdf_cond``, which the writer's header gives as early) or late derate, and leaves transitions and checks as written. It also sets the cell's area to the die's outline (41,339.9 um2, where the writer gave the cell area). The model check (``make handoff-flat``) fails a pin whose slack the model gives more than 2 ps better or 20 ps worse than flat timing, and ``make handoff-model-fault`` sees it fail on the model as written (``scan_out[8]`` setup 31.1 ps optimistic).
 
-Model less flat on the released A0, in ps (positive is optimistic), from ``make handoff-level LEVEL=A0`` at commit 70b83b3:
+Model less flat on the released A0, in ps (positive is optimistic), from ``make handoff-level LEVEL=A0 A0_SIGNOFF=build/signoff/ffa_engine_release101`` at commits 70b83b3 to 91f1809 (the hand-off's sign-off report is that of A0's release 1.0.1 run):
 
 =======================  ==============  ==============  ==============  ==============  ==============
 Pins                     Written, SS     func SS         func FF         shift SS        shift FF
@@ -37,7 +37,7 @@ Pins                     Written, SS     func SS         func FF         shift S
 Each range covers setup and hold. "Written" is the functional model as the writer left it, timed against the corrected flat reference. No pin is more than 2.2 ps pessimistic, so no group needs a reason for pessimism. Three pins stay optimistic beyond 2 ps, and the model check fails on them:
 
 * ``scan_in[4]`` hold, 3.1 ps at SS and 2.6 ps at FF, and ``scan_in[3]`` hold, 2.1 ps at SS, in both modes. A scan input's pin lies up to 300 um from its chain's first buffer, on a port net of 8.3 fF. The model can give that net only as a lumped pin capacitance, so the chip's driver sees a plain load (34.8 ps of transition in the check's top) and the model's arcs carry the net from an ideal edge of that transition (4.3 ps of wire, 48.3 ps at the buffer). Flat timing drives the real RC network (19.2 ps to the buffer, 42.3 ps of transition there), and the buffer behind it is 1.8 ps faster. OpenSTA reproduces the model's own figures when the same net is driven by an ideal edge of 34.81 ps, so the writer is not at fault: the error lies in a Liberty pin's lumped load on a long port net, and it grows with the chip's driver. It is the same without derates (2.4 ps at ``scan_in[4]``).
-* ``rst_n`` setup in shift at SS, 3.0 ps (1.5 ps at FF). The engine times ``rst_n`` in shift by a maximum delay that ignores clock latency, since the reset changes only while the shift clock is stopped, and the writer folds that into a clock-relative setup arc. The capture clock of the worst path (``u_buf_b.u_sram_7.write_q``) arrives within 0.2 ps in both runs, and the pin net's drive differs by 0.6 ps. The remaining 2.4 ps of the arc was not traced.
+* ``rst_n`` setup in shift at SS, 3.0 ps (1.5 ps at FF). The engine times ``rst_n`` in shift by a maximum delay that ignores clock latency, since the reset changes only while the shift clock is stopped, and the writer folds that into a clock-relative setup arc. The capture clock of the worst path (``u_buf_b.u_sram_7.write_q``) arrives within 0.2 ps in both runs, and the pin net's drive differs by 0.6 ps. Under the exception the writer's timer reads that flop's setup time as 22.6 ps, for the ideal clock edge that the exception implies, where flat timing with the propagated clock (26 ps of transition at the flop) reads 34.9 ps. The writer's data path reads 3.3 ps longer. How the writer combines these into the arc, which comes out 2.4 ps short, was not traced further.
 
 The timer passes no clock edge through a clock gate whose enable is held at 1 (the sign-off help's closing notes), and in shift ``scan_en`` holds every gate's test enable. Held at the port, it left 30 of the 32 scan pins without a path in the flat run. The flat run of the shift mode therefore holds ``scan_en`` at the 11,061 scan flops' SE pins and takes the static pin out of timing. The gates' test enables are then free, and the clock at the worst ``rst_n`` endpoint above arrives within 0.2 ps of the model writer's.
 
@@ -50,7 +50,7 @@ The read-back now reads all four models into the chip top, with the chip's const
     readback shift SS: worst setup 9224.9 ps (rst_n), worst hold 121.7 ps (scan_in[6]), on the chip's paths through the engine's pins
     readback shift FF: worst setup 9571.2 ps (rst_n), worst hold 60.2 ps (scan_in[6]), on the chip's paths through the engine's pins
 
-B0's hand-off (``make handoff-level LEVEL=B0 B0_DIR=build/b0g B0_SIGNOFF_ARGS="-D eco=b0g"``, the released B0, from an empty folder) gives the same picture within 0.1 ps at every pin group, with the same three pins over the bound (``scan_in[4]`` hold 3.0 ps at SS and 2.6 ps at FF, ``scan_in[3]`` 2.2 ps, ``rst_n`` in shift 3.0 ps at SS). Its read-back found the same 236 pins, its LEF equals A0's byte for byte, and its timing reports give setup +32.1 ps at SS and hold +2.9 ps at FF with B0's 10 ps of hold uncertainty.
+B0's hand-off (``make handoff-level LEVEL=B0 B0_DIR=build/b0g B0_SIGNOFF_ARGS="-D eco=b0g" B0_SIGNOFF=build/signoff/ffa_engine_b0_release101``, the released B0, from an empty folder) gives the same picture within 0.1 ps at every pin group, with the same three pins over the bound (``scan_in[4]`` hold 3.0 ps at SS and 2.6 ps at FF, ``scan_in[3]`` 2.2 ps, ``rst_n`` in shift 3.0 ps at SS). Its read-back found the same 236 pins, its LEF equals A0's byte for byte, and its timing reports give setup +32.1 ps at SS and hold +2.9 ps at FF with B0's 10 ps of hold uncertainty.
 
 With joint inputs timed one at a time, the hand-off's timing reports agree with sign-off's on the path that read 8.5 ps apart in release 1.0 (``u_score.width[0].u_peak.level[4].value[0]``: +43.10 ps, sign-off +43.16 ps, release 1.0's hand-off +34.63 ps). Sign-off's parasitics of A0, made again for this hand-off, equal release 1.0's but for the date line.
 

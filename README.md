@@ -20,7 +20,7 @@ The 16 macros stand in two rows along the north (buffer A) and south (buffer B) 
 - Both levels passed `signoff run --release` again on the released builds, in the working checkout from commit `d76a8ac` on: `SIGNOFF PASS ffa_engine: 29 passed` (record check 20 of 20) and `SIGNOFF PASS ffa_engine_b0: 30 passed` (21 of 21), with the same figures as 1.0 ([runs/signoff.rst](runs/signoff.rst), Release 1.0.1 runs). CI (`make ci`) passed 9 of 9 in a fresh clone of `691a884` with an empty HOME.
 
 **Not closed**:
-- Hand-off model check: every pin agrees with flat timing within 0.9 ps at both modes and corners of both levels except hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), whose long port nets Liberty can give only as a lumped load, and setup at `rst_n` in shift at SS (3.0 ps), which was not traced. The check fails on them, so `make handoff` ends in an error after building every view; the integration notes give them as the chip's margin. They stand in [signoff/pending](signoff/pending) as the project's row `handoff_models`, added after the release runs (whether the sign-off command's release bars take a project row as open was not tried).
+- Hand-off model check: every pin agrees with flat timing within 0.9 ps at both modes and corners of both levels except hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), whose long port nets Liberty can give only as a lumped load, and setup at `rst_n` in shift at SS (3.0 ps), where the engine constrains the static reset by a maximum delay that ignores clock latency and the model writer folds it into a clock-relative arc. The check fails on them, so `make handoff` ends in an error after building every view; the integration notes give them as the chip's margin. They stand in [signoff/pending](signoff/pending) as the project's row `handoff_models`, added after the release runs (whether the sign-off command's release bars take a project row as open was not tried).
 - Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided, the latter also with data compared only while valid; the other two are proved equivalent ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%). The valid-qualified claim did not find the list's stuck pop either (exit 2), a listed miss.
 - The flow's own extraction reads 12% more capacitance than sign-off's on the median net (948 against 158 pins over 90 ps at SS on A0; 787 in 1.0's README was the ECO's first round). The cause is the layout tool's extraction engine, not a setting; extracting with OpenROAD is proposed for the next layout, so the ECO still reads sign-off's parasitics.
 
