@@ -100,7 +100,6 @@ Not checked
 - On the probe wires, which are given no layer resistance, the layout tool reads 14 to 33% less resistance per um than OpenROAD (``probe_layers.txt``) and warns that it guesses the resistance (the layout tool's extraction). On A0 the two agree within about 1%. This was not traced further, and the probes are used for capacitance only.
 - Which extractor is nearer the silicon is not known, since no field solver was run. Sign-off's is the one that judges.
 - Nothing was rebuilt. The effect of the change on the next layout's repair (cells, area, run time) and on B0 was not measured, nor the time to write the DEF in each call.
-- The README's figure of 787 pins and the table of runs are not corrected here.
 
 Commands
 --------
