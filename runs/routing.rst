@@ -71,4 +71,4 @@ detailed routes, extracted                  +23.4 ps         +10.8 ps
 detailed routes, after repair               +23.8 ps         +10.9 ps
 ==========================================  ===============  ===============
 
-The extracted wires read 46.8 ps better than the global routes, where the stage's comment expects about 20 ps. The released A0 passes the gate at either floor, so ``make signoff`` now leaves the floor at the stage's own -30 ps and one value serves every build. The gate decides only whether detailed routing runs, so the released DEF does not change (sha256 66c59cce... before and after).
+The extracted wires read 46.8 ps better than the global routes, where the stage's comment expects about 20 ps. The released A0 passes the gate at either floor, so ``make signoff`` now leaves the floor at the stage's own -30 ps and one value serves every build. The gate decides only whether detailed routing runs, so the released DEF does not change. A fresh clone of commit 691a884 (``make ci``, then ``make gds finish THREADS=4``, route stage 1,062 s) read -23.4 ps at the gate with the floor at -30 ps and wrote a ``final.def`` equal byte for byte to the released one (sha256 66c59cce...).

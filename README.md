@@ -17,7 +17,7 @@ The 16 macros stand in two rows along the north (buffer A) and south (buffer B) 
 **Release 1.0.1**: design and flow as released in 1.0 (commit `c759e16`), hand-off scripts and records at the commit that adds this paragraph; its figures come from the runs named below, at commits `d76a8ac` to `691a884`. It corrects the hand-off views and closes small items of 1.0. It changes no layout: A0's and B0's `final.def` are the released ones before and after (sha256 `66c59cce...` and `dc88b504...`), and nothing under rtl/, constraints/, flow/ or eco/ changed. What changed against 1.0:
 - Timing models. The model writer leaves the constraints' derates out of the clock-to-output, combinational and clock-tree arcs, which made release 1.0's models up to 33 ps optimistic at the outputs. `handoff/model_derates.py` now puts them in, every hand-off session times joint gate inputs as sign-off does, the models' area is the outline, and shift-mode models are written too. A model check holds each model to flat timing of the netlist on sign-off's parasitics, and fails the model as written ([runs/handoff.rst](runs/handoff.rst), Release 1.0.1; [doc/integration.rst](doc/integration.rst), Port timing).
 - Records: the five worst setup and hold paths of each level ([runs/signoff.rst](runs/signoff.rst)), the routing gate's floor, now the route stage's own -30 ps in every build ([runs/routing.rst](runs/routing.rst)), the south pins as placed in the specification and the floorplan check, the rate at LANES = 8 on the frozen RTL, a valid-qualified proof of the control survivor ([runs/mutants.rst](runs/mutants.rst)), and the cause of the flow's extraction excess ([runs/extraction.rst](runs/extraction.rst)).
-- Both levels passed `signoff run --release` again on the released builds, in the working checkout from commit `d76a8ac` on: `SIGNOFF PASS ffa_engine: 29 passed` (record check 20 of 20) and `SIGNOFF PASS ffa_engine_b0: 30 passed` (21 of 21), with the same figures as 1.0 ([runs/signoff.rst](runs/signoff.rst), Release 1.0.1 runs). CI (`make ci`) passed 9 of 9 in a fresh clone of `691a884` with an empty HOME.
+- Both levels passed `signoff run --release` again on the released builds, in the working checkout from commit `d76a8ac` on: `SIGNOFF PASS ffa_engine: 29 passed` (record check 20 of 20) and `SIGNOFF PASS ffa_engine_b0: 30 passed` (21 of 21), with the same figures as 1.0 ([runs/signoff.rst](runs/signoff.rst), Release 1.0.1 runs). CI (`make ci`) passed 9 of 9 in a fresh clone of `691a884` with an empty HOME, and A0 rebuilt there with the new routing floor gave the released `final.def` byte for byte.
 
 **Not closed**:
 - Hand-off model check: every pin agrees with flat timing within 0.9 ps at both modes and corners of both levels except hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), whose long port nets Liberty can give only as a lumped load, and setup at `rst_n` in shift at SS (3.0 ps), where the engine constrains the static reset by a maximum delay that ignores clock latency and the model writer folds it into a clock-relative arc. The check fails on them, so `make handoff` ends in an error after building every view; the integration notes give them as the chip's margin. They stand in [signoff/pending](signoff/pending) as the project's row `handoff_models`, added after the release runs (whether the sign-off command's release bars take a project row as open was not tried).
