@@ -3,11 +3,21 @@
 LANES ?= 16
 THREADS ?= 4
 VT_LIST ?= RVT LVT SLVT
+
+# STEPPING=C0 lays out the same engine again on A0's footprint, in a folder of its own, with its settings
+# and constraints read over A0's; A0's build and settings are left as released
+STEPPING ?= A0
+ifeq ($(STEPPING),C0)
+BUILD_DIR ?= build/ffa_engine_c0
+STEPPING_SETTINGS := flow/c0.tcl
+SDC_DIR := $(BUILD_DIR)/constraints
+STEPPING_INPUTS := $(STEPPING_SETTINGS) $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc tools/handoff_timer.tcl
+endif
 BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc
-LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc $(STEPPING_INPUTS)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/ffa_engine.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(BUILD_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(BUILD_DIR)/place.odb $(LAYOUT_COMMON) flow/stage.tcl flow/cts.tcl
@@ -17,6 +27,13 @@ FINISH_INPUTS := $(BUILD_DIR)/final.odb $(LAYOUT_COMMON) flow/stage.tcl flow/fin
 GDS_INPUTS := $(BUILD_DIR)/final.odb flow/stream_gds.py
 
 include tools/flow.mk tools/route.mk
+
+# C0's constraints: A0's with the reliability review's hold uncertainty and data transition, as B0's
+ifeq ($(STEPPING),C0)
+$(SDC_DIR)/%.sdc: constraints/%.sdc eco/%.sdc.patch
+	@mkdir -p $(@D)
+	patch --quiet -F0 -o - constraints/$*.sdc eco/$*.sdc.patch > $@.new && mv $@.new $@
+endif
 
 .PHONY: all synth units floorplan place cts route repair finish gds signoff place-checks place-checks-faults picture check check-faults early equiv ci function clean FORCE
 all: place

@@ -82,3 +82,8 @@ set placement_density uniform
 set scan_chains 16
 set scan_unstitched {u_rst_sync.sync_stage*}
 set lockup_master DLLx1_ASAP7_75t_R
+
+# a later stepping's settings, read over these
+if {[info exists ::env(STEPPING_SETTINGS)]} {
+  source $::env(STEPPING_SETTINGS)
+}

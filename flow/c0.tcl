@@ -1,0 +1,20 @@
+# stepping C0, read over A0's settings
+
+# Wire estimates before routing, per layer from sign-off's extraction of A0's routed layout (C per um of
+# nets with 90% of their wire on one layer), and for placement scaled by the median ratio of extracted to
+# estimated wire capacitance on a sample of A0's routed nets (1.083, runs/c0_trials.rst).
+set layer_capacitance {M2 0.2099 M3 0.1483 M4 0.2022 M5 0.1809 M6 0.1947 M7 0.1917}
+set placement_wire_scale 1.083
+
+proc read_constraints {mode} {
+  global platform layer_capacitance placement_wire_scale
+  read_sdc $::env(SDC_DIR)/$mode.sdc
+  source $platform/setRC.tcl
+  dict for {layer capacitance} $layer_capacitance {
+    set_layer_rc -layer $layer -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.73323E-01 * $placement_wire_scale}]
+
+  # the timer takes a gate's inputs one at a time, as sign-off's does
+  source $::env(TIMER_SETUP)
+}
