@@ -20,7 +20,8 @@ count_units = $(call timed,units,units_command)
 
 floorplan_command = $(call layout_command,floorplan)
 place_command = $(call layout_command,place)
-layout_command = VT_TAGS="$(VT_TAGS)" NETLIST=$(BUILD_DIR)/synth/ffa_engine.v \
+layout_command = $(if $(STEPPING_SETTINGS),STEPPING_SETTINGS=$(STEPPING_SETTINGS) SDC_DIR=$(SDC_DIR) \
+  TIMER_SETUP=tools/handoff_timer.tcl) VT_TAGS="$(VT_TAGS)" NETLIST=$(BUILD_DIR)/synth/ffa_engine.v \
   RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(BUILD_DIR)/reports \
   laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1
 lay_out = $(call timed,$(1),$(1)_command)
