@@ -59,6 +59,18 @@ def read_def(path):
     return cells, nets
 
 
+def read_lef_areas(paths):
+    areas, macro = {}, None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                areas[macro] = float(words[1]) * float(words[3].rstrip(";"))
+    return areas
+
+
 def reason_of(name):
     for reason, pattern in REASONS:
         if pattern.match(name):
@@ -75,6 +87,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", help="table file; printed as well")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="cell LEF whose SIZE gives each master's area; repeat for each; adds area rows")
     args = parser.parse_args()
 
     cells, nets = read_def(args.def_file)
@@ -103,6 +117,8 @@ def main():
             frontier = following
         return None
 
+    lef_areas = read_lef_areas(args.lef)
+    area_by_reason = collections.Counter()
     by_reason = collections.Counter()
     by_unit = collections.defaultdict(collections.Counter)
     unparsed = []
@@ -115,6 +131,10 @@ def main():
                 unparsed.append(name)
             continue
         by_reason[reason] += 1
+        if lef_areas:
+            if master not in lef_areas:
+                sys.exit(f"repair cells: no LEF size for {master} of {name}")
+            area_by_reason[reason] += lef_areas[master]
         by_unit[served_unit(name) or "unknown"][reason] += 1
 
     reasons = [r for r, _ in REASONS if by_reason[r]]
@@ -124,6 +144,9 @@ def main():
         row = by_unit[unit]
         lines.append(f"{unit:<14}" + "".join(f"{row[r]:>24}" for r in reasons) + f"{sum(row.values()):>8}")
     lines.append(f"{'all':<14}" + "".join(f"{by_reason[r]:>24}" for r in reasons) + f"{sum(by_reason.values()):>8}")
+    if lef_areas:
+        lines.append(f"{'area um2':<14}" + "".join(f"{area_by_reason[r]:>24.2f}" for r in reasons)
+                     + f"{sum(area_by_reason.values()):>8.2f}")
     text = "\n".join(lines)
     print(text)
     if args.out:

@@ -19,6 +19,8 @@ The 16 macros stand in two rows along the north (buffer A) and south (buffer B) 
 - Records: the five worst setup and hold paths of each level ([runs/signoff.rst](runs/signoff.rst)), the routing gate's floor, now the route stage's own -30 ps in every build ([runs/routing.rst](runs/routing.rst)), the south pins as placed in the specification and the floorplan check, the rate at LANES = 8 on the frozen RTL, a valid-qualified proof of the control survivor ([runs/mutants.rst](runs/mutants.rst)), and the cause of the flow's extraction excess ([runs/extraction.rst](runs/extraction.rst)).
 - Both levels passed `signoff run --release` again on the released builds, in the working checkout from commit `d76a8ac` on: `SIGNOFF PASS ffa_engine: 29 passed` (record check 20 of 20) and `SIGNOFF PASS ffa_engine_b0: 30 passed` (21 of 21), with the same figures as 1.0 ([runs/signoff.rst](runs/signoff.rst), Release 1.0.1 runs). CI (`make ci`) passed 9 of 9 in a fresh clone of `691a884` with an empty HOME, and A0 rebuilt there with the new routing floor gave the released `final.def` byte for byte.
 
+**Stepping C0 (release 1.1), in progress**: the specification's C0 limits are in the lock (commit `e7f082d`). A0's workload power and cell area are broken down by group, and its repair cells counted on its placed and routed designs ([runs/power_area.rst](runs/power_area.rst): standard cells 35.35 mW, of which repair cells 14.27 mW and the clock network 12.0 mW; repair cells 32,811 placed and 45,198 routed, 3,694 um2). The breakdown's macro figure (48.1 mW) is half of sign-off's (96.1 mW), an estimate on both sides whose cause is not traced. `make place STEPPING=C0` builds C0's placement with its own settings and the review's constraints; the first trial, with wire estimates calibrated to sign-off's extraction, added repair cells rather than removing them ([runs/c0_trials.rst](runs/c0_trials.rst)). C0's clock tree, routing, sign-off configuration, hand-off and the `rst_n` shift-arc correction are not built. `flow/settings.tcl` gained a hook that reads nothing unless `STEPPING=C0` is given, and A0's rebuild byte for byte after it has not been run.
+
 **Not closed**:
 - Hand-off model check: every pin agrees with flat timing within 0.9 ps at both modes and corners of both levels except hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), whose long port nets Liberty can give only as a lumped load, and setup at `rst_n` in shift at SS (3.0 ps), where the engine constrains the static reset by a maximum delay that ignores clock latency and the model writer folds it into a clock-relative arc. The check fails on them, so `make handoff` ends in an error after building every view; the integration notes give them as the chip's margin. They stand in [signoff/pending](signoff/pending) as the project's row `handoff_models`, added after the release runs (whether the sign-off command's release bars take a project row as open was not tried).
 - Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided, the latter also with data compared only while valid; the other two are proved equivalent ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%). The valid-qualified claim did not find the list's stuck pop either (exit 2), a listed miss.
