@@ -10,7 +10,7 @@ SLOW_LIBS = $(foreach vt,$(VT_LIST),$(foreach family,INVBUF SIMPLE AO OA SEQ,\
 timed = start=$$(date +%s); $($(2)); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/times.txt; exit $$status
 
-synthesis_command = gatesyn tools/synth.tcl $(LANES) $(BUILD_DIR)/synth $(THREADS) "$(VT_LIST)" $(RTL_FILES) \
+synthesis_command = $(if $(SYNTH_SETTINGS),SYNTH_SETTINGS=$(SYNTH_SETTINGS)) gatesyn tools/synth.tcl $(LANES) $(BUILD_DIR)/synth $(THREADS) "$(VT_LIST)" $(RTL_FILES) \
   > $(BUILD_DIR)/logs/synth.log 2>&1
 synthesize = $(call timed,synth,synthesis_command)
 
@@ -20,8 +20,8 @@ count_units = $(call timed,units,units_command)
 
 floorplan_command = $(call layout_command,floorplan)
 place_command = $(call layout_command,place)
-layout_command = $(if $(STEPPING_SETTINGS),STEPPING_SETTINGS=$(STEPPING_SETTINGS) SDC_DIR=$(SDC_DIR) \
-  TIMER_SETUP=tools/handoff_timer.tcl) VT_TAGS="$(VT_TAGS)" NETLIST=$(BUILD_DIR)/synth/ffa_engine.v \
+layout_command = $(if $(STEPPING_SETTINGS),STEPPING_SETTINGS=$(STEPPING_SETTINGS) STEPPING_STAGE=$(STEPPING_STAGE) \
+  SDC_DIR=$(SDC_DIR) TIMER_SETUP=tools/handoff_timer.tcl) VT_TAGS="$(VT_TAGS)" NETLIST=$(BUILD_DIR)/synth/ffa_engine.v \
   RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(BUILD_DIR)/reports \
   laypnr -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1
 lay_out = $(call timed,$(1),$(1)_command)

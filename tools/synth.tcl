@@ -42,6 +42,11 @@ if {$counting} {
   set_keep_hierarchy -all -across
 }
 
+# a later stepping's synthesis settings, read over these
+if {[info exists env(SYNTH_SETTINGS)]} {
+  source $env(SYNTH_SETTINGS)
+}
+
 # design
 read_rtl -top ffa_engine -parameter LANES=$lanes {*}$files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
