@@ -10,13 +10,15 @@ STEPPING ?= A0
 ifeq ($(STEPPING),C0)
 BUILD_DIR ?= build/ffa_engine_c0
 STEPPING_SETTINGS := flow/c0.tcl
+STEPPING_STAGE := flow/c0_stage.tcl
+SYNTH_SETTINGS := tools/synth_c0.tcl
 SDC_DIR := $(BUILD_DIR)/constraints
-STEPPING_INPUTS := $(STEPPING_SETTINGS) $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc tools/handoff_timer.tcl
+STEPPING_INPUTS := $(STEPPING_SETTINGS) $(STEPPING_STAGE) $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc tools/handoff_timer.tcl
 endif
 BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SYNTH_SETTINGS) constraints/func.sdc
 LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc $(STEPPING_INPUTS)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/ffa_engine.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(BUILD_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl

@@ -223,3 +223,8 @@ proc strengthen_slew_drivers {} {
   puts "drivers made larger for a transition over the limit: $changed"
   return $changed
 }
+
+# a later stepping's stage procedures, read over these
+if {[info exists ::env(STEPPING_STAGE)]} {
+  source $::env(STEPPING_STAGE)
+}

@@ -1,0 +1,1 @@
+# stepping C0: stage procedures read over A0's
