@@ -13,7 +13,7 @@ STEPPING_SETTINGS := flow/c0.tcl
 STEPPING_STAGE := flow/c0_stage.tcl
 SYNTH_SETTINGS := tools/synth_c0.tcl
 SDC_DIR := $(BUILD_DIR)/constraints
-STEPPING_INPUTS := $(STEPPING_SETTINGS) $(STEPPING_STAGE) $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc tools/handoff_timer.tcl
+STEPPING_INPUTS := $(STEPPING_SETTINGS) $(STEPPING_STAGE) scripts/extract_def.tcl $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc tools/handoff_timer.tcl
 endif
 BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))
 

@@ -17,4 +17,16 @@ proc read_constraints {mode} {
 
   # the timer takes a gate's inputs one at a time, as sign-off's does
   source $::env(TIMER_SETUP)
+
+  # A0 left 34 ps of setup slack unspent at sign-off; timing-driven placement and repair give slack
+  # beyond their aim back as area and power
+  set_opt_config -spend_slack 1
 }
+
+# Placement's setup repair sizes every cell together, most of them on paths that met, and buffers
+# anew; C0 changes the cells of failing paths alone.
+set placement_setup_options {}
+
+# scan chains column by column, in columns about two flops wide, which keeps each hop to a few um
+set scan_order columns
+set scan_stripe_width 4.0

@@ -16,11 +16,12 @@ global_placement -timing_driven -density $placement_density
 
 # scan chains by location
 source flow/scan_stitch.tcl
+stepping_step stitched
 
 # buffering, then legal sites
 estimate_parasitics -placement
 repair_limits
-repair_timing -setup
+repair_timing -setup {*}$placement_setup_options
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,5 @@
-# scan chains by location: flops ordered branch by branch, in a serpentine of columns, then cut into equal chains
-set stripe_width [dbu 10.0]
+# scan chains by location: flops ordered branch by branch, then cut into equal chains
+set stripe_width [dbu $scan_stripe_width]
 
 proc clock_branch {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -42,7 +42,13 @@ foreach inst [$block getInsts] {
 }
 set order {}
 foreach branch [lsort [dict keys $branches]] {
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $branches $branch]]] {
+  set entries [dict get $branches $branch]
+  if {$scan_order eq "columns"} {
+    set entries [lsort -integer -index 0 [lsort -integer -index 1 $entries]]
+  } else {
+    set entries [lsort -integer -index 1 [lsort -integer -index 0 $entries]]
+  }
+  foreach entry $entries {
     lappend order [list $branch [lindex $entry 2]]
   }
 }

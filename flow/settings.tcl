@@ -77,10 +77,17 @@ set mesh_m9 {width 1.6 pitch 21.6 offset 5.4}
 
 # placement
 set placement_density uniform
+set placement_setup_options {}
 
 # scan
 set scan_chains 16
 set scan_unstitched {u_rst_sync.sync_stage*}
+
+# A0's chains take a branch's flops by height first, the 10 um column breaking ties only, so that a hop
+# crosses the branch (39 um on average on C0's first placement); 'columns' takes them column by column,
+# up one and down the next
+set scan_order rows
+set scan_stripe_width 10.0
 set lockup_master DLLx1_ASAP7_75t_R
 
 # a later stepping's settings, read over these

@@ -224,6 +224,9 @@ proc strengthen_slew_drivers {} {
   return $changed
 }
 
+# steps that a later stepping adds at named points of the stages
+proc stepping_step {name} {}
+
 # a later stepping's stage procedures, read over these
 if {[info exists ::env(STEPPING_STAGE)]} {
   source $::env(STEPPING_STAGE)

@@ -19,11 +19,11 @@ REASONS = [
     ("setup (split)", re.compile(r"^split\d+$")),
     ("setup (rebuilt logic)", re.compile(r"^remap\d+$")),
     ("hold", re.compile(r"^hold\d+$")),
-    ("port buffer", re.compile(r"^(input|output)\d+$")),
+    ("port buffer", re.compile(r"^((input|output)\d+|port_buffer_\w+)$")),
     ("clock tree", re.compile(r"^(clkbuf|clkload|delaybuf)_?\S*$")),
 ]
 REPAIR_LIKE = re.compile(r"^[a-z_]+\d+$")
-PHYSICAL = re.compile(r"^(TAP_|FILLER|PHY_|scan_out_buffer_|scan_lockup_)")
+PHYSICAL = re.compile(r"^(TAP_|FILLER|PHY_|scan_out_buffer_|scan_lockup_|spare_\d+_\d+_)")
 
 
 def read_def(path):
