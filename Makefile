@@ -13,9 +13,11 @@ STEPPING_SETTINGS := flow/c0.tcl
 STEPPING_STAGE := flow/c0_stage.tcl
 SYNTH_SETTINGS := tools/synth_c0.tcl
 SDC_DIR := $(BUILD_DIR)/constraints
+SIGNOFF_CONFIG := signoff/ffa_engine_c0.toml
 STEPPING_INPUTS := $(STEPPING_SETTINGS) $(STEPPING_STAGE) scripts/extract_def.tcl $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc tools/handoff_timer.tcl
 endif
 BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))
+SIGNOFF_CONFIG ?= signoff/ffa_engine.toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SYNTH_SETTINGS) constraints/func.sdc
@@ -37,7 +39,7 @@ $(SDC_DIR)/%.sdc: constraints/%.sdc eco/%.sdc.patch
 	patch --quiet -F0 -o - constraints/$*.sdc eco/$*.sdc.patch > $@.new && mv $@.new $@
 endif
 
-.PHONY: all synth units floorplan place cts route repair finish gds signoff place-checks place-checks-faults picture check check-faults early equiv ci function clean FORCE
+.PHONY: all synth units floorplan place cts route repair finish gds signoff place-checks place-checks-faults picture check check-faults early early-c0 equiv ci function clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth/ffa_engine.v
@@ -167,7 +169,11 @@ place-checks-faults: $(BUILD_DIR)/place.odb
 	$(check_placed_faults)
 
 early: $(BUILD_DIR)/place.odb
-	signoff run signoff/ffa_engine.toml -j $(THREADS) --out $(BUILD_DIR)/signoff_early --early $(BUILD_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD_DIR)/signoff_early --early $(BUILD_DIR)/place.def
+
+# the same on stepping C0's placed design
+early-c0:
+	$(MAKE) --no-print-directory early STEPPING=C0 THREADS=$(THREADS)
 
 equiv: $(BUILD_DIR)/synth/ffa_engine.v
 	$(prove_synthesis)
@@ -176,7 +182,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # the test command: function checks, the flow through placement and the checks of the placed design
-CI_STEPS := function place place-checks place-checks-faults equiv early check check-faults sim-reset-x
+CI_STEPS := function place place-checks place-checks-faults equiv early early-c0 check check-faults sim-reset-x
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
