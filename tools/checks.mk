@@ -131,3 +131,41 @@ idle-power-fault: $(CHECK_DIR)/sim_netlist.v $(CHECK_DIR)/def.sum scripts/read_l
 	cat $(POWER_FAULT_DIR)/window.txt
 	grep -q '^check idle_over_full_load_pct .* FAIL' $(POWER_FAULT_DIR)/window.txt
 	rm -f $(POWER_FAULT_DIR)/workload.vcd
+
+# Power and area of a routed build by group, over the busy window of the workload run, and the activity
+# of each macro's pins in that window. The parasitics are OpenROAD's extraction of the DEF, because the
+# layout tool's own extraction reads more capacitance than sign-off's.
+POWER_BUILD ?= $(BUILD_DIR)
+POWER_DIR ?= build/power_groups_$(notdir $(POWER_BUILD))
+POWER_INPUTS = $(POWER_BUILD)/final.def $(POWER_BUILD)/synth/ffa_engine.v
+MACRO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: power-groups power-groups-run
+
+power-groups:
+	@for file in $(POWER_INPUTS) $(MACRO_LIBERTY); do \
+	  test -s $$file || { echo "power groups: FAIL $$file is missing"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory power-groups-run CHECK_DEF=$(POWER_BUILD)/final.def CHECK_DIR=$(POWER_DIR) \
+	  CHECK_SPEF=$(POWER_DIR)/final_openroad.spef
+
+$(CHECK_DIR)/final_openroad.spef: $(CHECK_DIR)/def.sum scripts/extract_def.tcl flow/stage.tcl flow/settings.tcl
+	VT_TAGS="$(CHECK_VT_TAGS)" DEF_FILE=$(CHECK_DEF) SPEF_FILE=$@.new openroad -threads $(CHECK_THREADS) -no_splash \
+	  -exit scripts/extract_def.tcl > $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; exit 1; }
+	mv $@.new $@
+
+power_groups_run = DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) VCD_FILE=$(1)/power/workload.vcd \
+  RUN_LOG=$(1)/power/workload.log REPORT_PREFIX=$(1)/groups/window SYNTH_NETLIST=$(POWER_BUILD)/synth/ffa_engine.v \
+  $(run_layout_tool) scripts/power_groups.tcl > $(1)/groups/power_groups.log 2>&1
+
+power-groups-run: $(CHECK_SPEF) $(CHECK_DIR)/power/workload.log scripts/read_layout.tcl scripts/window_power.tcl \
+    scripts/power_groups.tcl scripts/macro_activity.py scripts/macro_pin_energy.tcl
+	@mkdir -p $(CHECK_DIR)/groups
+	$(call power_groups_run,$(CHECK_DIR)); status=$$?; cat $(CHECK_DIR)/groups/window.groups.txt; exit $$status
+	WORK_DIR=$(CHECK_DIR)/groups/pin_energy REPORT_FILE=$(CHECK_DIR)/groups/macro_pin_energy.txt \
+	  $(run_layout_tool) scripts/macro_pin_energy.tcl > $(CHECK_DIR)/groups/macro_pin_energy.log 2>&1 || \
+	  { tail -5 $(CHECK_DIR)/groups/macro_pin_energy.log; exit 1; }
+	cat $(CHECK_DIR)/groups/macro_pin_energy.txt
+	python3 scripts/macro_activity.py --netlist $(CHECK_DIR)/netlist.v --vcd $(CHECK_DIR)/power/workload.vcd \
+	  --log $(CHECK_DIR)/power/workload.log --liberty $(MACRO_LIBERTY) --period $(BENCH_PERIOD_NS) \
+	  --out $(CHECK_DIR)/groups/macro_activity.txt
