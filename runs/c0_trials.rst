@@ -42,3 +42,41 @@ design area (placement's report)   21,951 um2   22,940 um2
 =================================  ===========  ===============
 
 The trial misses the direction of the goal: 11,176 more repair cells and 989 um2 more area. The 90 ps limit alone accounts for part of the slew buffers (9,811 against 5,652), and the heavier estimate for the rest. The setup buffers grew too, although slack ends 7.7 ps better, since repair works down to its margin on every path. The trial tells that C0's recovery must come from synthesis (drive strengths and adder structure, so that setup repair has less to split) and from repair margins set from the correlation, not from the estimates. These have not been tried. Clock tree, routing, extraction by OpenROAD in the routed stages, port buffers and spare cells of C0 have not been built.
+
+Attempt 2: short scan hops, given-back slack, extraction as sign-off's
+-----------------------------------------------------------------------
+
+Cause. Traced from each repair cell back to the cell that drives its tree (the placed design of trial 1 with port buffers and spares, 44,449 repair cells), 28,929 repair cells sat on 15,828 nets of one to four loads, and 20,180 of all of them behind scan flops (``SDFHx1``, whose QN reaches 90 ps at SS with about 5.5 fF). The functional net of a scan flop also carries the scan input of the next flop in its chain, and those hops were long: 39 um on average, 433 mm in all, 44% of the design's wire. The chain order sorted a clock branch's flops by height first and left the 10 um columns only to break ties, so a hop crossed the branch. A0 has the same order (37 um a hop, 411 mm in all on its placement); it stays as released and is listed here as a weakness of A0.
+
+Changes, each judged at placement (``make place STEPPING=C0``, 4 threads):
+
+=========================================  =======  ======  ========  ===========  =========  ==========
+placed design                              slew     setup   rebuilt   all repair   slack SS   area um2
+=========================================  =======  ======  ========  ===========  =========  ==========
+A0                                         5,652    23,657  3,502     32,811       +27.9      21,951
+trial 1 settings, port buffers, spares     9,645    31,145  3,659     44,449       +38.3      23,098
+the same, setup repair on failing paths    13,598   27,638  0         41,236       -98.7      22,768
+chains column by column, 4 um columns      1,766    28,908  3,248     33,922       +23.8      21,977
+and slack beyond the aim given back        1,654    29,173  2,198     33,025       +12.4      21,919
+=========================================  =======  ======  ========  ===========  =========  ==========
+
+The third row was rejected: repair on failing paths alone left setup missed by 98.7 ps. Ordering the chains column by column cut the hops to 2.7 um on average (30 mm in all), the slew violations that placement repairs from 8,263 to 1,302, and the repair cells by 10,527. Of the setup class, 27,638 come from timing-driven global placement, ahead of the chains, and do not move with them. Giving slack beyond the aim back as area and power (``set_opt_config -spend_slack 1``, since A0 left 34 ps unspent at sign-off) took 897 more.
+
+The routed stages extract the DEF in OpenROAD, as sign-off does, and routed repair aims 5% under the 90 ps limit. ``make gds finish STEPPING=C0`` at commit 841f1af built attempt 2 in 8 minutes on 4 threads. Sign-off's parasitics, slack, electrical, clocks and power groups on its ``final.def`` passed (``signoff run signoff/ffa_engine_c0.toml --only parasitics,slack,electrical,clocks,power -j 4``), and the flow's last figures agree with sign-off's:
+
+===========================================  ==============  ==============  ============
+routed design                                A0              C0 attempt 2    flow's own
+===========================================  ==============  ==============  ============
+setup slack, SS                              +33.8 ps        +26.07 ps       +26.0 ps
+hold slack, FF (10 ps uncertainty for C0)    +7.0 ps         +7.24 ps        +7.2 ps
+data pins over the limit                     0 (120 ps)      0 (90 ps)       0
+power, workload                              131.1 mW        123.48 mW       
+standard-cell power                          35.0 mW         27.72 mW        
+standard-cell area                           11,492 um2      10,847.9 um2    
+repair cells, slew and setup                 43,176          35,857          
+repair cells, hold                           1,276           1,209           
+clock latency, SS                            304 ps          315.6 ps        
+clock skew                                   30.0 ps         22.1 ps         
+===========================================  ==============  ==============  ============
+
+Power and area are sign-off's figures (``power_mw``) and the LEF areas of every cell of the DEF but taps and fill; the macro power in both is the macros' typical-only model with the specification's 3 mW a macro, an estimate. Both goals are met (128.5 mW, 10,900 um2, spare cells included). The repair cells of the slew and setup classes are 83% of A0's, over the two thirds aimed at, and the clock latency is over 250 ps. The correlation of net capacitance (median within 2%) was not measured on this design. Attempt 3 takes on the rest: the scan flops sized by repair, the synthesis of the adders, and the clock tree.
