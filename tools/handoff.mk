@@ -32,6 +32,8 @@ HANDOFF_MODEL_MODES := func shift
 # the functional model keeps the name that it had before the shift model came
 model_file = $(H)/ffa_engine_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call model_file,$(mode),$(corner))))
+# the shift model's second writing, for its reset pin
+reset_model = $(if $(filter shift,$(1)),$(H)/work/models/$(1)_$(2).reset.lib)
 
 H := $(HANDOFF_DIR)
 HANDOFF_COMMON := handoff/common.tcl flow/settings.tcl tools/handoff_timer.tcl
@@ -42,10 +44,12 @@ HANDOFF_VIEWS := $(H)/ffa_engine.odb $(H)/ffa_engine.def $(H)/ffa_engine.gds $(H
   $(H)/reports/power/window.txt $(H)/reports/scan/chains.txt $(H)/reports/signoff/report.json \
   $(H)/reports/readback/summary.txt
 
-.PHONY: handoff-level handoff-inputs handoff-flat handoff-faults handoff-sdc-fault handoff-readback-fault handoff-signoff-fault
+.PHONY: handoff-level handoff-inputs handoff-flat handoff-faults handoff-sdc-fault handoff-readback-fault handoff-signoff-fault \
+  handoff-model-fault handoff-reset-fault
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(H)/sums/sdc_$(mode).sum) \
   $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(H)/sums/liberty_$(mode)_$(corner).sum \
-    $(H)/work/models/$(mode)_$(corner).raw.lib $(H)/sums/flat_$(mode)_$(corner).sum))
+    $(H)/work/models/$(mode)_$(corner).raw.lib $(H)/sums/flat_$(mode)_$(corner).sum)) \
+  $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call reset_model,shift,$(corner)))
 
 # The model check runs after every view is built and its reports are summed with them; the level then
 # fails if any model failed it.
@@ -141,17 +145,21 @@ $(H)/reports/timing/summary.txt: $(HANDOFF_TIMING)
 
 # Timing models, one mode and corner a session. The model writer leaves the constraints' derates out of
 # the clock-to-output and clock-tree arcs, so a generator scales those arcs by them and gives the cell
-# the die's outline as its area.
+# the die's outline as its area. In shift the session also writes the reset pin with scan_mode cut by a
+# false path instead of held, and the generator takes rst_n from that second model.
 define handoff_model_rule
 $(H)/sums/liberty_$(1)_$(2).sum: $(H)/ffa_engine_$(1).sdc $(H)/ffa_engine.v $(H)/ffa_engine_$(2).spef $(HANDOFF_COMMON) handoff/liberty.tcl FORCE
 	$$(call handoff_sums,VT_LIST=$(VT_LIST))
 
-$(H)/work/models/$(1)_$(2).raw.lib: $(H)/sums/liberty_$(1)_$(2).sum
+$(H)/work/models/$(1)_$(2).raw.lib $(call reset_model,$(1),$(2)) &: $(H)/sums/liberty_$(1)_$(2).sum
 	@mkdir -p $$(@D)
-	$$(call handoff_session,liberty,liberty_$(1)_$(2),MODE=$(1) CORNER=$(2) MODEL_FILE=$$@)
+	$$(call handoff_session,liberty,liberty_$(1)_$(2),MODE=$(1) CORNER=$(2) \
+	  MODEL_FILE=$(H)/work/models/$(1)_$(2).raw.lib RESET_MODEL_FILE=$(call reset_model,$(1),$(2)))
 
-$(call model_file,$(1),$(2)): $(H)/work/models/$(1)_$(2).raw.lib $(H)/ffa_engine_$(1).sdc $(H)/ffa_engine.def handoff/model_derates.py
-	python3 handoff/model_derates.py --model $$< --sdc $(H)/ffa_engine_$(1).sdc --def $(H)/ffa_engine.def --out $$@.new
+$(call model_file,$(1),$(2)): $(H)/work/models/$(1)_$(2).raw.lib $(call reset_model,$(1),$(2)) $(H)/ffa_engine_$(1).sdc \
+    $(H)/ffa_engine.def handoff/model_derates.py
+	python3 handoff/model_derates.py --model $$< --sdc $(H)/ffa_engine_$(1).sdc --def $(H)/ffa_engine.def \
+	  $(if $(call reset_model,$(1),$(2)),--pin-model rst_n=$(call reset_model,$(1),$(2))) --out $$@.new
 	mv $$@.new $$@
 endef
 $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_model_rule,$(mode),$(corner)))))
@@ -269,11 +277,11 @@ handoff-model-cause: $(FLAT_COMMON) $(H)/ffa_engine_func.sdc $(H)/ffa_engine_SS.
 	  --label "$(LEVEL) func SS, no derates" --measure | tee $(CAUSE_DIR)/compare.txt
 
 # Faults the checks above must refuse: the project's own constraints, which source the sign-off
-# installation, read as hand-off constraints; an abstract with one scan output taken out; and a sign-off
-# report whose input sums name other files.
+# installation, read as hand-off constraints; an abstract with one scan output taken out; a sign-off
+# report whose input sums name other files; and models that the model check must fail.
 HANDOFF_FAULT_DIR = $(H)/work/faults
 
-handoff-faults: handoff-sdc-fault handoff-readback-fault handoff-signoff-fault handoff-model-fault
+handoff-faults: handoff-sdc-fault handoff-readback-fault handoff-signoff-fault handoff-model-fault handoff-reset-fault
 
 handoff-sdc-fault: $(H)/ffa_engine.v $(H)/ffa_engine_SS.spef
 	@mkdir -p $(HANDOFF_FAULT_DIR)
@@ -291,15 +299,28 @@ handoff-readback-fault: $(READBACK_DIR)/summary.txt
 	grep 'FAIL' $(HANDOFF_FAULT_DIR)/func_SS.summary.txt
 	grep -q 'scan_out\[3\] is in the timing model and not in the abstract' $(HANDOFF_FAULT_DIR)/func_SS.summary.txt
 
-# the model as the writer left it, before its derates were put in, must fail the model check
-handoff-model-fault: $(FLAT_DIR)/netlist_func_SS.slack.txt
+# $(call model_fault,MODE,MODEL,NAME,LABEL,PATTERN) times MODEL at SS and passes only where the model check
+# fails it with a line that matches PATTERN
+define model_fault
 	@mkdir -p $(HANDOFF_FAULT_DIR)
-	$(call flat_session,func,SS,model,$(HANDOFF_FAULT_DIR)/model_raw,MODEL_LIB=$(H)/work/models/func_SS.raw.lib)
-	if $(call compare_models,$(HANDOFF_FAULT_DIR)/model_raw.slack.txt,$<,func SS as written) \
-	    > $(HANDOFF_FAULT_DIR)/model_raw.txt; then \
-	  echo "the model check passed the model as written"; exit 1; fi
-	grep -E 'FAIL|CHECK' $(HANDOFF_FAULT_DIR)/model_raw.txt | tail -n 5
-	grep -q 'FAIL m_axis_tdata.* optimistic' $(HANDOFF_FAULT_DIR)/model_raw.txt
+	$(call flat_session,$(1),SS,model,$(HANDOFF_FAULT_DIR)/$(3),MODEL_LIB=$(2))
+	if $(call compare_models,$(HANDOFF_FAULT_DIR)/$(3).slack.txt,$(FLAT_DIR)/netlist_$(1)_SS.slack.txt,$(4)) \
+	    > $(HANDOFF_FAULT_DIR)/$(3).txt; then \
+	  echo "the model check passed $(4)"; exit 1; fi
+	grep -E 'FAIL|CHECK' $(HANDOFF_FAULT_DIR)/$(3).txt | tail -n 5
+	grep -q '$(5)' $(HANDOFF_FAULT_DIR)/$(3).txt
+endef
+
+# the model as the writer left it, before its derates were put in, must fail the model check
+handoff-model-fault: $(FLAT_DIR)/netlist_func_SS.slack.txt $(H)/work/models/func_SS.raw.lib
+	$(call model_fault,func,$(H)/work/models/func_SS.raw.lib,model_raw,func SS as written,FAIL m_axis_tdata.* optimistic)
+
+# so must the shift model with its derates but the reset pin as written with scan_mode held
+handoff-reset-fault: $(FLAT_DIR)/netlist_shift_SS.slack.txt $(H)/work/models/shift_SS.raw.lib
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	python3 handoff/model_derates.py --model $(H)/work/models/shift_SS.raw.lib --sdc $(H)/ffa_engine_shift.sdc \
+	  --def $(H)/ffa_engine.def --out $(HANDOFF_FAULT_DIR)/shift_SS_held_reset.lib
+	$(call model_fault,shift,$(HANDOFF_FAULT_DIR)/shift_SS_held_reset.lib,model_held_reset,shift SS with rst_n held,FAIL rst_n setup.* optimistic)
 
 handoff-signoff-fault: handoff-inputs $(H)/ffa_engine.def handoff/signoff_run.py
 	@mkdir -p $(HANDOFF_FAULT_DIR)
