@@ -87,10 +87,12 @@ Pins                     Setup                Hold
 ``m_axis_tready``        -0.1 ps              0.0 to +0.1 ps
 ``scan_in``              -2.2 to 0.0 ps       0.0 to +3.1 ps
 ``scan_out``             -0.9 to -0.3 ps      -0.5 to 0.0 ps
-``rst_n``                -0.2 to +3.0 ps      no hold check
+``rst_n``                -0.3 to -0.2 ps      no hold check
 =======================  ===================  ===================
 
-Three figures exceed the 2 ps that the check allows, and the chip must keep them as margin or time those pins flat: hold at ``scan_in[4]`` (3.1 ps at SS, 2.6 ps at FF) and ``scan_in[3]`` (2.1 ps at SS), whose port nets of about 8 fF run up to 300 um from the pin and reach the chip's driver only as a lumped pin load, and setup at ``rst_n`` in shift mode (3.0 ps at SS, 1.5 ps at FF), a static pin in that mode. B0's models give the same figures within 0.1 ps.
+Two figures exceed the 2 ps that the check allows, and the chip must keep them as margin or time those pins flat: hold at ``scan_in[4]`` (3.1 ps at SS, 2.6 ps at FF) and ``scan_in[3]`` (2.1 ps at SS), whose port nets of about 8 fF run up to 300 um from the pin and reach the chip's driver only as a lumped pin load. B0's models give the same figures within 0.1 ps.
+
+In shift mode ``rst_n`` drives the internal reset through gates whose other input is ``scan_mode``, held at 1. Flat timing counts the transition that the ``scan_mode`` net still carries at those gates, so the shift models take their ``rst_n`` setup arcs from a model written with ``scan_mode`` cut by a false path instead of held. The ``rst_n`` figures above are those of A0's models made that way (Hand-off of A0 and B0 and their read-back, Reset pin of the shift models). Written with ``scan_mode`` held, the arc was 3.0 ps optimistic at SS and 1.5 ps at FF. The combinational arcs from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid`` are still written with ``scan_mode`` held. Their late delays are up to 2.0 ps shorter at SS (1.2 ps at FF) than a model written with ``scan_mode`` cut gives, and the model check does not time these arcs on their own.
 
 Pin loads at SS, from the timing model, are at most 0.9 fF on ``s_axis_*``, 1.9 fF on ``rst_n``, 2.6 fF on ``m_axis_tready``, 7.0 fF on ``scan_en``, 7.6 fF on ``clk``, 8.8 fF on ``scan_in`` and 10.5 fF on ``scan_mode`` (the chain inputs whose pins lie at the die's corners). Outputs are modelled up to 92 fF and 120 ps of transition.
 
@@ -170,7 +172,7 @@ The 16 ``fakeram_256x64`` macros have a typical-only timing model, used at every
 Hand-off views
 --------------
 
-``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0), and ``A0_SIGNOFF_ARGS`` passes the configuration's variables to sign-off's parasitics run. A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back, the report and the models each refusing a bad input. The model check runs last. It fails on the three pins named in Port timing, so ``make handoff-level`` ends in an error after it has built every view and written the checksums. From A0's repaired build, release 1.0's hand-off from an empty folder took 35 minutes on 3 threads, on a machine shared with other runs: 18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top and about 2 in the rest. Release 1.0.1 adds two models and four flat timing runs of about 4 minutes each.
+``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0), and ``A0_SIGNOFF_ARGS`` passes the configuration's variables to sign-off's parasitics run. A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back, the report and the models each refusing a bad input. The model check runs last. It fails on the two pins named in Port timing, so ``make handoff-level`` ends in an error after it has built every view and written the checksums. From A0's repaired build, release 1.0's hand-off from an empty folder took 35 minutes on 3 threads, on a machine shared with other runs: 18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top and about 2 in the rest. Release 1.0.1 adds two models and four flat timing runs of about 4 minutes each.
 
 ==========================  ==================================================================================
 File                        Content

@@ -3,6 +3,55 @@ Hand-off of A0 and B0 and their read-back
 
 The hand-off of A0 was built twice by ``make handoff-level LEVEL=A0`` on 3 threads. The first, at commit 6582248, read the routed database of commit ea83ade (``route.odb``, DEF sha256 d8cdc1a5…) and met the faults that the sections below describe. The second, at commit ac5dc62, read the repaired database of commit 5b6855f (``final.odb``), which A0's layout ends with since then, and took 35 minutes from an empty folder (18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top). Neither A0 build had a whole sign-off run when its hand-off was started, so ``A0_SIGNOFF`` was first pointed at a run of sign-off's power and ir groups on the first DEF. The report check refused it both times, because that run is not whole, and for the second build also because it judged another DEF. The whole sign-off run of the repaired A0 (``build/signoff/ffa_engine``, verdict PASS) ended later, and ``make handoff-level LEVEL=A0`` then checked and copied its report and wrote the checksums in 41 s, with nothing else to redo.
 
+Reset pin of the shift models
+-----------------------------
+
+The shift models of release 1.0.1 were 3.0 ps optimistic at ``rst_n`` setup at SS and 1.5 ps at FF, over the 2 ps that the model check allows at SS. The cause lies in how the two timers treat a gate input held by case analysis, not in the reset's maximum-delay exception. The fix is in the hand-off scripts, and the layout, constraints and flow are unchanged. The figures below are A0's, from ``make handoff-flat LEVEL=A0 HANDOFF_THREADS=3`` with the scripts of the change that adds this section, on the released DEF (``final.def`` sha256 66c59cce...) with ``-o handoff-inputs``, because the level had no whole sign-off run on this machine. B0 was not built.
+
+Models of A0's shift mode at SS written with the exception, with an input delay on ``rst_n`` in its place, and with a plain ``set_max_delay`` gave the same ``rst_n`` tables to the last digit, so the writer does not take the exception into the arc. These variants, and the runs with one arc disabled below, were one-off sessions outside the make targets. Both timers read the worst endpoint (``u_buf_b.u_sram_7.write_q``) with its clock 265.8 ps late and 26 ps of clock transition. The 22.6 ps and 34.9 ps of setup time that the release 1.0.1 section below quotes belong to the falling and the rising data edge, and the writer reads 34.9 ps on the rising edge too.
+
+The data paths differ at ``_061892_``, a NAND2 whose inputs are the reset and the buffered ``scan_mode``, which shift holds at 1. The writer takes the gate's output transition from the reset input alone (48.3 ps). Flat timing also counts the transition that the held ``scan_mode`` net still carries (64.7 ps falling, 81.2 ps rising at the gate), so it reads 61.9 ps there and the AND2 behind it 3.1 ps slower. With the arc from that held input disabled in the flat run, the rising path reads as the model does:
+
+=============================================  ============  ==============  ==================
+Run at shift SS, rising ``rst_n``              Slack         NAND2 output    AND2 ``_061896_``
+=============================================  ============  ==============  ==================
+model, ``scan_mode`` held                      +9,465.1 ps
+flat, as the check times it                    +9,462.1 ps   61.9 ps         46.8 ps
+flat, ``scan_mode`` arc of the NAND2 disabled  +9,465.4 ps   48.4 ps         43.6 ps
+=============================================  ============  ==============  ==================
+
+With that arc disabled the model is 0.3 ps pessimistic, so the held input accounts for the whole error. The writer gives the same transition as flat timing once ``scan_mode`` is cut by a false path instead of held (61.7 ps at the NAND2, the path 3.3 ps longer). Cut that way, the ``rst_n`` setup tables move by +3.4 ps (rising) and +0.4 ps (falling) at SS and by +1.8 and +0.2 ps at FF, evenly over every index, and the pin's load stays as it was. The whole model cannot be written that way, because the free ``scan_mode`` opens the synchronizer's paths to ``m_axis_tvalid`` and ``s_axis_tready`` and moves their clock-to-output arcs by up to 47 ps.
+
+The liberty session of each shift model therefore writes the model as before and then a second one with ``scan_mode`` cut, and ``handoff/model_derates.py`` (``--pin-model rst_n=FILE``) takes the ``rst_n`` pin group from the second. Its header names the file that the pin came from::
+
+    model_derates: 174 early tables by 0.95, 174 late tables by 1.05, area 41339.899 um2, pin rst_n from build/handoff/A0/work/models/shift_SS.reset.lib
+
+Slack of the chip's setup paths through ``rst_n``, in ps:
+
+=============  ============  ==================  =================  ================
+Mode, corner   Flat timing   Model, before       Model, after       After less flat
+=============  ============  ==================  =================  ================
+func SS        +995.6        +995.4              +995.4             -0.2
+func FF        +976.8        +976.6              +976.6             -0.2
+shift SS       +9,462.1      +9,465.1 (+3.0)     +9,461.8           -0.3
+shift FF       +9,705.6      +9,707.1 (+1.5)     +9,705.3           -0.3
+=============  ============  ==================  =================  ================
+
+Every other pin's slack with the new models equals the old one's in all four runs. The model check now fails on the two ``scan_in`` pins of release 1.0.1 alone::
+
+    model check A0 shift SS: FAIL scan_in[3] hold model -175.1 ps, flat -177.2 ps, 2.1 ps optimistic
+    model check A0 shift SS: FAIL scan_in[4] hold model -140.6 ps, flat -143.7 ps, 3.1 ps optimistic
+    model check A0 shift FF: FAIL scan_in[4] hold model -107.6 ps, flat -110.2 ps, 2.6 ps optimistic
+
+``make handoff-reset-fault`` times the shift model at SS with its derates but the ``rst_n`` pin as written with ``scan_mode`` held, and sees the check fail on it (``FAIL rst_n setup model +9465.1 ps, flat +9462.1 ps, 3.0 ps optimistic``). ``make handoff-model-fault`` still fails the functional model as written (``scan_out[8]`` setup 31.1 ps optimistic). The read-back of the new models found the same 236 pins, with worst setup in shift at ``rst_n`` of 9,221.5 ps at SS and 9,569.3 ps at FF (9,224.9 and 9,571.2 ps before).
+
+What failed or went unchecked:
+
+* B0's models were not rebuilt, since B0 has no routed build on this machine. Its ``rst_n`` arc read the same as A0's in release 1.0.1, so the same fix is expected to hold there.
+* The combinational arcs from ``rst_n`` to ``m_axis_tvalid`` and ``s_axis_tready`` are still written with ``scan_mode`` held. Their late delays are up to 2.0 ps shorter at SS (1.2 ps at FF) than the second model gives. The model check times no path through them on its own, so they were not held to flat timing.
+* No whole sign-off run was made, and the level's report was neither checked nor copied.
+* Which timer is right about a held input was not settled. The model now follows flat timing, which is the pessimistic reading of the two.
+
 Release 1.0.1: models against flat timing
 -----------------------------------------
 
