@@ -30,3 +30,8 @@ set placement_setup_options {}
 # scan chains column by column, in columns about two flops wide, which keeps each hop to a few um
 set scan_order columns
 set scan_stripe_width 4.0
+
+# Repair may size the scan flops, whose weak QN otherwise takes a buffer pair; SDFHx3 drives about a
+# third more load within the 90 ps data transition
+set dont_use_cells [lsearch -all -inline -not $dont_use_cells SDF*_ASAP7_75t_*]
+lappend dont_use_cells SDFL*_ASAP7_75t_*
