@@ -23,10 +23,6 @@ proc read_constraints {mode} {
   set_opt_config -spend_slack 1
 }
 
-# Placement's setup repair sizes every cell together, most of them on paths that met, and buffers
-# anew; C0 changes the cells of failing paths alone.
-set placement_setup_options {}
-
 # scan chains column by column, in columns about two flops wide, which keeps each hop to a few um
 set scan_order columns
 set scan_stripe_width 4.0
@@ -35,3 +31,15 @@ set scan_stripe_width 4.0
 # third more load within the 90 ps data transition
 set dont_use_cells [lsearch -all -inline -not $dont_use_cells SDF*_ASAP7_75t_*]
 lappend dont_use_cells SDFL*_ASAP7_75t_*
+
+# clock tree
+# SLVT buffers of the fast kind above the leaves. The leaves are LVT BUFx16f, up to 64 sinks within the
+# 45 ps slew aim: on C0's placement A0's list made BUFx6f leaves of about 21 sinks and a level more
+# above them, and SLVT leaves doubled the tree's internal power.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set leaf_buffer BUFx16f_ASAP7_75t_L
+set leaf_sinks 64
+# The instantiated ICGx1 (RVT) drove only a BUFx12 placed beside it, a stage spent on drive alone.
+# ICGx5 drives the wire to the first buffer of its tree.
+set clock_gate_master ICGx5_ASAP7_75t_SL

@@ -159,3 +159,6 @@ proc stepping_step {name} {
     detailed_placement
   }
 }
+
+# clock drivers are made larger within the tree's own kinds, an LVT leaf to the SLVT cell of its size first
+set clock_driver_sizes {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}

@@ -20,6 +20,13 @@ foreach gate [get_cells -hier u_cg_*.u_icg] {
   }
 }
 
+# clock gates of the settings' cell
+if {$clock_gate_master ne ""} {
+  foreach gate [get_cells -hier u_cg_*.u_icg] {
+    replace_cell $gate $clock_gate_master
+  }
+}
+
 # a buffer on every switching port, ahead of the tree, so that ports drive and see one known cell
 buffer_ports -inputs -outputs
 detailed_placement
@@ -28,14 +35,11 @@ detailed_placement
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# tree of LVT buffers, strongest at the root, for the 60 ps clock transition
+# tree of the settings' buffers, strongest at the root, for the 60 ps clock transition
 # options of the tree builder that are not OpenROAD's come from the make include (skew bound, slew aim)
-set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
-# A leaf must stay inside one macro channel: the channels stand 52 um apart, and a leaf that spanned
-# two of them ran over a macro and broke the 60 ps clock transition at its far registers.
-set leaf_diameter 30
+if {$leaf_buffer ne ""} { lappend tree_options -sink_clustering_buffer $leaf_buffer }
+if {$leaf_sinks ne ""} { lappend tree_options -sink_clustering_size $leaf_sinks }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $leaf_diameter {*}$tree_options
 

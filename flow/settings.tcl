@@ -79,6 +79,18 @@ set mesh_m9 {width 1.6 pitch 21.6 offset 5.4}
 set placement_density uniform
 set placement_setup_options {}
 
+# clock tree
+set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+# A leaf must stay inside one macro channel: the channels stand 52 um apart, and a leaf that spanned
+# two of them ran over a macro and broke the 60 ps clock transition at its far registers.
+set leaf_diameter 30
+# Left empty, the leaf drivers and their sinks are the tree builder's choice, and the clock gates
+# keep the cell that the RTL instantiates.
+set leaf_buffer {}
+set leaf_sinks {}
+set clock_gate_master {}
+
 # scan
 set scan_chains 16
 set scan_unstitched {u_rst_sync.sync_stage*}
