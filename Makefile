@@ -214,7 +214,7 @@ handoff:
 	done
 
 # the B0 hold and slew ECO, on a copy of A0's routed design
-include tools/eco.mk
+include tools/eco.mk tools/c0.mk
 .PHONY: b0
 b0: $(B0_DIR)/ffa_engine.gds
 
