@@ -15,6 +15,13 @@ B0_SIGNOFF ?= build/signoff/ffa_engine_b0
 B0_SDC_DIR ?= $(B0_BUILD)/constraints
 B0_CONFIG ?= signoff/ffa_engine_b0.toml
 
+# C0 is laid out anew in its own build folder, with its own constraints and configuration
+C0_BUILD ?= build/ffa_engine_c0
+C0_STAGE ?= final
+C0_SIGNOFF ?= build/signoff/ffa_engine_c0
+C0_SDC_DIR ?= $(C0_BUILD)/constraints
+C0_CONFIG ?= signoff/ffa_engine_c0.toml
+
 # A level's SIGNOFF_ARGS, such as -D layout=NAME, go to sign-off's parasitics run of its DEF.
 LEVEL ?= A0
 LEVEL_BUILD = $($(LEVEL)_BUILD)

@@ -51,6 +51,11 @@ if {[info exists env(SYNTH_SETTINGS)]} {
 read_rtl -top ffa_engine -parameter LANES=$lanes {*}$files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# a later stepping's constraints, read over these
+if {[llength [info procs stepping_constraints]]} {
+  stepping_constraints
+}
+
 synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
