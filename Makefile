@@ -206,7 +206,7 @@ include tools/proofs.mk
 
 # hand-off views of each level, one level after the other
 include tools/handoff.mk
-HANDOFF_LEVELS ?= A0 B0
+HANDOFF_LEVELS ?= A0 B0 C0
 .PHONY: handoff
 handoff:
 	@for level in $(HANDOFF_LEVELS); do \
