@@ -80,3 +80,32 @@ clock skew                                   30.0 ps         22.1 ps
 ===========================================  ==============  ==============  ============
 
 Power and area are sign-off's figures (``power_mw``) and the LEF areas of every cell of the DEF but taps and fill; the macro power in both is the macros' typical-only model with the specification's 3 mW a macro, an estimate. Both goals are met (128.5 mW, 10,900 um2, spare cells included). The repair cells of the slew and setup classes are 83% of A0's, over the two thirds aimed at, and the clock latency is over 250 ps. The correlation of net capacitance (median within 2%) was not measured on this design. Attempt 3 takes on the rest: the scan flops sized by repair, the synthesis of the adders, and the clock tree.
+
+Attempt 3: scan flops sized by repair, a faster clock tree, and the adders
+--------------------------------------------------------------------------
+
+Two causes were left after attempt 2. Scan flops still drove 12,000 repair cells, mostly inverter pairs on nets of one to four loads, because the layout's list of cells that repair may not use barred every scan flop, so repair could only buffer them. The clock tree reached the registers 315.6 ps after the pin at SS: the record of C0's clock tree traces A0's 304 ps to seven slow stages, among them a buffer placed after each ICGx1 clock gate only to give it drive.
+
+Changes: repair may size the scan flops (``SDFH``, still not ``SDFL``), which took placement from 33,025 to 29,625 repair cells; the clock tree of the clock tree record (SLVT buffers above LVT BUFx16f leaves of up to 64 sinks, clock gates resized to ICGx5). ``make gds finish STEPPING=C0`` at commit bad07aa built it in about 6 minutes on 4 threads (``build/c0_attempt3``, the design that C0's sign-off judges).
+
+A variant of attempt 3 took the adder setting of the synthesis trials (``tools/synth_c0_adders.tcl``: adders of majority and XOR cells in place of the full adder cell, pin load priced higher), built the same way in a checkout of its own. A fourth step on that variant gave the routed design's unspent setup slack (+52.8 ps) back as power and area (``repair_timing -recover_power`` with a 10 ps margin on the routed database); the repair saved at most 0.8% of area, cost slack, and took itself back, so the variant's figures stand and the step was not kept.
+
+=============================================  ============  ============  ============  =====================
+routed design                                  A0            attempt 2     attempt 3     attempt 3, adders
+=============================================  ============  ============  ============  =====================
+repair cells, slew                             13,442        1,722         1,787         1,068
+repair cells, setup (rebuffer and rebuilt)     29,734        34,135        29,972        22,059
+slew and setup, share of A0's                  100%          83.0%         73.6%         53.6%
+repair cells, hold                             1,276         1,209         910           0
+standard-cell area                             11,492 um2    10,847.9 um2  10,711.1 um2  11,159.0 um2
+setup slack, SS (sign-off)                     +33.8 ps      +26.07 ps     +32.48 ps     +52.8 ps (flow)
+hold slack, FF (sign-off)                      +7.0 ps       +7.24 ps      +5.61 ps      +4.1 ps (flow)
+power, workload (sign-off, estimate)           131.1 mW      123.48 mW     124.08 mW     not run
+clock latency at SS (sign-off)                 304 ps        315.6 ps      215.6 ps      
+clock skew (sign-off)                          30.0 ps       22.1 ps       24.1 ps       
+clock transition (sign-off)                    35.7 ps       29.7 ps       31.7 ps       
+=============================================  ============  ============  ============  =====================
+
+Attempt 3 meets both goals of the specification (128.5 mW, 10,900 um2) and the review's clock limits (250 ps insertion, 30 ps skew, 60 ps transition). Its repair cells of the slew and setup classes are 73.6% of A0's, over the two thirds aimed at. The adder variant meets that aim (53.6%) but its standard-cell area is 259 um2 over the area goal, since the majority and XOR cells take more area than the full adders and buffers they replace. A locked goal outweighs the aim, so C0 is attempt 3, and the repair aim stays open in signoff/pending with attempt 3's figure and this cause. The faster tree costs 0.6 mW (123.48 to 124.08 mW) and raises idle standard-cell power to 10.39% of full load (A0 8.46%), within 15%.
+
+Shares by cause, from the placed and routed counts above: the chain order took 10,527 repair cells at placement, given-back slack 897, scan flop sizing 3,400; the extraction as sign-off's left routing to add 2,800 repair cells to attempt 2's placement where A0's routing added 12,387. On attempt 3 the finish stage's ``final.spef`` equals sign-off's ``parasitics/SS.spef`` of the same DEF line for line but for the date (``diff`` with the ``*DATE`` lines left out), so every net's capacitance agrees, and the flow's worst setup and hold slacks agree with sign-off's within 0.1 ps on attempts 2 and 3.
