@@ -79,3 +79,44 @@ The plan was reviewed on the requirements and the plan alone, by working concret
      - ``+test=framing``
 
 The review also recomputed the core size at 47% utilization, the exact 16-bit range of the profiles, the bank rule for reads (p, p+32) and writes (2p, 2p+1), the drift order after the bit-reversed load, the 256 read cycles of a stage and the 1,184 macro input pins, and found them right.
+
+Stepping C0
+-----------
+
+The plan for stepping C0 (the same engine laid out again on A0's footprint, with less power and area) was reviewed against the released records. Five faults were found and the plan was changed before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Goals of a tenth of power and area were not backed by what the listed changes can save: the 11,063 scan registers alone hold about 4,030 um2 of the 11,492 um2 of standard cells.
+     - high
+     - Goals of 128.5 mW (A0's 131.1 mW less about 7% of its standard cells' 35.0 mW) and 10,900 um2 (about 5% less, spare cells included), derived from the breakdown of A0's power and area by group.
+     - runs/power_area.rst; C0's whole sign-off run (goals), runs/c0_trials.rst
+   * - C2
+     - A lower clock insertion delay means the chip must rebalance its tree, so C0 is not a swap of views alone.
+     - medium
+     - The integration notes give the difference between C0's and A0's insertion delay at SS and FF, by which the chip's tree is rebalanced.
+     - C0's whole sign-off run (clocks), doc/integration.rst
+   * - C3
+     - Most repair cells are added at placement on estimated parasitics, which a change of the routed extraction alone does not reach, and the 90 ps limit with A0's 20% margin would add buffers.
+     - high
+     - Estimates calibrated before routing against sign-off's extraction, the routed stages extracting as sign-off does, and the routed margin set from that correlation (5%). Placement's repair cells were traced to their causes (the scan chain order above all).
+     - runs/c0_trials.rst (trials 1 to 3, placed and routed counts), ``final.spef`` equal to sign-off's SPEF
+   * - C4
+     - The repair counts of release 1.0 were made on an earlier placed design and in two classes only.
+     - medium
+     - ``scripts/repair_cells.py`` counts A0's and C0's placed and routed designs on one basis, with hold, port and clock-tree cells apart from the slew and setup classes, and their areas.
+     - runs/power_area.rst, runs/c0_trials.rst
+   * - C5
+     - The ``rst_n`` arc of the shift models was taken for a wire effect, where it comes from the model writer.
+     - medium
+     - Traced to the writer giving a gate no transition from its input held by case analysis. The shift models take the arcs of ``rst_n`` from a second writing with ``scan_mode`` cut.
+     - ``make handoff-flat`` (model check at every pin, both modes, SS and FF), ``make handoff-reset-fault``, runs/handoff.rst
+
