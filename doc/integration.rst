@@ -174,32 +174,32 @@ Hand-off views
 
 ``make handoff`` builds the views of A0 and then B0 into ``build/handoff/LEVEL/``, and ``make handoff-level LEVEL=A0`` builds one level. A level's routed build, the file stem of its routed database, its whole sign-off run, constraints and sign-off configuration are make variables (``A0_BUILD``, ``A0_STAGE``, ``A0_SIGNOFF``, ``A0_SDC_DIR`` and ``A0_CONFIG`` for A0, the same with ``B0_`` for B0), and ``A0_SIGNOFF_ARGS`` passes the configuration's variables to sign-off's parasitics run. A level without its routed build or its whole sign-off run stops with the missing file named, and a sign-off report whose inputs are not the level's DEF is refused. A step is redone when the content of its inputs changes. ``make handoff-faults`` shows the checks of the constraints, the read-back, the report and the models each refusing a bad input. The model check runs last. It fails on the two pins named in Port timing, so ``make handoff-level`` ends in an error after it has built every view and written the checksums. From A0's repaired build, release 1.0's hand-off from an empty folder took 35 minutes on 3 threads, on a machine shared with other runs: 18 in sign-off's parasitics group, 6 in the workload simulation and power analysis, 9 in the flat timing of the read-back top and about 2 in the rest. Release 1.0.1 adds two models and four flat timing runs of about 4 minutes each.
 
-==========================  ==================================================================================
-File                        Content
-==========================  ==================================================================================
-``ffa_engine.odb``, .def    the routed database and its DEF, as routed
-``ffa_engine.gds``          the merged layout; the kit ships no layout of the macros, which stay empty cells
-``ffa_engine.lef``          outline, pins, supply pins on M9, and obstructions as described in Pins
-``ffa_engine_SS.lib``,      timing models at the slow and fast corners, functional mode, each written with only
-``ffa_engine_FF.lib``       its corner loaded and without driving cells on the inputs, then given the
-                            constraints' derates and the outline (``handoff/model_derates.py``)
-``ffa_engine_shift_SS.lib``,  the same for the shift mode
+==============================  ==================================================================================
+File                            Content
+==============================  ==================================================================================
+``ffa_engine.odb``, .def        the routed database and its DEF, as routed
+``ffa_engine.gds``              the merged layout; the kit ships no layout of the macros, which stay empty cells
+``ffa_engine.lef``              outline, pins, supply pins on M9, and obstructions as described in Pins
+``ffa_engine_SS.lib``,          timing models at the slow and fast corners, functional mode, each written with only
+``ffa_engine_FF.lib``           its corner loaded and without driving cells on the inputs, then given the
+                                constraints' derates and the outline (``handoff/model_derates.py``)
+``ffa_engine_shift_SS.lib``,    the same for the shift mode
 ``ffa_engine_shift_FF.lib``
-``ffa_engine.v``            netlist with scan chains, lockup latches and clock gates, without taps and fill
-``ffa_engine_pg.v``         the same with supply pins, taps and fill, for LVS and power-aware simulation
-``ffa_engine_*.spef``       sign-off's extraction of the routed design for SS, TT and FF; the kit has one set of
-                            extraction rules, so the three files are the same
-``ffa_engine_func.sdc``,    constraints of each mode, written by the timer after the clock tree, in ps and fF,
-``ffa_engine_shift.sdc``    with every figure resolved; they read without the sign-off installation
-``reports/timing/``         setup, hold, port, clock and limit reports of every mode at SS, TT and FF
-``reports/power/``          standard-cell and macro power of the workload's busy and idle windows
-``reports/scan/``           the scan chains traced in the netlist, and the verdict of their flush in simulation
-``reports/signoff/``        the report of the level's last whole sign-off run
-``reports/readback/``       the read-back of the LEF view and the four timing models into a small chip top
-``reports/flat/``           the model check: the same top timed with each model and flat, and the difference
-                            at each engine pin
-``SHA256SUMS``              the checksum of every file above
-==========================  ==================================================================================
+``ffa_engine.v``                netlist with scan chains, lockup latches and clock gates, without taps and fill
+``ffa_engine_pg.v``             the same with supply pins, taps and fill, for LVS and power-aware simulation
+``ffa_engine_*.spef``           sign-off's extraction of the routed design for SS, TT and FF; the kit has one set of
+                                extraction rules, so the three files are the same
+``ffa_engine_func.sdc``,        constraints of each mode, written by the timer after the clock tree, in ps and fF,
+``ffa_engine_shift.sdc``        with every figure resolved; they read without the sign-off installation
+``reports/timing/``             setup, hold, port, clock and limit reports of every mode at SS, TT and FF
+``reports/power/``              standard-cell and macro power of the workload's busy and idle windows
+``reports/scan/``               the scan chains traced in the netlist, and the verdict of their flush in simulation
+``reports/signoff/``            the report of the level's last whole sign-off run
+``reports/readback/``           the read-back of the LEF view and the four timing models into a small chip top
+``reports/flat/``               the model check: the same top timed with each model and flat, and the difference
+                                at each engine pin
+``SHA256SUMS``                  the checksum of every file above
+==============================  ==================================================================================
 
 The port budgets in the hand-off constraints name a reference register pin (``-reference_pin``) rather than a number, so that one file serves every corner. The pin is the register nearest the mean clock arrival over SS, TT and FF. The constraints are in the kit's units (ps and fF), so they are read after the kit's Liberty files. The models are Liberty cells named ``ffa_engine`` in libraries ``ffa_engine_SS``, ``ffa_engine_FF``, ``ffa_engine_shift_SS`` and ``ffa_engine_shift_FF``. Their area is the die's outline, 41,339.9 um2, as the LEF gives it.
 
@@ -224,3 +224,26 @@ LEF view                           see Pins                   equal to A0's
 =================================  =========================  =================================
 
 Both levels' figures are from their whole sign-off runs: A0's at commit fe655cd, B0's on the B0 build of commit 92a7de5; both passed. The hand-off constraints of the two levels differ in the hold uncertainty, the data transition and the reference register of the port budgets, which each level's hand-off picks as the register nearest its own mean clock arrival (``u_ctrl.score_start`` for A0, ``u_out.skid_data[9]`` for B0). The chip should time against B0's models, because its hold uncertainty is the larger.
+
+C0
+--
+
+C0 is the same engine laid out again on A0's footprint, on the limits of the reliability review (10 ps hold uncertainty, 90 ps data transition), with less power and area. Its outline, pins and pin order are A0's routed design's, which its sign-off holds (``[frozen]`` with ports, pins, pin order and outline), and its netlist is proved equal to A0's register by register with scan held off (``make c0-equiv``). Its scan chains run in another order, so the flops between ``scan_in[i]`` and ``scan_out[i]`` differ from A0's. The lengths (691 and 692) and the use of the chains do not.
+
+To take C0 in A0's place, a chip reads C0's views (``build/handoff/C0/``, ``make handoff-level LEVEL=C0``) in place of A0's and rebalances its clock tree. C0's tree reaches its registers earlier than A0's, so the chip must deliver the engine's ``clk`` that much less early:
+
+=============================================  ==============  ==============
+Clock arrival at the reference register        SS              FF
+=============================================  ==============  ==============
+A0                                             304 ps          176 ps
+C0                                             215.6 ps        138.6 ps
+difference, by which the chip's tree changes   -88.4 ps        -37.4 ps
+=============================================  ==============  ==============
+
+C0's figures are sign-off's clock arrival (``clock_arrival_clk_func_SS_ns`` and ``_FF_ns``) on C0's routed design; the reference register of its hand-off constraints is ``u_rot.bottom_prev[165]``. C0's timing models pass the model check at every pin of both modes at SS and FF, so no pin carries a margin of its own. Buffers stand next to ``scan_in``, ``scan_en``, ``scan_mode``, ``rst_n`` and ``scan_out`` pins, so no port net is long.
+
+Spare cells
+~~~~~~~~~~~
+
+C0 holds 60 clusters of combinational spare cells for metal-only changes, on a grid of 10 columns by 6 rows over the band between the macro rows. Each cluster holds four each of ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and ``AOI22x1`` (RVT) and one ``TIELOx1``, 1,260 cells and 111.1 um2 in all, counted in the standard-cell area. A cluster's cells are named ``spare_ROW_COLUMN_CELL_INDEX`` (row 0 at the south, column 0 at the west), their inputs are tied to the cluster's net ``spare_ROW_COLUMN_low``, their outputs are open, and they are kept from repair. A metal-only change disconnects the inputs of the chosen spares from the tie net, connects them and the output to the nets of the change, and routes those nets again on the routed database with the cells in place, as the B0 ECO routes its changed nets.
+
