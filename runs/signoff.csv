@@ -36,3 +36,21 @@ ffa_engine_b0,setup_slack_ns,0.032053
 ffa_engine_b0,synth_cells,50194
 ffa_engine_b0,timed_endpoints,46805
 ffa_engine_b0,wire_length_um,1.2367e+06
+ffa_engine_c0,bench_block_cycles,2088
+ffa_engine_c0,bench_busy_end_ns,10340
+ffa_engine_c0,bench_busy_start_ns,495
+ffa_engine_c0,bench_idle_end_ns,15368
+ffa_engine_c0,bench_idle_start_ns,12539
+ffa_engine_c0,cell_area_um2,10711.1
+ffa_engine_c0,core_area_um2,39567.4
+ffa_engine_c0,die_area_um2,41339.9
+ffa_engine_c0,excepted_endpoints,1456
+ffa_engine_c0,exceptions,8
+ffa_engine_c0,hold_slack_ns,0.005605
+ffa_engine_c0,max_delays_ns,6.5658
+ffa_engine_c0,period_ns,0.943
+ffa_engine_c0,power_mw,124.08
+ffa_engine_c0,setup_slack_ns,0.032478
+ffa_engine_c0,synth_cells,50194
+ffa_engine_c0,timed_endpoints,46805
+ffa_engine_c0,wire_length_um,616600
