@@ -273,3 +273,68 @@ Release 1.0.1 changes no layout, so its release runs judge the released builds w
 ``signoff run signoff/ffa_engine_b0.toml -D eco=b0g -j 4 --release --out build/signoff/ffa_engine_b0_release101``, started when A0's run had ended, gave ``SIGNOFF PASS ffa_engine_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults`` in about 72 minutes (its last check at 4,342 s), with the record check passing 21 of 21 figures (setup +32.1 ps at SS, hold +2.7 ps at FF with 10 ps of uncertainty, the ECO's share 0.299%).
 
 ``final.def`` of A0 and B0 read 66c59cce... and dc88b504... before the runs and after them.
+
+Stepping C0 (commit bad07aa)
+----------------------------
+
+``signoff run signoff/ffa_engine_c0.toml -j 4 --record`` on C0's third layout attempt (the record of C0's layout trials), built by ``make gds finish STEPPING=C0`` at commit bad07aa, judged in the working checkout at commit b835525. The synthesis settings that commit 81980ac rewrote (comments and a hook that C0 does not use) gave the same netlist again, so no later stage of C0 ran anew.
+
+Verdict: ``SIGNOFF PASS ffa_engine_c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, in 34 minutes on 4 cores, with the C0 hand-off and other runs sharing the machine.
+
+::
+
+  PASS  frozen       4 of 4 items passed, 234 s
+  PASS  electrical   13 of 13 items passed, 972 s
+  PASS  slack        36 of 36 items passed, 975 s
+  PASS  clocks       10 of 10 items passed, 1289 s
+  PASS  drc          3 of 3 items passed, 1902 s
+  PASS  goals        5 of 5 items passed, 0 s
+  figures: ... cell_area_um2=10711 wire_length_um=6.166e+05 power_mw=124.08 period_ns=0.943
+           setup_slack_ns=0.032478 hold_slack_ns=0.005605 ...
+
+==============================  ==========================  ==========================
+Figure                          closed A0 (fe655cd)         C0 (bad07aa)
+==============================  ==========================  ==========================
+power, workload                 131.11 mW                   124.08 mW
+macros (Liberty and 3 mW each)  96.09 mW                    95.76 mW
+standard cells                  35.0 mW                     28.3 mW
+standard-cell area              11,492 um2                  10,711.1 um2
+wire length                     1,236,700 um                616,600 um
+setup at SS / hold at FF        +33.8 / +7.0 ps             +32.5 / +5.6 ps
+clock latency / skew, SS        304 / 30.0 ps               215.6 / 24.1 ps
+clock latency, FF               176 ps                      138.6 ps
+clock transition                35.7 ps                     31.7 ps
+static IR drop                  1.23%                       1.19%
+DRC markers judged              0                           0 (62,711 stock markers)
+==============================  ==========================  ==========================
+
+Every check passed, among them frozen (ports, pins, pin order and outline against A0's routed DEF), equiv, rtl, slack (36 items, both modes, every corner, 10 ps hold uncertainty), electrical (no data pin over 90 ps), clocks, drc (85 of 425 windows), lvs, ir, power, mutants and goals (power 124.08 mW against 128.5, cell area 10,711 um2 against 10,900). Power and IR figures rest on the macros' typical-only model and are estimates. A0's wire length is B0's recorded figure, A0's own is not in the record.
+
+The project's own checks on the same DEF: ``make layout-checks`` (``CHECK_DEF=build/ffa_engine_c0/final.def``) flushed all 16 scan chains (691 to 692 flops) and gave an SLVT share of 13.30% of cells, a hold-buffer area of 0.68% of cell area and idle standard-cell power at 10.39% of full load; ``make check STEPPING=C0`` gave a starting utilization of 46.9% (A0 46.9%, the same netlist), a placed utilization of 55.2% and 83 of 83 items passed.
+
+Worst paths of C0
+~~~~~~~~~~~~~~~~~
+
+From ``scripts/worst_paths.tcl`` in OpenSTA, one session a corner, on C0's hand-off netlist, sign-off's SPEF of that corner and the hand-off's functional constraints (``VT_TAGS="R L SL" CORNER=SS HANDOFF_DIR=build/handoff/C0 sta -no_splash -exit scripts/worst_paths.tcl``, then ``CORNER=FF``). Its worst slacks equal sign-off's to the 0.01 ps.
+
+====  ==================================================  ===================================================  ========
+Rank  Setup at SS, from                                   to                                                   slack
+====  ==================================================  ===================================================  ========
+1     ``u_rot.top[176]``                                  ``u_perm.wr_data[447]``                              +32.48
+2     ``u_score.window[17]``                              ``u_score.width[2].box[34]``                         +33.16
+3     ``u_score.width[2].box[630]``                       ``u_score.width[4].box[478]``                        +33.86
+4     ``u_score.width[4].box[20]``                        ``u_score.width[5].u_peak.level[1].value[5]``        +34.90
+5     ``u_rot.top[176]``                                  ``u_perm.wr_data[191]``                              +35.24
+====  ==================================================  ===================================================  ========
+
+====  ==================================================  ===================================================  ========
+Rank  Hold at FF, from                                    to (scan input)                                      slack
+====  ==================================================  ===================================================  ========
+1     ``u_rot.top[192]``                                  ``u_rot.bottom_even[192]``                           +5.61
+2     ``u_score.width[2].box[289]``                       ``u_score.width[2].u_peak.level[2].value[52]``       +5.87
+3     ``u_score.partial[96]``                             ``u_score.half[6]``                                  +6.06
+4     ``u_score.width[2].box[378]``                       ``u_score.width[2].u_peak.level[2].value[40]``       +6.14
+5     ``u_score.window[641]``                             ``u_score.window[386]``                              +6.22
+====  ==================================================  ===================================================  ========
+
+The worst setup path is now the butterfly's addition into the permutation (``u_rot`` to ``u_perm``), a ripple of full adders; the scorer's boxcar chain follows within 2.4 ps. The five worst hold paths are scan hops, as in A0 and B0, now between neighbours.
