@@ -226,3 +226,53 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0 markers
      - 91,085 / 91,105 cells
      - `signoff.rst <signoff.rst>`_
+   * - C0 attempt 2: chains column by column, port buffers, spares, sign-off's extraction
+     - 841f1af
+     - GDS; sign-off parasitics, slack, electrical, clocks and power pass
+     - +26.1
+     - 0
+     - +7.2 (FF, 10 ps uncertainty)
+     - 
+     - 
+     - 85,140 cells / 10,847.9; 123.48 mW
+     - `c0_trials.rst <c0_trials.rst>`_
+   * - C0 clock tree trials (tree stage)
+     - bad07aa
+     - clock tree
+     - +27.8
+     - 
+     - +6.0 (FF)
+     - 
+     - 
+     - insertion 235 ps mean, 249 ps max at SS
+     - `c0_clock_tree.rst <c0_clock_tree.rst>`_
+   * - C0 attempt 3 (C0 as judged) and its adder variant
+     - bad07aa
+     - GDS
+     - +32.5 (variant +52.8, flow)
+     - 0
+     - +5.6 (FF)
+     - 
+     - 
+     - 80,882 / 10,711.1 (variant 11,159.0)
+     - `c0_trials.rst <c0_trials.rst>`_
+   * - C0 whole sign-off run, --record
+     - b835525 (build of bad07aa)
+     - SIGNOFF PASS ffa_engine_c0, 29 passed
+     - +32.5
+     - 0
+     - +5.6 (FF, 10 ps uncertainty)
+     - 
+     - 0 markers
+     - 80,882 / 10,711; 124.08 mW
+     - `signoff.rst <signoff.rst>`_
+   * - C0 hand-off with the model check
+     - d2fe10f (build of bad07aa)
+     - every view; model check passes at every pin, both modes, SS and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - models -0.7 to +0.6 ps against flat timing
+     - `handoff.rst <handoff.rst>`_

@@ -253,3 +253,19 @@ These are the items that release 1.0 left. The models' error, their area, the mi
 * The models' clock-to-output arcs are optimistic against flat timing by up to 28 ps (setup) and 38 ps (hold) at SS. The cause in the model writer was not traced, and the models were not corrected.
 * The model's area (22,952 um2) is the engine's cell area, not its outline.
 * No timing model of the shift mode was written.
+
+Stepping C0
+-----------
+
+``make handoff-level LEVEL=C0 HANDOFF_THREADS=3`` built every view of C0 into ``build/handoff/C0/`` from C0's routed build (commit bad07aa) and its whole sign-off run (``SIGNOFF PASS ffa_engine_c0``), at commit d2fe10f, and ended with model check status 0. The parasitics group took 338 s, the workload power 128 s, each model under 10 s. The models were built before the whole run's report existed (``make -o handoff-inputs handoff-flat LEVEL=C0``) and again with it, from the same sums.
+
+Model check (model less flat timing, positive is optimistic)::
+
+  MODEL CHECK C0 func SS PASS (at most 2 ps optimistic, 20 ps pessimistic)
+  MODEL CHECK C0 func FF PASS (at most 2 ps optimistic, 20 ps pessimistic)
+  MODEL CHECK C0 shift SS PASS (at most 2 ps optimistic, 20 ps pessimistic)
+  MODEL CHECK C0 shift FF PASS (at most 2 ps optimistic, 20 ps pessimistic)
+
+Every pin group of both modes at SS and FF lies between -0.7 and +0.6 ps, ``scan_in`` hold at most +0.3 ps and ``rst_n`` setup -0.2 to -0.3 ps. The ``scan_in`` pins that stay listed for A0 and B0 pass here, because each test port has a buffer next to its pin, so no port net is long (the record of C0's layout trials, Attempt 2). The read-back of the LEF view and the four models passed in both modes at SS and FF. The flat timing of the hand-off reports gives setup +32.4 ps at SS and hold +5.6 ps at FF in the functional mode, as sign-off does.
+
+A0's models were rebuilt with the reset-pin correction (Reset pin of the shift models above); the whole ``make handoff`` of A0 and B0 with it was not run in this session, and B0 is not yet rebuilt on this machine.
