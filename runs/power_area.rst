@@ -170,3 +170,41 @@ The group tables and the macro counts come from the first command, which gave th
     for f in place final; do python3 scripts/repair_cells.py --def build/ffa_engine/$f.def \
       --lef $L/asap7sc7p5t_28_R_1x_220121a.lef --lef $L/asap7sc7p5t_28_L_1x_220121a.lef \
       --lef $L/asap7sc7p5t_28_SL_1x_220121a.lef --out build/breakdown_a0/repair_$f.txt; done
+
+A0 and C0 side by side
+----------------------
+
+The same breakdown of C0 as judged (``build/ffa_engine_c0``, the build of commit bad07aa that passed sign-off), made by ``make power-groups POWER_BUILD=build/ffa_engine_c0 POWER_DIR=build/power_groups_c0 CHECK_THREADS=2`` with the scripts of the commit that adds this section; the groups ``test_port_buffers`` and ``spares`` were added to ``scripts/power_groups.tcl`` for C0's port buffers and spare cells, which failed the first run as instances in no group. Busy window, TT, mW:
+
+======================  ===========  ===========  ==========
+group                   A0           C0           difference
+======================  ===========  ===========  ==========
+macros (est.)           48.10        47.77        -0.33
+clock tree buffers      4.61         4.73         +0.12
+clock gates (ICG)       0.01         0.02         +0.01
+register clock pins     7.37         7.57         +0.20
+registers, other        3.36         3.80         +0.44
+synthesized logic       5.73         4.50         -1.23
+repair cells            14.27        7.90         -6.37
+scan out and test-port  0.00         0.00         0
+spare cells             0            0.00         0
+standard cells          35.35        28.53        -6.82
+======================  ===========  ===========  ==========
+
+Area, um2 (cell counts in brackets):
+
+======================  ==================  ==================
+group                   A0                  C0
+======================  ==================  ==================
+clock tree              102.4 (517)         113.6 (363)
+clock gates             1.6 (6)             1.9 (6)
+registers               4,033.9 (11,067)    4,145.6 (11,067)
+synthesized logic       3,761.8 (34,809)    3,829.5 (35,284)
+repair cells            3,591.8 (44,681)    2,506.5 (32,867)
+scan out buffers        0.5 (5)             1.3 (16)
+test-port buffers       0                   1.6 (19)
+spare cells             0                   111.1 (1,260)
+standard cells          11,492.0            10,711.1
+======================  ==================  ==================
+
+Most of the recovery is in the repair cells: 6.4 mW and 1,085 um2, from short scan hops, which also took the switching of the scan wire out of the functional nets (the synthesized logic's switching fell by 1.1 mW), and from routed repair on sign-off's parasitics. The registers grew by 112 um2 and 0.44 mW because repair sized a third of the scan flops up (SDFHx2 and SDFHx4), and the faster clock tree of SLVT buffers and ICGx5 gates costs 0.3 mW more than A0's. Sign-off's power of C0 is 124.08 mW (standard cells 28.3 mW, macros 95.76 mW with the specification's 48 mW), against 131.11 mW for A0. The per-bank clock gate for the macros (5.6 mW, est.) was not made: C0 meets its power goal without an RTL change.

@@ -88,7 +88,7 @@ foreach {all name} [regexp -all -line -inline {^\s*[A-Za-z][A-Za-z0-9_]*\s+(\\?\
 }
 close $file
 
-set group_names {macros clock_tree clock_gates register_clock_pins registers synth_logic repair scan_insertion physical unclassified}
+set group_names {macros clock_tree clock_gates register_clock_pins registers synth_logic repair scan_insertion test_port_buffers spares physical unclassified}
 set group_of [dict create]
 set counts [dict create]
 set areas [dict create]
@@ -115,6 +115,10 @@ foreach inst [$block getInsts] {
     set group repair
   } elseif {[string match scan_out_buffer_* $name]} {
     set group scan_insertion
+  } elseif {[string match port_buffer_* $name]} {
+    set group test_port_buffers
+  } elseif {[regexp {^spare_[0-9]+_[0-9]+_} $name]} {
+    set group spares
   } elseif {[dict exists $synth_names $plain]} {
     set group synth_logic
   } else {
