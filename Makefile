@@ -141,6 +141,26 @@ signoff-a0:
 	  grep -E '^(check |[A-Z ]+ (PASS|FAIL))' build/signoff/a0_checks.log; echo "A0 judged, status $$status"; \
 	  exit $$status
 
+# Stepping C0 alone: its build beside A0's, its whole sign-off run, the project's checks on its routed layout
+# and its equivalence with A0. A release: 'make signoff-c0 SIGNOFF_RECORD= SIGNOFF_FLAGS=--release'.
+SIGNOFF_C0_ARGS ?= $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+C0_CHECK_DIR = build/ffa_engine_c0/checks_routed
+.PHONY: signoff-c0
+signoff-c0:
+	$(MAKE) gds finish picture STEPPING=C0 THREADS=$(THREADS)
+	$(MAKE) gds finish THREADS=$(THREADS)
+	@mkdir -p build/signoff
+	@status=0; \
+	  signoff run signoff/ffa_engine_c0.toml -j $(SIGNOFF_JOBS) --out build/signoff/ffa_engine_c0 $(SIGNOFF_C0_ARGS) \
+	    > build/signoff/c0.log 2>&1 || status=1; tail -1 build/signoff/c0.log; \
+	  $(MAKE) --no-print-directory layout-checks CHECK_DEF=build/ffa_engine_c0/final.def \
+	    CHECK_SPEF=build/ffa_engine_c0/final.spef CHECK_DIR=$(C0_CHECK_DIR) CHECK_THREADS=$(THREADS) \
+	    > build/signoff/c0_checks.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory check STEPPING=C0 >> build/signoff/c0_checks.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory c0-equiv THREADS=$(THREADS) >> build/signoff/c0_checks.log 2>&1 || status=1; \
+	  grep -E '^(check |[A-Z ]+ (PASS|FAIL))|Verdict:|passed, .* failed' build/signoff/c0_checks.log; \
+	  echo "C0 judged, status $$status"; exit $$status
+
 # cells by unit, from a build that keeps the units apart
 units: $(BUILD_DIR)/sums/synth.sum
 	@mkdir -p $(BUILD_DIR)/units

@@ -1,6 +1,6 @@
 # Jember-FFA engine
 
-Jember-FFA is one fast-folding periodicity search engine of a pulsar survey processor. It takes blocks of 64 rows by 128 bins of dedispersed samples on a 128-bit AXI4-Stream port, folds each block into its 64 exact profiles with a six-stage butterfly transform held in two ping-pong buffers of eight 256x64 SRAM macros, scores every profile with wrapped boxcars of widths 1 to 32, and returns the 16 strongest candidates of each block on a 64-bit AXI4-Stream port. It is one flat block, `ffa_engine`, in ASAP7 at 1.06 GHz (943 ps).
+Jember-FFA is one fast-folding periodicity search engine of a pulsar survey processor. It takes blocks of 64 rows by 128 bins of dedispersed samples on a 128-bit AXI4-Stream port, folds each block into its 64 exact profiles with a six-stage butterfly transform held in two ping-pong buffers of eight 256x64 SRAM macros, scores every profile with wrapped boxcars of widths 1 to 32, and returns the 16 strongest candidates of each block on a 64-bit AXI4-Stream port. It is one flat block, `ffa_engine`, in ASAP7 at 1.06 GHz (943 ps). Three levels stand in the repository: A0, signed off and released; B0, its hold and slew ECO; and C0, the same engine laid out again on A0's footprint with less power and area.
 
 ![floorplan of the signed-off A0: die, macros with their orientation marks, placed cells, channel blockages](runs/ffa_engine_floorplan.png)
 
@@ -8,23 +8,24 @@ The 16 macros stand in two rows along the north (buffer A) and south (buffer B) 
 
 ## Status
 
-**A0 is signed off**: `make signoff` at commit `fe655cd` gave `SIGNOFF PASS ffa_engine: 28 passed` ([runs/signoff.rst](runs/signoff.rst)), with its figures recorded in [runs/signoff.csv](runs/signoff.csv), and the project's own checks pass on the same routed design. A clean checkout rebuilds that A0 byte for byte (the same DEF at commits `961e2af` and `c759e16`).
+**Release 1.1, stepping C0, in progress**: C0 lays the same engine out again on A0's footprint, on the reliability review's limits (90 ps data transition, 10 ps hold uncertainty), with less power and area. Its whole sign-off run gave `SIGNOFF PASS ffa_engine_c0: 29 passed` with `--record` (build of commit `bad07aa`, run in the checkout at `b835525`; [runs/signoff.rst](runs/signoff.rst), Stepping C0), with both goals of the specification met: 124.08 mW against 128.5 mW and 10,711 um2 of standard cells against 10,900 um2. Its run under `--release` is under way. Its hand-off passes the model check at every pin of both modes at SS and FF ([runs/handoff.rst](runs/handoff.rst), Stepping C0), its netlist is proved equal to A0's register by register with scan held off (`make c0-equiv`, and its fault run fails as it must), and the project's checks pass on its routed layout. What C0 changed against A0 and B0, each judged at placement or on the routed design ([runs/c0_trials.rst](runs/c0_trials.rst), [runs/c0_clock_tree.rst](runs/c0_clock_tree.rst), [tools/c0_synthesis.rst](tools/c0_synthesis.rst)):
+- Scan chains stitched column by column in 4 um columns. A0's chains take a clock branch's flops by height first, so each hop crossed the branch (37 um on average, 411 mm of A0's wire); C0's hops average 2.7 um. This removed most slew repair behind the scan flops and halved the wire length (616,600 um against B0's 1,236,700 um). A0 and B0 keep their chains as released; the order is listed here as their weakness.
+- The routed stages extract in OpenROAD, whose parasitics equal sign-off's (C0's `final.spef` is sign-off's SS SPEF line for line but the date), and routed repair aims 5% under 90 ps. Routing added 3,600 repair cells to C0's placement against A0's 12,387.
+- Repair may size the scan flops; slack beyond the aim is given back as area and power at placement.
+- A clock tree of SLVT buffers above LVT BUFx16f leaves, its clock gates resized to ICGx5: 215.6 ps of insertion at SS against A0's 304 ps.
+- A buffer next to each `scan_in`, `scan_en`, `scan_mode`, `rst_n` and `scan_out` pin, and 60 clusters of spare cells (1,260 cells, 111.1 um2, counted in the area), described in the integration notes.
+- Synthesis as A0's: adders without the full adder cell cut the repair cells by a quarter but grew the area over the goal.
 
-**B0 is signed off**: the hold and slew ECO (`make b0`: three rounds on sign-off's own parasitics, then a threshold step) changes 0.299% of A0's cells (20 added, 252 resized), moves none over 1.404 um, keeps every register, macro and the clock tree, and is proved equal to A0 by the equivalence tool. Its whole sign-off run on the build of commit `92a7de5` gave `SIGNOFF PASS ffa_engine_b0: 29 passed` with `--record` ([runs/signoff.rst](runs/signoff.rst), [runs/b0_eco.rst](runs/b0_eco.rst)). signoff/pending held no item then. `make handoff` builds every view of both levels and reads them back; B0's LEF view equals A0's ([runs/handoff.rst](runs/handoff.rst)).
+C0's RTL is A0's, and no stage of A0 or B0 reads C0's settings: A0's `final.def` rebuilt byte for byte (sha256 `66c59cce...`) after each flow change of this release, last at commit `bd7c9db`.
 
-**Release 1.0**: design and flow at commit `c759e16`, records at the commit that adds this paragraph. Both levels passed `signoff run --release`: A0 in the release run of `make signoff` from a clean checkout at `c759e16` (`SIGNOFF PASS ffa_engine: 29 passed`, rebuilt byte for byte, record check 20 of 20), and B0 on the closed B0's build (`SIGNOFF PASS ffa_engine_b0: 30 passed`, record check 21 of 21), which the release run's ECO rebuilt byte for byte. The release run itself ended with status 0 after 2 h 32 min: its B0 half rebuilt the ECO, proved B0 equal to A0, passed the project's checks and gave `SIGNOFF PASS ffa_engine_b0: 29 passed`, recording the same figures as committed ([runs/signoff.rst](runs/signoff.rst), Release run). A first release attempt at `961e2af` was refused by the sign-off command, which does not take `--release` with `--record`.
+**A0 and B0** are signed off and released (release 1.0 at `c759e16`, 1.0.1 with corrected hand-off views): A0 by `make signoff` at `fe655cd` (`SIGNOFF PASS ffa_engine: 28 passed`, 29 under `--release`), B0, the hold and slew ECO of A0 (`make b0`: 0.299% of A0's cells changed, proved equal to A0), on the build of `92a7de5` (`SIGNOFF PASS ffa_engine_b0: 29 passed`, 30 under `--release`). Their records are in [runs/signoff.rst](runs/signoff.rst) and [runs/b0_eco.rst](runs/b0_eco.rst). This release changes their hand-off only: the shift models take the `rst_n` arcs from a second writing with `scan_mode` cut, since the model writer gave a gate no transition from its held input; on A0 `rst_n` now reads 0.2 to 0.3 ps pessimistic ([runs/handoff.rst](runs/handoff.rst), Reset pin of the shift models).
 
-**Release 1.0.1**: design and flow as released in 1.0 (commit `c759e16`), hand-off scripts and records at the commit that adds this paragraph; its figures come from the runs named below, at commits `d76a8ac` to `691a884`. It corrects the hand-off views and closes small items of 1.0. It changes no layout: A0's and B0's `final.def` are the released ones before and after (sha256 `66c59cce...` and `dc88b504...`), and nothing under rtl/, constraints/, flow/ or eco/ changed. What changed against 1.0:
-- Timing models. The model writer leaves the constraints' derates out of the clock-to-output, combinational and clock-tree arcs, which made release 1.0's models up to 33 ps optimistic at the outputs. `handoff/model_derates.py` now puts them in, every hand-off session times joint gate inputs as sign-off does, the models' area is the outline, and shift-mode models are written too. A model check holds each model to flat timing of the netlist on sign-off's parasitics, and fails the model as written ([runs/handoff.rst](runs/handoff.rst), Release 1.0.1; [doc/integration.rst](doc/integration.rst), Port timing).
-- Records: the five worst setup and hold paths of each level ([runs/signoff.rst](runs/signoff.rst)), the routing gate's floor, now the route stage's own -30 ps in every build ([runs/routing.rst](runs/routing.rst)), the south pins as placed in the specification and the floorplan check, the rate at LANES = 8 on the frozen RTL, a valid-qualified proof of the control survivor ([runs/mutants.rst](runs/mutants.rst)), and the cause of the flow's extraction excess ([runs/extraction.rst](runs/extraction.rst)).
-- Both levels passed `signoff run --release` again on the released builds, in the working checkout from commit `d76a8ac` on: `SIGNOFF PASS ffa_engine: 29 passed` (record check 20 of 20) and `SIGNOFF PASS ffa_engine_b0: 30 passed` (21 of 21), with the same figures as 1.0 ([runs/signoff.rst](runs/signoff.rst), Release 1.0.1 runs). CI (`make ci`) passed 9 of 9 in a fresh clone of `691a884` with an empty HOME, and A0 rebuilt there with the new routing floor gave the released `final.def` byte for byte.
-
-**Stepping C0 (release 1.1), in progress**: the specification's C0 limits are in the lock (commit `e7f082d`). A0's workload power and cell area are broken down by group, and its repair cells counted on its placed and routed designs ([runs/power_area.rst](runs/power_area.rst): standard cells 35.35 mW, of which repair cells 14.27 mW and the clock network 12.0 mW; repair cells 32,811 placed and 45,198 routed, 3,694 um2). The breakdown's macro figure (48.1 mW) is half of sign-off's (96.1 mW), an estimate on both sides whose cause is not traced. `make place STEPPING=C0` builds C0's placement with its own settings and the review's constraints; the first trial, with wire estimates calibrated to sign-off's extraction, added repair cells rather than removing them ([runs/c0_trials.rst](runs/c0_trials.rst)). C0's clock tree, routing, sign-off configuration, hand-off and the `rst_n` shift-arc correction are not built. `flow/settings.tcl` gained a hook that reads nothing unless `STEPPING=C0` is given, and A0's rebuild byte for byte after it has not been run.
+Sign-off's 96.1 mW for A0's macros is their Liberty power (48.1 mW) plus the specification's 3.0 mW a macro (48.0 mW). Of the Liberty power, 5.6 mW (estimate) is clock edges at macros that neither read nor write, because each buffer's clock gate opens all eight macros while the fill and the scorer use one bank; a gate for each bank is proposed and not made ([runs/power_area.rst](runs/power_area.rst)).
 
 **Not closed**:
-- Hand-off model check: every pin agrees with flat timing within 0.9 ps at both modes and corners of both levels except hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), whose long port nets Liberty can give only as a lumped load, and setup at `rst_n` in shift at SS (3.0 ps), where the engine constrains the static reset by a maximum delay that ignores clock latency and the model writer folds it into a clock-relative arc. The check fails on them, so `make handoff` ends in an error after building every view; the integration notes give them as the chip's margin. They stand in [signoff/pending](signoff/pending) as the project's row `handoff_models`, added after the release runs (whether the sign-off command's release bars take a project row as open was not tried).
-- Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided, the latter also with data compared only while valid; the other two are proved equivalent ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%). The valid-qualified claim did not find the list's stuck pop either (exit 2), a listed miss.
-- The flow's own extraction reads 12% more capacitance than sign-off's on the median net (948 against 158 pins over 90 ps at SS on A0; 787 in 1.0's README was the ECO's first round). The cause is the layout tool's extraction engine, not a setting; extracting with OpenROAD is proposed for the next layout, so the ECO still reads sign-off's parasitics.
+- C0's repair cells of the slew and setup classes are 73.6% of A0's routed 43,176 (31,759), over the two thirds aimed at, after three attempts. Most are inverter pairs that timing-driven placement puts behind scan flops and full adders; the adder variant reaches 53.6% but its standard-cell area (11,159 um2) breaks the specification's goal. Listed in [signoff/pending](signoff/pending) as `c0_repair_cells`.
+- Hand-off models of A0 and B0: hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), long port nets that Liberty gives only as a lumped load; listed as `handoff_models`. A0's models were rebuilt with the `rst_n` correction and its model check run; the whole `make handoff` of A0 and B0 with it, which needs their whole sign-off runs, was not run in this release, and B0 was not rebuilt on this machine until the fresh-clone check below.
+- Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%).
 
 **RTL freeze** is at commit `aab88f2`: LANES = 16, 50,194 synthesized cells against the statement of work's estimate of about 50,000 and the specification's ceiling of 100,000, 11,063 registers, die 247.75 x 166.86 um (41,340 um2), which the specification now fixes as its outline goal.
 
@@ -51,7 +52,35 @@ A0 figures come from the whole sign-off run of `make signoff` at commit `fe655cd
 | Idle standard-cell power | at most 15% of full load | 8.46% | 8.46% | `make idle-power` on the routed DEF |
 | ECO share and moves | at most 3% of instances, 2 um | | 0.299% (20 added, 252 resized), 1.404 um | `scripts/eco_compare.py`, sign-off frozen and goals |
 | ECO equivalence | B0 equal to A0 | | proved, register by register | the equivalence tool, sign-off frozen |
-| Timing models against flat timing | at most 2 ps optimistic, 20 ps pessimistic (hand-off check) | within 0.9 ps but `scan_in[3,4]` hold (3.1 ps) and `rst_n` in shift (3.0 ps) | within 0.9 ps but `scan_in[3,4]` hold (3.0 ps) and `rst_n` in shift (3.0 ps) | `make handoff` at `691a884` |
+| Timing models against flat timing | at most 2 ps optimistic, 20 ps pessimistic (hand-off check) | within 0.9 ps but `scan_in[3,4]` hold (3.1 ps); `rst_n` in shift corrected from 3.0 ps to -0.3 ps at `5c072dc` | within 0.9 ps but `scan_in[3,4]` hold (3.0 ps) and `rst_n` in shift (3.0 ps), as of release 1.0.1 | `make handoff` at `691a884`, A0's model check at `5c072dc` |
+
+### C0 against A0
+
+C0 figures come from C0's whole sign-off run (build of commit `bad07aa`, `SIGNOFF PASS ffa_engine_c0`), the project's checks on the same DEF, `make power-groups` on both builds (power by group at TT on extracted wires, at the commit that records it in [runs/power_area.rst](runs/power_area.rst)), `scripts/repair_cells.py` on both placed and routed DEFs and C0's hand-off at `d2fe10f`; A0's as in the table above unless named.
+
+| Figure | Limit or goal | A0 | C0 | Run |
+|---|---|---|---|---|
+| Power, workload | C0 at most 128.5 mW | 131.11 mW | 124.08 mW | sign-off power (macros' model: estimate) |
+| of which macros | | 96.09 mW | 95.76 mW | sign-off power (estimate) |
+| Standard cells by group | | 35.35 mW: repair 14.27, register clock pins 7.37, synthesized logic 5.73, clock tree 4.61, registers 3.36 | 28.53 mW: repair 7.90, register clock pins 7.57, clock tree 4.73, synthesized logic 4.50, registers 3.80 | `make power-groups`, TT |
+| Standard-cell area | C0 at most 10,900 um2 | 11,492 um2 | 10,711 um2 (spares 111 um2 included) | sign-off size and goals |
+| Placed cells (without taps and fill) | | 91,085 | 80,882 | routed DEF |
+| Repair cells, placement | | 32,811 (2,641 um2) | 29,625 (2,236 um2) | `scripts/repair_cells.py` |
+| Repair cells, routed, slew and setup | two thirds of A0's, 28,784 | 43,176 | 31,759 (73.6%, listed) | `scripts/repair_cells.py` |
+| Repair cells, routed, hold, port, clock tree | | 1,276, 220, 517 | 910, 217, 363 | `scripts/repair_cells.py` |
+| Setup at SS / hold at FF | at least 0 | +33.8 / +7.0 ps (5 ps hold uncertainty) | +32.5 / +5.6 ps (10 ps) | sign-off slack |
+| Data transition | 120 ps (A0), 90 ps (C0) | 0 pins over | 0 pins over | sign-off electrical |
+| Clock transition | under 60 ps | 35.7 ps | 31.7 ps | sign-off clocks |
+| Insertion delay, SS / FF | C0 at most 250 ps at SS | 304 / 176 ps | 215.6 / 138.6 ps | sign-off clocks |
+| Clock skew | at most 30 ps | 30.0 ps | 24.1 ps | sign-off clocks |
+| Idle standard-cell power | at most 15% of full load | 8.46% | 10.39% | `make idle-power` |
+| SLVT share | at most 32% of cells | 13.98% | 13.30% | `make cell-stats` |
+| Hold-buffer area | under 10% of cell area | 0.89% | 0.68% | `make cell-stats` |
+| Scan | 16 balanced chains | 691 to 692 flops, flushed | 691 to 692 flops, flushed | `make scan-shift` |
+| Starting utilization | 47% | 46.9% | 46.9% | `make check` |
+| Static IR drop | at most 3% | 1.23% | 1.19% | sign-off ir (estimate) |
+| Timing models against flat timing | at most 2 ps optimistic, 20 pessimistic | within 0.9 ps but `scan_in[3,4]` hold (3.1 ps) | -0.7 to +0.6 ps at every pin | model check, A0 at the hand-off fix, C0 at `d2fe10f` |
+| Equivalence with A0 | | | proved, register by register, scan held off | `make c0-equiv` |
 
 ## Building and testing
 
@@ -59,9 +88,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placed-design checks (constraints that match nothing, unconstrained endpoints, macros, supplies) and their fault run, equivalence of the netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check and its fault run, and the four-state reset simulation. It ends with a count of passed and failed steps.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placed-design checks (constraints that match nothing, unconstrained endpoints, macros, supplies) and their fault run, equivalence of the netlist with the RTL, the early sign-off on the placed design of A0 and of stepping C0, the floorplan and scan check and its fault run, and the four-state reset simulation. It ends with a count of passed and failed steps.
 
-`make signoff` rebuilds both levels from a clean checkout and judges them: A0 through clock tree, routing, the repair stage, extraction and GDS, then the B0 ECO on a copy of A0's routed design (`make b0`). It runs the whole sign-off of each level with `--record` (`signoff/ffa_engine.toml`, then `signoff/ffa_engine_b0.toml`; the two whole runs take turns, and the ECO builds while A0 is judged), the project's own checks on each routed layout, and B0's equivalence with A0. It runs outside CI; on 4 threads A0 builds in about 25 to 30 minutes, the ECO in about 80, and each whole run takes 40 to 90 minutes. A release judges against the committed record: `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`, or `SIGNOFF_A0_ARGS` and `SIGNOFF_B0_ARGS` for each level. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `finish`, `gds`, `picture`, `equiv`, `early`, `check`. B0 alone: `make b0` (from A0's build, `B0_START`), `b0-checks`, `b0-checks-faults`, `b0-equiv`, `b0-equiv-fault`, and `b0-signoff` for sign-off's timing and frozen groups. `make handoff` builds the hand-off views of each level into `build/handoff/LEVEL/` (routed database, GDS, LEF abstract, Liberty models of the func and shift modes at SS and FF, netlists, SPEF of each corner, SDC of each mode written after the tree, timing and power reports and the sign-off report), reads them back into a small chip top, and ends with the model check against flat timing (`make handoff-flat`); it needs the level's whole sign-off run. `make handoff-level LEVEL=A0` builds one level, `make handoff-faults` shows its checks refusing bad inputs, `make handoff-model-cause` measures model and flat timing without derates, and a level takes about 35 to 50 minutes on 3 threads. The project's own target checks are `make scan-shift`, `cell-stats` and `idle-power` (with `CHECK_DEF` and `CHECK_SPEF` for the routed design), each with a `-fault` target that must fail. `THREADS` sets the thread count (4 by default, which the recorded runs used). `build/` holds every result and is never committed; a stage runs again only when the content of its inputs changes.
+`make signoff` rebuilds both levels from a clean checkout and judges them: A0 through clock tree, routing, the repair stage, extraction and GDS, then the B0 ECO on a copy of A0's routed design (`make b0`). It runs the whole sign-off of each level with `--record` (`signoff/ffa_engine.toml`, then `signoff/ffa_engine_b0.toml`; the two whole runs take turns, and the ECO builds while A0 is judged), the project's own checks on each routed layout, and B0's equivalence with A0. It runs outside CI; on 4 threads A0 builds in about 25 to 30 minutes, the ECO in about 80, and each whole run takes 40 to 90 minutes. A release judges against the committed record: `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`, or `SIGNOFF_A0_ARGS` and `SIGNOFF_B0_ARGS` for each level. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `finish`, `gds`, `picture`, `equiv`, `early`, `check`. B0 alone: `make b0` (from A0's build, `B0_START`), `b0-checks`, `b0-checks-faults`, `b0-equiv`, `b0-equiv-fault`, and `b0-signoff` for sign-off's timing and frozen groups. `make handoff` builds the hand-off views of each level into `build/handoff/LEVEL/` (routed database, GDS, LEF abstract, Liberty models of the func and shift modes at SS and FF, netlists, SPEF of each corner, SDC of each mode written after the tree, timing and power reports and the sign-off report), reads them back into a small chip top, and ends with the model check against flat timing (`make handoff-flat`); it needs the level's whole sign-off run. `make handoff-level LEVEL=A0` builds one level, `make handoff-faults` shows its checks refusing bad inputs, `make handoff-model-cause` measures model and flat timing without derates, and a level takes about 35 to 50 minutes on 3 threads. Stepping C0 builds with `STEPPING=C0` into `build/ffa_engine_c0` (for example `make gds finish STEPPING=C0`, about 6 minutes on 4 threads), and `make signoff-c0` builds it and judges it: its whole sign-off run (`signoff/ffa_engine_c0.toml`), the project's checks on its routed layout, the floorplan check and `make c0-equiv`, which proves C0's routed netlist equal to A0's register by register with scan held off (`c0-equiv-fault` must fail). `make power-groups POWER_BUILD=build/ffa_engine_c0` gives a routed build's power and area by group. The project's own target checks are `make scan-shift`, `cell-stats` and `idle-power` (with `CHECK_DEF` and `CHECK_SPEF` for the routed design), each with a `-fault` target that must fail. `THREADS` sets the thread count (4 by default, which the recorded runs used). `build/` holds every result and is never committed; a stage runs again only when the content of its inputs changes.
 
 ## Tools
 
@@ -74,4 +103,5 @@ The project needs the `signoff` command, which is the sign-off of every check it
 - [doc/integration.rst](doc/integration.rst): the integration reference: pins, port budgets, clock insertion delay, reset, scan, IR drop share, model caveats and the differences between A0 and B0.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [runs/](runs/README.rst): the table of runs and a record of each run that decided something, among them the hand-off and its read-back ([runs/handoff.rst](runs/handoff.rst)).
-- [signoff/pending](signoff/pending): every open item of either level with its figure (the hand-off model check).
+- [runs/c0_trials.rst](runs/c0_trials.rst), [runs/c0_clock_tree.rst](runs/c0_clock_tree.rst) and [runs/power_area.rst](runs/power_area.rst): C0's attempts, its clock tree and the power and area of A0 and C0 by group. C0's layout: [runs/ffa_engine_c0_floorplan.png](runs/ffa_engine_c0_floorplan.png), [runs/ffa_engine_c0_route.png](runs/ffa_engine_c0_route.png).
+- [signoff/pending](signoff/pending): every open item of any level with its figure (the hand-off model check of A0 and B0, C0's repair-cell aim).
