@@ -338,3 +338,13 @@ Rank  Hold at FF, from                                    to (scan input)       
 ====  ==================================================  ===================================================  ========
 
 The worst setup path is now the butterfly's addition into the permutation (``u_rot`` to ``u_perm``), a ripple of full adders; the scorer's boxcar chain follows within 2.4 ps. The five worst hold paths are scan hops, as in A0 and B0, now between neighbours.
+
+C0 under the release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ffa_engine_c0.toml -j 4 --release`` on the same C0 build, in the checkout at commit eb6b021 (C0's record committed), with the C0 hand-off, the power breakdown, CI in a fresh clone and the fresh clone's rebuild of A0 and B0 sharing the machine::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ffa_engine_c0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures equal the recorded ones. The release bars took the project's own rows of signoff/pending (``handoff_models`` for A0 and B0, ``c0_repair_cells``) as rows outside sign-off's checks.
