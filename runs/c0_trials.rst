@@ -109,3 +109,10 @@ clock transition (sign-off)                    35.7 ps       29.7 ps       31.7 
 Attempt 3 meets both goals of the specification (128.5 mW, 10,900 um2) and the review's clock limits (250 ps insertion, 30 ps skew, 60 ps transition). Its repair cells of the slew and setup classes are 73.6% of A0's, over the two thirds aimed at. The adder variant meets that aim (53.6%) but its standard-cell area is 259 um2 over the area goal, since the majority and XOR cells take more area than the full adders and buffers they replace. A locked goal outweighs the aim, so C0 is attempt 3, and the repair aim stays open in signoff/pending with attempt 3's figure and this cause. The faster tree costs 0.6 mW (123.48 to 124.08 mW) and raises idle standard-cell power to 10.39% of full load (A0 8.46%), within 15%.
 
 Shares by cause, from the placed and routed counts above: the chain order took 10,527 repair cells at placement, given-back slack 897, scan flop sizing 3,400; the extraction as sign-off's left routing to add 2,800 repair cells to attempt 2's placement where A0's routing added 12,387. On attempt 3 the finish stage's ``final.spef`` equals sign-off's ``parasitics/SS.spef`` of the same DEF line for line but for the date (``diff`` with the ``*DATE`` lines left out), so every net's capacitance agrees, and the flow's worst setup and hold slacks agree with sign-off's within 0.1 ps on attempts 2 and 3.
+
+Margins and path lengths of C0
+------------------------------
+
+Routed repair aims 5% under the 90 ps limit, since the flow's parasitics are sign-off's and only rerouting the changed nets moves coupling afterwards (B0 saw pins reach 90.02 ps that way); C0 ended with no data pin over 90 ps at sign-off. The setup and hold margins stay A0's: 10 and 2 ps at the tree, 5 and 2 ps on the global routes, where the estimates read 20 to 25 ps pessimistic against the extracted wires (+29.6 ps on the global routes against +52.8 ps extracted on the adder variant), and 0 on the extracted wires, where the flow's slack equals sign-off's within 0.1 ps.
+
+No placement region was given to the scorer. On C0 its worst setup paths run 33.6 um (``u_score.window[17]`` at x 150.9 um to ``u_score.width[2].box[34]`` at x 169.9 um) and 37.6 um (``width[2].box[630]`` to ``width[4].box[478]``) from register to register, against 85 um for A0's worst path, once the scan wires no longer tied each flop to a distant neighbour. The worst path of C0 is the butterfly's (``u_rot.top[176]`` to ``u_perm.wr_data[447]``, 25.5 um).
