@@ -8,7 +8,7 @@ The 16 macros stand in two rows along the north (buffer A) and south (buffer B) 
 
 ## Status
 
-**Release 1.1, stepping C0, in progress**: C0 lays the same engine out again on A0's footprint, on the reliability review's limits (90 ps data transition, 10 ps hold uncertainty), with less power and area. Its whole sign-off run gave `SIGNOFF PASS ffa_engine_c0: 29 passed` with `--record` (build of commit `bad07aa`, run in the checkout at `b835525`; [runs/signoff.rst](runs/signoff.rst), Stepping C0), with both goals of the specification met: 124.08 mW against 128.5 mW and 10,711 um2 of standard cells against 10,900 um2. Its run under `--release` is under way. Its hand-off passes the model check at every pin of both modes at SS and FF ([runs/handoff.rst](runs/handoff.rst), Stepping C0), its netlist is proved equal to A0's register by register with scan held off (`make c0-equiv`, and its fault run fails as it must), and the project's checks pass on its routed layout. What C0 changed against A0 and B0, each judged at placement or on the routed design ([runs/c0_trials.rst](runs/c0_trials.rst), [runs/c0_clock_tree.rst](runs/c0_clock_tree.rst), [tools/c0_synthesis.rst](tools/c0_synthesis.rst)):
+**Release 1.1, stepping C0**: design and flow at commit `bad07aa` (C0's layout) and `b835525` (its checks), records at the commit that adds this paragraph. C0 lays the same engine out again on A0's footprint, on the reliability review's limits (90 ps data transition, 10 ps hold uncertainty), with less power and area. Its whole sign-off run gave `SIGNOFF PASS ffa_engine_c0: 29 passed` with `--record` (build of commit `bad07aa`, run in the checkout at `b835525`; [runs/signoff.rst](runs/signoff.rst), Stepping C0), with both goals of the specification met: 124.08 mW against 128.5 mW and 10,711 um2 of standard cells against 10,900 um2. Under `--release` it gave `SIGNOFF PASS ffa_engine_c0: 30 passed`, record check 20 of 20, in the checkout at `eb6b021`. Its hand-off passes the model check at every pin of both modes at SS and FF ([runs/handoff.rst](runs/handoff.rst), Stepping C0), its netlist is proved equal to A0's register by register with scan held off (`make c0-equiv`, and its fault run fails as it must), and the project's checks pass on its routed layout. What C0 changed against A0 and B0, each judged at placement or on the routed design ([runs/c0_trials.rst](runs/c0_trials.rst), [runs/c0_clock_tree.rst](runs/c0_clock_tree.rst), [tools/c0_synthesis.rst](tools/c0_synthesis.rst)):
 - Scan chains stitched column by column in 4 um columns. A0's chains take a clock branch's flops by height first, so each hop crossed the branch (37 um on average, 411 mm of A0's wire); C0's hops average 2.7 um. This removed most slew repair behind the scan flops and halved the wire length (616,600 um against B0's 1,236,700 um). A0 and B0 keep their chains as released; the order is listed here as their weakness.
 - The routed stages extract in OpenROAD, whose parasitics equal sign-off's (C0's `final.spef` is sign-off's SS SPEF line for line but the date), and routed repair aims 5% under 90 ps. Routing added 3,600 repair cells to C0's placement against A0's 12,387.
 - Repair may size the scan flops; slack beyond the aim is given back as area and power at placement.
@@ -16,7 +16,7 @@ The 16 macros stand in two rows along the north (buffer A) and south (buffer B) 
 - A buffer next to each `scan_in`, `scan_en`, `scan_mode`, `rst_n` and `scan_out` pin, and 60 clusters of spare cells (1,260 cells, 111.1 um2, counted in the area), described in the integration notes.
 - Synthesis as A0's: adders without the full adder cell cut the repair cells by a quarter but grew the area over the goal.
 
-C0's RTL is A0's, and no stage of A0 or B0 reads C0's settings: A0's `final.def` rebuilt byte for byte (sha256 `66c59cce...`) after each flow change of this release, last at commit `bd7c9db`.
+C0's RTL is A0's, and no stage of A0 or B0 reads C0's settings. A0's `final.def` rebuilt byte for byte (sha256 `66c59cce...`) after each flow change of this release, and in a fresh clone of commit `bd7c9db` A0 and the B0 ECO built from it gave the released `final.def` of both levels byte for byte (`66c59cce...` and `dc88b504...`). That clone ran the builds of `make signoff`, not its whole sign-off runs.
 
 **A0 and B0** are signed off and released (release 1.0 at `c759e16`, 1.0.1 with corrected hand-off views): A0 by `make signoff` at `fe655cd` (`SIGNOFF PASS ffa_engine: 28 passed`, 29 under `--release`), B0, the hold and slew ECO of A0 (`make b0`: 0.299% of A0's cells changed, proved equal to A0), on the build of `92a7de5` (`SIGNOFF PASS ffa_engine_b0: 29 passed`, 30 under `--release`). Their records are in [runs/signoff.rst](runs/signoff.rst) and [runs/b0_eco.rst](runs/b0_eco.rst). This release changes their hand-off only: the shift models take the `rst_n` arcs from a second writing with `scan_mode` cut, since the model writer gave a gate no transition from its held input; on A0 `rst_n` now reads 0.2 to 0.3 ps pessimistic ([runs/handoff.rst](runs/handoff.rst), Reset pin of the shift models).
 
@@ -24,7 +24,7 @@ Sign-off's 96.1 mW for A0's macros is their Liberty power (48.1 mW) plus the spe
 
 **Not closed**:
 - C0's repair cells of the slew and setup classes are 73.6% of A0's routed 43,176 (31,759), over the two thirds aimed at, after three attempts. Most are inverter pairs that timing-driven placement puts behind scan flops and full adders; the adder variant reaches 53.6% but its standard-cell area (11,159 um2) breaks the specification's goal. Listed in [signoff/pending](signoff/pending) as `c0_repair_cells`.
-- Hand-off models of A0 and B0: hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), long port nets that Liberty gives only as a lumped load; listed as `handoff_models`. A0's models were rebuilt with the `rst_n` correction and its model check run; the whole `make handoff` of A0 and B0 with it, which needs their whole sign-off runs, was not run in this release, and B0 was not rebuilt on this machine until the fresh-clone check below.
+- Hand-off models of A0 and B0: hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), long port nets that Liberty gives only as a lumped load; listed as `handoff_models`. A0's models were rebuilt with the `rst_n` correction and its model check run; the whole `make handoff` of A0 and B0 with it, which needs their whole sign-off runs, was not run in this release.
 - Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%).
 
 **RTL freeze** is at commit `aab88f2`: LANES = 16, 50,194 synthesized cells against the statement of work's estimate of about 50,000 and the specification's ceiling of 100,000, 11,063 registers, die 247.75 x 166.86 um (41,340 um2), which the specification now fixes as its outline goal.
