@@ -224,7 +224,12 @@ include tools/checks.mk tools/sim.mk
 # proofs that the surviving mutants change no output of their units
 include tools/proofs.mk
 
-# hand-off views of each level, one level after the other
+# the B0 hold and slew ECO, on a copy of A0's routed design
+include tools/eco.mk tools/c0.mk
+.PHONY: b0
+b0: $(B0_DIR)/ffa_engine.gds
+
+# hand-off views of each level, one level after the other; B0's folder comes from the ECO's make include
 include tools/handoff.mk
 HANDOFF_LEVELS ?= A0 B0 C0
 .PHONY: handoff
@@ -232,11 +237,6 @@ handoff:
 	@for level in $(HANDOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level || exit 1; \
 	done
-
-# the B0 hold and slew ECO, on a copy of A0's routed design
-include tools/eco.mk tools/c0.mk
-.PHONY: b0
-b0: $(B0_DIR)/ffa_engine.gds
 
 # B0's half of the whole sign-off, after the ECO's make include has named its folder
 signoff-b0: $(B0_DIR)/ffa_engine.gds
