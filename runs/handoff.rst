@@ -268,4 +268,19 @@ Model check (model less flat timing, positive is optimistic)::
 
 Every pin group of both modes at SS and FF lies between -0.7 and +0.6 ps, ``scan_in`` hold at most +0.3 ps and ``rst_n`` setup -0.2 to -0.3 ps. The ``scan_in`` pins that stay listed for A0 and B0 pass here, because each test port has a buffer next to its pin, so no port net is long (the record of C0's layout trials, Attempt 2). The read-back of the LEF view and the four models passed in both modes at SS and FF. The flat timing of the hand-off reports gives setup +32.4 ps at SS and hold +5.6 ps at FF in the functional mode, as sign-off does.
 
-A0's models were rebuilt with the reset-pin correction (Reset pin of the shift models above); the whole ``make handoff`` of A0 and B0 with it was not run in this session, and B0 is not yet rebuilt on this machine.
+A0 and B0 with the reset-pin correction
+---------------------------------------
+
+``make handoff-level LEVEL=A0 HANDOFF_THREADS=3`` rebuilt A0's views with the correction (Reset pin of the shift models above) from A0's released build and the whole sign-off run of this release (``SIGNOFF PASS ffa_engine: 29 passed``; the sign-off record, A0 again for its hand-off) and ended in model check status 1, as it must with the two listed pins. B0 was rebuilt byte for byte in a fresh clone (``final.def`` dc88b504...), copied to ``build/b0``, and its models and model check made with ``make -k -o handoff-inputs -o build/b0/final.odb -o build/b0/ffa_engine.gds handoff-flat LEVEL=B0``, which needs no whole run. That first failed with no rule for B0's constraints: the hand-off's make include expanded B0's folder before the ECO's make include had named it, so the two includes now come in the other order. In both levels only the two ``scan_in`` hold pins fail, and ``rst_n`` passes in both modes and corners::
+
+  model check A0 func SS: rst_n              setup   -0.2 ps (rst_n) to   -0.2 ps (rst_n)
+  model check A0 func SS: FAIL scan_in[3] hold model -175.1 ps, flat -177.2 ps, 2.1 ps optimistic
+  model check A0 func SS: FAIL scan_in[4] hold model -140.6 ps, flat -143.7 ps, 3.1 ps optimistic
+  model check A0 shift FF: rst_n              setup   -0.3 ps (rst_n) to   -0.3 ps (rst_n)
+  model check A0 shift FF: FAIL scan_in[4] hold model -107.6 ps, flat -110.2 ps, 2.6 ps optimistic
+  model check B0 func SS: rst_n              setup   -0.2 ps (rst_n) to   -0.2 ps (rst_n)
+  model check B0 func SS: FAIL scan_in[3] hold model -175.1 ps, flat -177.3 ps, 2.2 ps optimistic
+  model check B0 func SS: FAIL scan_in[4] hold model -140.7 ps, flat -143.7 ps, 3.0 ps optimistic
+  model check B0 shift SS: rst_n              setup   -0.3 ps (rst_n) to   -0.3 ps (rst_n)
+  model check B0 shift FF: FAIL scan_in[4] hold model -107.6 ps, flat -110.2 ps, 2.6 ps optimistic
+

@@ -24,7 +24,7 @@ Sign-off's 96.1 mW for A0's macros is their Liberty power (48.1 mW) plus the spe
 
 **Not closed**:
 - C0's repair cells of the slew and setup classes are 73.6% of A0's routed 43,176 (31,759), over the two thirds aimed at, after three attempts. Most are inverter pairs that timing-driven placement puts behind scan flops and full adders; the adder variant reaches 53.6% but its standard-cell area (11,159 um2) breaks the specification's goal. Listed in [signoff/pending](signoff/pending) as `c0_repair_cells`.
-- Hand-off models of A0 and B0: hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), long port nets that Liberty gives only as a lumped load; listed as `handoff_models`. A0's models were rebuilt with the `rst_n` correction and its model check run; the whole `make handoff` of A0 and B0 with it, which needs their whole sign-off runs, was not run in this release.
+- Hand-off models of A0 and B0: hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), long port nets that Liberty gives only as a lumped load; listed as `handoff_models`. With the `rst_n` correction, `make handoff-level LEVEL=A0` rebuilt A0's views (on a whole sign-off run of this release, `SIGNOFF PASS ffa_engine: 29 passed`), and B0's models and model check were made on B0 rebuilt in the fresh clone; in both only these two pins fail ([runs/handoff.rst](runs/handoff.rst), A0 and B0 with the reset-pin correction). B0's whole hand-off, which copies its whole sign-off report, is under way.
 - Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%).
 
 **RTL freeze** is at commit `aab88f2`: LANES = 16, 50,194 synthesized cells against the statement of work's estimate of about 50,000 and the specification's ceiling of 100,000, 11,063 registers, die 247.75 x 166.86 um (41,340 um2), which the specification now fixes as its outline goal.
