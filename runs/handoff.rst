@@ -271,7 +271,7 @@ Every pin group of both modes at SS and FF lies between -0.7 and +0.6 ps, ``scan
 A0 and B0 with the reset-pin correction
 ---------------------------------------
 
-``make handoff-level LEVEL=A0 HANDOFF_THREADS=3`` rebuilt A0's views with the correction (Reset pin of the shift models above) from A0's released build and the whole sign-off run of this release (``SIGNOFF PASS ffa_engine: 29 passed``; the sign-off record, A0 again for its hand-off) and ended in model check status 1, as it must with the two listed pins. B0 was rebuilt byte for byte in a fresh clone (``final.def`` dc88b504...), copied to ``build/b0``, and its models and model check made with ``make -k -o handoff-inputs -o build/b0/final.odb -o build/b0/ffa_engine.gds handoff-flat LEVEL=B0``, which needs no whole run. That first failed with no rule for B0's constraints: the hand-off's make include expanded B0's folder before the ECO's make include had named it, so the two includes now come in the other order. In both levels only the two ``scan_in`` hold pins fail, and ``rst_n`` passes in both modes and corners::
+``make handoff-level LEVEL=A0 HANDOFF_THREADS=3`` rebuilt A0's views with the correction (Reset pin of the shift models above) from A0's released build and the whole sign-off run of this release (``SIGNOFF PASS ffa_engine: 29 passed``; the sign-off record, A0 again for its hand-off) and ended in model check status 1, as it must with the two listed pins. B0 was rebuilt byte for byte in a fresh clone (``final.def`` dc88b504...), copied to ``build/b0``, and its models and model check made with ``make -k -o handoff-inputs -o build/b0/final.odb -o build/b0/ffa_engine.gds handoff-flat LEVEL=B0``, which needs no whole run. That first failed with no rule for B0's constraints: the hand-off's make include expanded B0's folder before the ECO's make include had named it, so the two includes now come in the other order. After B0's whole run of this release (``SIGNOFF PASS ffa_engine_b0: 30 passed``), ``make -o build/b0/final.odb -o build/b0/ffa_engine.gds handoff-level LEVEL=B0`` built B0's remaining views and ended in model check status 1; B0's LEF view equals A0's byte for byte. In both levels only the two ``scan_in`` hold pins fail, and ``rst_n`` passes in both modes and corners::
 
   model check A0 func SS: rst_n              setup   -0.2 ps (rst_n) to   -0.2 ps (rst_n)
   model check A0 func SS: FAIL scan_in[3] hold model -175.1 ps, flat -177.2 ps, 2.1 ps optimistic

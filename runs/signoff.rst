@@ -352,4 +352,4 @@ The figures equal the recorded ones. The release bars took the project's own row
 A0 again, for its hand-off (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/ffa_engine.toml -j 4`` on A0 as rebuilt in this release's working checkout (``final.def`` sha256 66c59cce..., the released one), in the checkout at commit b7c3d52, for the whole-run report that A0's hand-off copies: ``SIGNOFF PASS ffa_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the released figures (131.11 mW, 11,492 um2, setup +33.8 ps, hold +7.0 ps; wire length 1,242,500 um). B0's whole run on the fresh clone's B0 build (``final.def`` dc88b504..., the released one) was started for B0's hand-off in the same way.
+``signoff run signoff/ffa_engine.toml -j 4`` on A0 as rebuilt in this release's working checkout (``final.def`` sha256 66c59cce..., the released one), in the checkout at commit b7c3d52, for the whole-run report that A0's hand-off copies: ``SIGNOFF PASS ffa_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the released figures (131.11 mW, 11,492 um2, setup +33.8 ps, hold +7.0 ps; wire length 1,242,500 um). B0's whole run on the fresh clone's B0 build (``final.def`` dc88b504..., the released one), for B0's hand-off in the same way: ``SIGNOFF PASS ffa_engine_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults``, record check included, with the released figures.

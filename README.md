@@ -24,7 +24,7 @@ Sign-off's 96.1 mW for A0's macros is their Liberty power (48.1 mW) plus the spe
 
 **Not closed**:
 - C0's repair cells of the slew and setup classes are 73.6% of A0's routed 43,176 (31,759), over the two thirds aimed at, after three attempts. Most are inverter pairs that timing-driven placement puts behind scan flops and full adders; the adder variant reaches 53.6% but its standard-cell area (11,159 um2) breaks the specification's goal. Listed in [signoff/pending](signoff/pending) as `c0_repair_cells`.
-- Hand-off models of A0 and B0: hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), long port nets that Liberty gives only as a lumped load; listed as `handoff_models`. With the `rst_n` correction, `make handoff-level LEVEL=A0` rebuilt A0's views (on a whole sign-off run of this release, `SIGNOFF PASS ffa_engine: 29 passed`), and B0's models and model check were made on B0 rebuilt in the fresh clone; in both only these two pins fail ([runs/handoff.rst](runs/handoff.rst), A0 and B0 with the reset-pin correction). B0's whole hand-off, which copies its whole sign-off report, is under way.
+- Hand-off models of A0 and B0: hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), long port nets that Liberty gives only as a lumped load; listed as `handoff_models`. With the `rst_n` correction, `make handoff-level LEVEL=A0` rebuilt A0's views (on a whole sign-off run of this release, `SIGNOFF PASS ffa_engine: 29 passed`), and B0's models and model check were made on B0 rebuilt in the fresh clone; in both only these two pins fail ([runs/handoff.rst](runs/handoff.rst), A0 and B0 with the reset-pin correction). `make handoff-level LEVEL=B0` then built every view of B0 on its whole sign-off run of this release (`SIGNOFF PASS ffa_engine_b0: 30 passed`).
 - Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%).
 
 **RTL freeze** is at commit `aab88f2`: LANES = 16, 50,194 synthesized cells against the statement of work's estimate of about 50,000 and the specification's ceiling of 100,000, 11,063 registers, die 247.75 x 166.86 um (41,340 um2), which the specification now fixes as its outline goal.
@@ -52,7 +52,7 @@ A0 figures come from the whole sign-off run of `make signoff` at commit `fe655cd
 | Idle standard-cell power | at most 15% of full load | 8.46% | 8.46% | `make idle-power` on the routed DEF |
 | ECO share and moves | at most 3% of instances, 2 um | | 0.299% (20 added, 252 resized), 1.404 um | `scripts/eco_compare.py`, sign-off frozen and goals |
 | ECO equivalence | B0 equal to A0 | | proved, register by register | the equivalence tool, sign-off frozen |
-| Timing models against flat timing | at most 2 ps optimistic, 20 ps pessimistic (hand-off check) | within 0.9 ps but `scan_in[3,4]` hold (3.1 ps); `rst_n` in shift corrected from 3.0 ps to -0.3 ps at `5c072dc` | within 0.9 ps but `scan_in[3,4]` hold (3.0 ps) and `rst_n` in shift (3.0 ps), as of release 1.0.1 | `make handoff` at `691a884`, A0's model check at `5c072dc` |
+| Timing models against flat timing | at most 2 ps optimistic, 20 ps pessimistic (hand-off check) | within 0.9 ps but `scan_in[3,4]` hold (3.1 ps); `rst_n` in shift corrected from 3.0 ps to -0.3 ps in release 1.1 | within 0.9 ps but `scan_in[3,4]` hold (3.0 ps); `rst_n` in shift corrected to -0.3 ps in release 1.1 | `make handoff` at `691a884`; release 1.1's hand-off of A0 and B0 |
 
 ### C0 against A0
 
