@@ -16,10 +16,18 @@ SDC_DIR := $(BUILD_DIR)/constraints
 SIGNOFF_CONFIG := signoff/ffa_engine_c0.toml
 STEPPING_INPUTS := $(STEPPING_SETTINGS) $(STEPPING_STAGE) scripts/extract_def.tcl $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc tools/handoff_timer.tcl
 endif
+# STEPPING=C1 synthesizes C1's patched copy of the RTL with C0's settings; its layout is the metal-only
+# change 'make c1' on C0's routed design, not a layout of its own
+ifeq ($(STEPPING),C1)
+BUILD_DIR ?= build/ffa_engine_c1
+DESIGN_FILE := design_c1.json
+SYNTH_SETTINGS := tools/synth_c0.tcl
+endif
+DESIGN_FILE ?= design.json
 BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))
 SIGNOFF_CONFIG ?= signoff/ffa_engine.toml
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SYNTH_SETTINGS) constraints/func.sdc
 LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc $(STEPPING_INPUTS)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/ffa_engine.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
@@ -31,6 +39,24 @@ FINISH_INPUTS := $(BUILD_DIR)/final.odb $(LAYOUT_COMMON) flow/stage.tcl flow/fin
 GDS_INPUTS := $(BUILD_DIR)/final.odb flow/stream_gds.py
 
 include tools/flow.mk tools/route.mk
+
+# C1's sources: copies of the RTL and the bench with the patches of eco/ applied, made again when the
+# content of either changes. The released rtl/ and tb/ stay as they are.
+C1_SOURCE := build/ffa_engine_c1/source
+C1_PATCHES := eco/c1_rtl.patch $(wildcard eco/c1_model.patch eco/c1_bench.patch)
+C1_SOURCE_FILES := $(shell python3 -c 'import json; d = json.load(open("design_c1.json")); \
+  print(" ".join(f for f in d["files"] + d["bench"]["files"] if f.startswith("$(C1_SOURCE)/")))')
+$(C1_SOURCE)/sources.sum: $(wildcard rtl/*.sv tb/*.sv) $(C1_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -rf $(C1_SOURCE)/rtl $(C1_SOURCE)/tb && cp -r rtl tb $(C1_SOURCE)/ && \
+	  for patch in $(C1_PATCHES); do \
+	    (cd $(C1_SOURCE) && patch --quiet --no-backup-if-mismatch -F0 -p1) < $$patch || exit 1; \
+	  done && mv $@.new $@ && echo "C1 sources patched: $(C1_PATCHES)"; fi
+$(C1_SOURCE_FILES): $(C1_SOURCE)/sources.sum ;
+.PHONY: c1-source
+c1-source: $(C1_SOURCE)/sources.sum
 
 # C0's constraints: A0's with the reliability review's hold uncertainty and data transition, as B0's
 ifeq ($(STEPPING),C0)

@@ -86,12 +86,21 @@ For each width, ``best_w`` is the largest box_w(φ) over the 128 phases, at the 
     e = 128 * best_w - w * S
     sn_w = clamp(floor(e * G_c / 2048), -32768, 32767)
 
-The row's result is the width with the largest sn_w, the smallest width on a tie, with its phase φ_w. It is offered to the candidate list when sn_w is at least the block's threshold (signed 16-bit).
+The row's result is the width with the largest sn_w, the smallest width on a tie, with its phase φ_w. It is offered to the candidate list when sn_w passes the block's threshold (signed 16-bit), by the rule of the engine's version, which the ID register gives:
+
+=======  ==============  ===========================  =================================
+Version  ID              Steppings                    A row is offered when
+=======  ==============  ===========================  =================================
+1        0x46464101      A0, B0, C0                   sn_w >= threshold
+2        0x46464102      C1                           sn_w > threshold
+=======  ==============  ===========================  =================================
+
+Version 2 reports only rows above the threshold, as the candidate search is defined. Version 1 also reports a row whose S/N equals the threshold. The rules differ only at that one value. Since best_w is at least the mean boxcar and the gains are unsigned, sn_w is never negative, so a negative threshold passes every row under either rule. A threshold of 0 passes every row under version 1 and only rows with a positive S/N under version 2. A threshold of 0x7FFF passes only rows clamped at 32,767 under version 1, and no row under version 2.
 
 Candidate list
 ~~~~~~~~~~~~~~
 
-The list holds at most 16 candidates of one block, sorted by S/N, largest first. Rows are offered in order of drift, 0 to 63. An offer goes behind every entry with an equal S/N. When the list is full, an offer enters only if its S/N is larger than that of the last entry, which then leaves the list. So the packet holds the 16 strongest rows at or above threshold, and among equal S/N the lower drift first.
+The list holds at most 16 candidates of one block, sorted by S/N, largest first. Rows are offered in order of drift, 0 to 63. An offer goes behind every entry with an equal S/N. When the list is full, an offer enters only if its S/N is larger than that of the last entry, which then leaves the list. So the packet holds the 16 strongest rows that pass the threshold, and among equal S/N the lower drift first.
 
 Output beats
 ------------
@@ -181,7 +190,7 @@ Registers are 32 bits wide. Bits outside a field read 0 and ignore writes.
 =======  ==========  ======  ===========  =============================================================
 Address  Name        Access  Reset        Field
 =======  ==========  ======  ===========  =============================================================
-0x00     ID          RO      0x46464101   engine identifier and version
+0x00     ID          RO      see below    engine identifier and version
 0x01     STATUS      RO      0            15:0 blocks started since reset; 31:16 blocks dropped since reset
 0x02     OFFSET      RW      0x00         7:0 offset o, signed
 0x03     GAIN        RW      0x10         7:0 gain g, unsigned 4.4 (0x10 is 1.0)
@@ -193,6 +202,8 @@ Address  Name        Access  Reset        Field
 0x0C     WGAIN4      RW      0x04         7:0 G_4, width 16
 0x0D     WGAIN5      RW      0x03         7:0 G_5, width 32
 =======  ==========  ======  ===========  =============================================================
+
+ID reads 0x46464101 on version 1 (A0, B0, C0) and 0x46464102 on version 2 (C1). Bits 31:8 identify the engine and bits 7:0 give the version, which software reads to know the threshold rule (section Scoring).
 
 Every other address gives status 2. A write to ID or STATUS gives status 3 and changes nothing.
 

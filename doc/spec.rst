@@ -162,7 +162,7 @@ The S/N of a row is defined in the interface manual (section Scoring). The score
 
 Phase group g (phases 16g to 16g+15) needs bins up to 16g+46 and is scored when segment g+2 arrives. A window of three segments feeds a tree of boxcar sums for the 16 phases, in which each sum of width 2w is the sum of two sums of width w. Groups 6 and 7 need segments 0 and 1 of the same row again. The scorer keeps the first two segments of each row (2 x 256 = 512 bits). Groups 6 and 7 of row d are scored while segments 0 and 1 of row d+1 arrive (R7), so each wrap group copies its kept segment into its window no later than the edge at which the next row's segment overwrites it. This serves in place of the plan's ping-pong registers for two rows and saves 512 flops. No segment is read twice.
 
-For each width a running maximum over the 8 groups keeps the largest boxcar sum and the lowest phase that reaches it. At the end of the row the scorer forms ``e``, multiplies by the width gain, shifts and clamps to 16 bits, picks the width with the largest S/N (the smallest width on a tie) and offers the row to the candidate list when its S/N reaches the block's threshold.
+For each width a running maximum over the 8 groups keeps the largest boxcar sum and the lowest phase that reaches it. At the end of the row the scorer forms ``e``, multiplies by the width gain, shifts and clamps to 16 bits, picks the width with the largest S/N (the smallest width on a tie) and offers the row to the candidate list when its S/N passes the block's threshold. Version 1 (A0, B0, C0) compares with ``>=`` and version 2 (C1) with ``>``, so that version 2 reports only rows above the threshold. Both rules are given in the interface manual (section Scoring).
 
 ==============================  ===========  ==================================
 Quantity                        Bits         Range
