@@ -6,7 +6,7 @@ VERILATOR ?= verilator
 POPPY ?= poppy
 PERIOD_NS ?= 0.943
 
-design_key = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+design_key = $(shell python3 -c "import json; d = json.load(open('$(or $(2),design.json)')); print(' '.join($(1)))")
 SIM_RTL := $(call design_key,d['files'])
 SIM_BENCH := $(call design_key,d['bench']['files'])
 # runs with their words joined by '~'
@@ -17,7 +17,7 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_EXTRA) \
   --build-jobs $(SIM_THREADS) --threads 1
 
-.PHONY: sim-model sim-bench sim-lanes8 sim-reset-x sim-reset-x-fault
+.PHONY: sim-model sim-bench sim-lanes8 sim-reset-x sim-reset-x-fault c1-bench-rules
 
 # reference model against hand-worked and direct forms
 $(SIM_DIR)/model/check: tb/ffa_model_pkg.sv tb/ffa_model_check.sv
@@ -84,3 +84,59 @@ sim-reset-x-fault: $(SIM_RTL) tb/ffa_reset_x_tb.sv
 	if $(call RESET_X_RUN,$(RESET_X_FAULT_DIR)/files.f) > $(RESET_X_FAULT_DIR)/run.log 2>&1; then \
 	  echo "the reset check passed a design without reset"; exit 1; fi
 	grep -m 3 -i "error" $(RESET_X_FAULT_DIR)/run.log
+
+# C1's patched model and bench under either threshold rule, built against the released RTL and C1's RTL
+C1_BENCH_DIR := build/c1_bench/rules
+C1_RTL := $(call design_key,d['files'],design_c1.json)
+C1_BENCH := $(call design_key,d['bench']['files'],design_c1.json)
+C1_RUNS := $(call design_key,'~'.join(p.split()) for p in d['bench']['plusargs'],design_c1.json)
+C1_RULE_RUN := test=threshold,seed=1
+
+# build, version, model version and the outcome that the runs must give. The last two cases give the model
+# the other rule, so only the bench's own expectations can fail.
+C1_RULE_CASES := c1:2:2:pass released:1:1:pass released:2:2:fail c1:1:1:fail released:2:1:fail c1:1:2:fail
+
+$(C1_SOURCE)/tb/ffa_model_check.sv: $(C1_SOURCE)/sources.sum ;
+
+$(C1_BENCH_DIR)/model/check: $(C1_SOURCE)/tb/ffa_model_pkg.sv $(C1_SOURCE)/tb/ffa_model_check.sv
+	mkdir -p $(@D)/obj
+	$(VERILATOR) $(VERILATOR_FLAGS) --top ffa_model_check -Mdir $(@D)/obj -o ../check $^
+
+$(C1_BENCH_DIR)/released/bench: $(SIM_RTL) $(C1_BENCH)
+$(C1_BENCH_DIR)/c1/bench: $(C1_RTL) $(C1_BENCH)
+$(C1_BENCH_DIR)/released/bench $(C1_BENCH_DIR)/c1/bench:
+	mkdir -p $(@D)/obj
+	$(VERILATOR) $(VERILATOR_FLAGS) --top ffa_engine_tb -Mdir $(@D)/obj -o ../bench $(KIT_CELLS) $^
+
+# A case that must fail passes only when the threshold run fails with a check's message. A run that ends
+# without a verdict fails its case.
+c1-bench-rules: $(C1_BENCH_DIR)/model/check $(C1_BENCH_DIR)/released/bench $(C1_BENCH_DIR)/c1/bench
+	$< > $(C1_BENCH_DIR)/model/check.log 2>&1; grep -m 1 "^MODEL CHECK" $(C1_BENCH_DIR)/model/check.log
+	grep -q "^MODEL CHECK PASS" $(C1_BENCH_DIR)/model/check.log
+	@status=0; for case in $(C1_RULE_CASES); do \
+	  set -- $$(echo $$case | tr ':' ' '); build=$$1; version=$$2; model=$$3; want=$$4; \
+	  dir=$(C1_BENCH_DIR)/$${build}_version$${version}_model$${model}; mkdir -p $$dir; \
+	  echo "$$build RTL, version $$version, model version $$model: must $$want"; \
+	  failed=0; broken=0; rule_seen=0; rule_failed=0; \
+	  for run in $(C1_RUNS); do \
+	    args=$$(echo $$run | tr '~' ' '); name=$$(echo $$run | tr -d '+' | tr '~' ','); log=$$dir/$$name.log; \
+	    if [ "$$name" = "$(C1_RULE_RUN)" ]; then rule_seen=1; fi; \
+	    $(C1_BENCH_DIR)/$$build/bench $$args +version=$$version +model_version=$$model +period_ns=$(PERIOD_NS) \
+	      > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); message=$$(grep -m 1 'BENCH FAIL' $$log); \
+	    if [ "$$last" = "BENCH PASS" ] && [ -z "$$message" ]; then \
+	      echo "  PASS $$name"; \
+	    elif [ -n "$$message" ]; then \
+	      echo "  FAIL $$name: $$message"; failed=1; \
+	      if [ "$$name" = "$(C1_RULE_RUN)" ]; then rule_failed=1; fi; \
+	    else \
+	      echo "  FAIL $$name without a verdict: $$last"; broken=1; \
+	    fi; \
+	  done; \
+	  verdict=no; \
+	  [ $$want = pass ] && [ $$failed = 0 ] && verdict=yes; \
+	  [ $$want = fail ] && [ $$rule_failed = 1 ] && verdict=yes; \
+	  [ $$broken = 1 ] || [ $$rule_seen = 0 ] && verdict=no; \
+	  if [ $$verdict = yes ]; then echo "  as expected"; else echo "  NOT AS EXPECTED"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "C1 BENCH RULES PASS"; else echo "C1 BENCH RULES FAIL"; fi; exit $$status
