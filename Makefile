@@ -251,7 +251,7 @@ include tools/checks.mk tools/sim.mk
 include tools/proofs.mk
 
 # the B0 hold and slew ECO, on a copy of A0's routed design
-include tools/eco.mk tools/c0.mk
+include tools/eco.mk tools/c0.mk tools/c1.mk
 .PHONY: b0
 b0: $(B0_DIR)/ffa_engine.gds
 

@@ -23,7 +23,12 @@ if {$kind eq "floorplan"} {
       lappend options -display_option [list Layers/[$layer getName] false]
     }
   }
+} elseif {$kind eq "patch"} {
+  lappend options -display_option {Layers/M1 false}
 } else {
   lappend options -display_option {Layers/M1 false} -display_option {Layers/M2 false}
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
 }
 save_image -width $width {*}$options $::env(IMAGE_FILE)
