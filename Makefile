@@ -65,7 +65,7 @@ $(SDC_DIR)/%.sdc: constraints/%.sdc eco/%.sdc.patch
 	patch --quiet -F0 -o - constraints/$*.sdc eco/$*.sdc.patch > $@.new && mv $@.new $@
 endif
 
-.PHONY: all synth units floorplan place cts route repair finish gds signoff place-checks place-checks-faults picture check check-faults early early-c0 equiv ci function clean FORCE
+.PHONY: all synth units floorplan place cts route repair finish gds signoff place-checks place-checks-faults picture check check-faults early early-c0 equiv ci function function-c1 clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth/ffa_engine.v
@@ -187,6 +187,27 @@ signoff-c0:
 	  grep -E '^(check |[A-Z ]+ (PASS|FAIL))|Verdict:|passed, .* failed' build/signoff/c0_checks.log; \
 	  echo "C0 judged, status $$status"; exit $$status
 
+# Stepping C1 alone: the patch on C0's routed design, its whole sign-off run, the project's checks on its
+# routed layout and its comparison with C0. The floorplan check reads C0's placed design, which C1 keeps
+# (sign-off's frozen check holds C1's cells and places to C0's). A release:
+# 'make signoff-c1 SIGNOFF_RECORD= SIGNOFF_FLAGS=--release'.
+SIGNOFF_C1_ARGS ?= $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+C1_CHECK_DIR = build/ffa_engine_c1/checks_routed
+.PHONY: signoff-c1
+signoff-c1:
+	$(MAKE) c1 THREADS=$(THREADS)
+	@mkdir -p build/signoff
+	@status=0; \
+	  signoff run signoff/ffa_engine_c1.toml -j $(SIGNOFF_JOBS) --out build/signoff/ffa_engine_c1 $(SIGNOFF_C1_ARGS) \
+	    > build/signoff/c1.log 2>&1 || status=1; tail -1 build/signoff/c1.log; \
+	  $(MAKE) --no-print-directory layout-checks CHECK_DEF=build/ffa_engine_c1/final.def \
+	    CHECK_SPEF=build/ffa_engine_c1/final.spef CHECK_DIR=$(C1_CHECK_DIR) CHECK_DESIGN=design_c1.json CHECK_THREADS=$(THREADS) \
+	    > build/signoff/c1_checks.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory check STEPPING=C0 >> build/signoff/c1_checks.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory c1-equiv-c0 c1-equiv-c0-fault >> build/signoff/c1_checks.log 2>&1 || status=1; \
+	  grep -E '^(check |points: |[A-Z ]+ (PASS|FAIL))|Verdict:|passed, .* failed' build/signoff/c1_checks.log; \
+	  echo "C1 judged, status $$status"; exit $$status
+
 # cells by unit, from a build that keeps the units apart
 units: $(BUILD_DIR)/sums/synth.sum
 	@mkdir -p $(BUILD_DIR)/units
@@ -228,7 +249,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # the test command: function checks, the flow through placement and the checks of the placed design
-CI_STEPS := function place place-checks place-checks-faults equiv early early-c0 check check-faults sim-reset-x
+CI_STEPS := function function-c1 place place-checks place-checks-faults equiv early early-c0 check check-faults sim-reset-x
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -244,6 +265,10 @@ ci:
 function:
 	signoff run signoff/ffa_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_function
 
+# C1's patched copy: lock, design and bench; its coverage and mutants run in its whole sign-off run
+function-c1: c1-source
+	signoff run signoff/ffa_engine_c1.toml --only lock,design,bench -j $(THREADS) --out build/signoff_function_c1
+
 # checks of the laid-out design and the simulations
 include tools/checks.mk tools/sim.mk
 
@@ -257,7 +282,7 @@ b0: $(B0_DIR)/ffa_engine.gds
 
 # hand-off views of each level, one level after the other; B0's folder comes from the ECO's make include
 include tools/handoff.mk
-HANDOFF_LEVELS ?= A0 B0 C0
+HANDOFF_LEVELS ?= A0 B0 C0 C1
 .PHONY: handoff
 handoff:
 	@for level in $(HANDOFF_LEVELS); do \
