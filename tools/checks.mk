@@ -7,7 +7,9 @@ CHECK_THREADS ?= 4
 CHECK_VT_TAGS := $(patsubst %VT,%,$(VT_LIST))
 
 CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# the bench of the level's design file: C1's is a patched copy
+CHECK_DESIGN ?= design.json
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 run_layout_tool = VT_TAGS="$(CHECK_VT_TAGS)" laypnr -threads $(CHECK_THREADS) -no_splash -exit
@@ -109,7 +111,13 @@ workload_run = $(run_simulator) -f $(1)/files.f --top ffa_engine_tb --top power_
 window_power_run = DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) VCD_FILE=$(1)/workload.vcd RUN_LOG=$(1)/workload.log \
   REPORT_PREFIX=$(1)/window $(run_layout_tool) scripts/window_power.tcl > $(1)/power.log 2>&1
 
-$(CHECK_DIR)/power/workload.log: $(CHECK_DIR)/sim_netlist.v $(BENCH_FILES) scripts/power_dump.sv
+# the bench's files and their content, so that another design file's bench runs the workload again
+$(CHECK_DIR)/power/bench.sum: $(BENCH_FILES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECK_DIR)/power/workload.log: $(CHECK_DIR)/sim_netlist.v $(CHECK_DIR)/power/bench.sum scripts/power_dump.sv
 	@mkdir -p $(@D)
 	@$(call workload_files,$(@D),$<)
 	$(call workload_run,$(@D))

@@ -22,6 +22,13 @@ C0_SIGNOFF ?= build/signoff/ffa_engine_c0
 C0_SDC_DIR ?= $(C0_BUILD)/constraints
 C0_CONFIG ?= signoff/ffa_engine_c0.toml
 
+# C1 is a metal change of C0 in its own build folder, under C0's constraints and its own configuration
+C1_BUILD ?= build/ffa_engine_c1
+C1_STAGE ?= final
+C1_SIGNOFF ?= build/signoff/ffa_engine_c1
+C1_SDC_DIR ?= build/ffa_engine_c0/constraints
+C1_CONFIG ?= signoff/ffa_engine_c1.toml
+
 # A level's SIGNOFF_ARGS, such as -D layout=NAME, go to sign-off's parasitics run of its DEF.
 LEVEL ?= A0
 LEVEL_BUILD = $($(LEVEL)_BUILD)
