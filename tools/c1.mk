@@ -15,6 +15,10 @@ c1_timed = @mkdir -p $(C1_DIR)/logs $(C1_DIR)/reports $(C1_DIR)/route; start=$$(
 
 .PHONY: c1 c1-layout
 
+# Under STEPPING=C1 the top Makefile's own stages name the same folder; only C1's synthesis runs there,
+# so this make include's layout rules stand aside.
+ifneq ($(STEPPING),C1)
+
 $(C1_DIR)/sums/patch.sum: $(C1_START)/final.def eco/c1_patch.txt flow/c1_route.tcl scripts/c1_splice.py FORCE
 	@mkdir -p $(@D)
 	@{ echo VT_LIST=$(VT_LIST) C1_THREADS=$(C1_THREADS); sha256sum $(filter-out FORCE,$^); } > $@.new
@@ -63,6 +67,7 @@ $(C1_DIR)/reports/patch.png: $(C1_DIR)/final.def flow/picture.tcl scripts/c1_spl
 	$(call c1_timed,picture,c1_picture_command)
 
 c1-layout: $(C1_DIR)/final.odb $(C1_DIR)/ffa_engine.gds $(C1_DIR)/reports/patch.png
+endif
 
 # C0's routed design and C1's synthesis first, each in its own make
 c1:
