@@ -306,6 +306,56 @@ def stub_statements(pruned, widths, vias, others_m4):
     return stub
 
 
+def split_at_joins(bodies):
+    """Wire statements on M1 to M4 split at every point where another statement of the net starts, ends or
+    has a via on the same layer, so that each join is at a point that both share, and each piece written
+    once. The extraction takes a branch that lands inside another wire, where it shares no point, for an open.""" 
+    def layer_index(name):
+        return int(name[1:])
+    points = {}
+    parsed = []
+    for body in bodies:
+        match = re.match(r"^M(\d) \( (-?\d+) (-?\d+) \)(.*)$", body)
+        if not match:
+            parsed.append(None)
+            continue
+        layer, x, y, rest = int(match.group(1)), int(match.group(2)), int(match.group(3)), match.group(4).strip()
+        second = re.match(r"^\( (-?\d+|\*) (-?\d+|\*) \)$", rest)
+        if second:
+            x2 = x if second.group(1) == "*" else int(second.group(1))
+            y2 = y if second.group(2) == "*" else int(second.group(2))
+            parsed.append((layer, (x, y), (x2, y2)))
+            points.setdefault(layer, set()).update({(x, y), (x2, y2)})
+        elif re.match(r"^\w+$", rest):
+            # a via joins its layer and the one above
+            points.setdefault(layer, set()).add((x, y))
+            points.setdefault(layer + 1, set()).add((x, y))
+            parsed.append(None)
+        else:
+            points.setdefault(layer, set()).add((x, y))
+            parsed.append(None)
+    # each piece once: the router draws its own wire again over a piece of the wire that it joins
+    result = []
+    seen = set()
+    for body, item in zip(bodies, parsed):
+        if item is None or item[0] > 4:
+            if body not in seen:
+                result.append(body)
+                seen.add(body)
+            continue
+        layer, first, second = item
+        low, high = sorted([first, second])
+        inside = sorted(point for point in points.get(layer, ()) if low < point < high and
+                        (point[0] == low[0] == high[0] or point[1] == low[1] == high[1]))
+        chain = [low] + inside + [high]
+        for a, b in zip(chain, chain[1:]):
+            piece = f"M{layer} ( {a[0]} {a[1]} ) ( {b[0]} {b[1]} )"
+            if piece not in seen:
+                result.append(piece)
+                seen.add(piece)
+    return result
+
+
 def write_def(path, head, names, entries, added, tail):
     with open(path, "w") as output:
         output.write(head + f"NETS {len(names) + len(added)} ;\n")
@@ -502,7 +552,7 @@ def splice(args, design):
             kept, pruned, stub = found[name]
             header = patched_header(name, design.entries[name], design.leaving.get(name, set()),
                                     design.joining.get(name, []))
-            bodies = kept + stub + routed
+            bodies = split_at_joins(kept + stub + routed)
             status = f"{len(pruned)} statements cut, {len(stub)} kept as a stub, {len(routed)} new"
         else:
             header = header_of(routed_entries[name])
