@@ -54,3 +54,21 @@ ffa_engine_c0,setup_slack_ns,0.032478
 ffa_engine_c0,synth_cells,50194
 ffa_engine_c0,timed_endpoints,46805
 ffa_engine_c0,wire_length_um,616600
+ffa_engine_c1,bench_block_cycles,2088
+ffa_engine_c1,bench_busy_end_ns,10340
+ffa_engine_c1,bench_busy_start_ns,495
+ffa_engine_c1,bench_idle_end_ns,15368
+ffa_engine_c1,bench_idle_start_ns,12539
+ffa_engine_c1,cell_area_um2,10711.1
+ffa_engine_c1,core_area_um2,39567.4
+ffa_engine_c1,die_area_um2,41339.9
+ffa_engine_c1,excepted_endpoints,1456
+ffa_engine_c1,exceptions,8
+ffa_engine_c1,hold_slack_ns,0.005605
+ffa_engine_c1,max_delays_ns,6.5658
+ffa_engine_c1,period_ns,0.943
+ffa_engine_c1,power_mw,124.081
+ffa_engine_c1,setup_slack_ns,0.032478
+ffa_engine_c1,synth_cells,50056
+ffa_engine_c1,timed_endpoints,46805
+ffa_engine_c1,wire_length_um,616930
