@@ -28,6 +28,8 @@ C1_STAGE ?= final
 C1_SIGNOFF ?= build/signoff/ffa_engine_c1
 C1_SDC_DIR ?= build/ffa_engine_c0/constraints
 C1_CONFIG ?= signoff/ffa_engine_c1.toml
+# C1's workload runs under its own threshold rule, with its patched bench
+C1_DESIGN ?= design_c1.json
 
 # A level's SIGNOFF_ARGS, such as -D layout=NAME, go to sign-off's parasitics run of its DEF.
 LEVEL ?= A0
@@ -36,6 +38,7 @@ LEVEL_STAGE = $($(LEVEL)_STAGE)
 LEVEL_SIGNOFF = $($(LEVEL)_SIGNOFF)
 LEVEL_SDC_DIR = $($(LEVEL)_SDC_DIR)
 LEVEL_CONFIG = $($(LEVEL)_CONFIG)
+LEVEL_DESIGN = $(or $($(LEVEL)_DESIGN),design.json)
 LEVEL_SIGNOFF_ARGS = $($(LEVEL)_SIGNOFF_ARGS)
 HANDOFF_DIR = build/handoff/$(LEVEL)
 HANDOFF_THREADS ?= 3
@@ -186,7 +189,7 @@ $(H)/reports/power/window.txt: $(H)/ffa_engine.def $(H)/ffa_engine_TT.spef scrip
 	rm -f $(HANDOFF_CHECKS)/power/window.txt
 	start=$$(date +%s); \
 	$(MAKE) --no-print-directory idle-power CHECK_DEF=$(H)/ffa_engine.def CHECK_SPEF=$(H)/ffa_engine_TT.spef \
-	  CHECK_DIR=$(HANDOFF_CHECKS) CHECK_THREADS=$(HANDOFF_THREADS) > $(H)/logs/power.log 2>&1; \
+	  CHECK_DIR=$(HANDOFF_CHECKS) CHECK_DESIGN=$(LEVEL_DESIGN) CHECK_THREADS=$(HANDOFF_THREADS) > $(H)/logs/power.log 2>&1; \
 	echo "power $$(( $$(date +%s) - start )) s" >> $(H)/logs/times.txt
 	grep -q '^IDLE POWER' $(HANDOFF_CHECKS)/power/window.txt
 	cp $(HANDOFF_CHECKS)/power/window.txt $(HANDOFF_CHECKS)/power/window_busy.power.txt \
