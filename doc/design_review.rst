@@ -120,3 +120,45 @@ The plan for stepping C0 (the same engine laid out again on A0's footprint, with
      - Traced to the writer giving a gate no transition from its input held by case analysis. The shift models take the arcs of ``rst_n`` from a second writing with ``scan_mode`` cut.
      - ``make handoff-flat`` (model check at every pin, both modes, SS and FF), ``make handoff-reset-fault``, runs/handoff.rst
 
+
+Stepping C1
+-----------
+
+The plan for stepping C1 (a functional change of C0 in metal only, on C0's spare cells) was reviewed by reading, against C0's records. Five faults were found and the plan was changed before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Routed as the B0 ECO routes its changed nets (each whole wire destroyed and routed again), the patch would move neighbours and clock trunks and the held layers M5 to M7, under C0's 5.6 ps of hold margin.
+     - high
+     - The patch is routed in a scratch design from C0's DEF with every other wire held as special wiring, only new wire on M2 to M4, and spliced into a copy of C0's DEF. M5 to M9 and their vias are held from the first run; the stage fails if a net outside the patch or a held shape changes. A patch net's branches to pins that left it were wired on M5 and M6 in places, so the wire that they hold from V4 up stays as a stub (C1 design note below).
+     - ``make c1`` (the splice's checks), sign-off frozen (16 of 16, ``nets_rerouted`` 55 for 55 patch nets), sign-off routing
+   * - E2
+     - A rebuilt compare taps each score and threshold bit with new gates and up to 18 um of wire, which SDFHx1 outputs cannot drive within 90 ps.
+     - medium
+     - The compare's operands are exchanged and its result inverted under the offer enable. Each operand pin joins an existing buffered net of the other operand, or a spare inverter on one; no flop output takes a new load.
+     - ``eco/c1_patch.txt``; sign-off electrical (0 pins over 90 ps), the transitions on the patch's nets in ``make c1``'s report
+   * - E3
+     - The locked bench does not cover C1's patched copy, so a patch that drops a model comparison would pass, and one author would write both sides.
+     - medium
+     - The model and bench patches were written from the revised specification by someone other than the RTL patch's author. They add checks only, and the directed checks state their own expectations.
+     - ``make c1-bench-rules``, runs/c1_bench.rst
+   * - E4
+     - A second design file's function run would double CI's function time.
+     - medium
+     - CI runs the lock, design and bench checks of C1 (about two minutes); its coverage and mutants run in its whole sign-off run.
+     - ``make function-c1`` in CI; C1's whole sign-off run (coverage, mutants)
+   * - E5
+     - The checks that tell the rules apart must avoid cases that pass under both (the S/N is never negative), and the change reaches nine registers, not three.
+     - low
+     - Threshold 0 on a block of zero rows, a threshold equal to a row's S/N, 0x7FFF with a saturated row and a full list at the threshold; the comparison with C0 names the nine registers.
+     - ``+test=threshold`` (runs/c1_bench.rst); ``make c1-diff-synth`` and ``make c1-equiv-c0`` with its fault run
+
+Design note: stubs on held layers. Twelve of the patch's nets lose pins that their wire reached over M5 or M6. When such a pin leaves its net, the branch that led to it serves nothing, but its part on M5 and up cannot be removed without changing held masks. The branch is cut on M4 and below, its part from V4 up stays in place on its net, and each V4 cut keeps a pad on M4 of the layer's least area. The stubs add wire to their nets and end open, which the router's own check lists as dead ends; sign-off's routing check passes them.

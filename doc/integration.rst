@@ -245,5 +245,23 @@ C0's figures are sign-off's clock arrival (``clock_arrival_clk_func_SS_ns`` and 
 Spare cells
 ~~~~~~~~~~~
 
-C0 holds 60 clusters of combinational spare cells for metal-only changes, on a grid of 10 columns by 6 rows over the band between the macro rows. Each cluster holds four each of ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and ``AOI22x1`` (RVT) and one ``TIELOx1``, 1,260 cells and 111.1 um2 in all, counted in the standard-cell area. A cluster's cells are named ``spare_ROW_COLUMN_CELL_INDEX`` (row 0 at the south, column 0 at the west), their inputs are tied to the cluster's net ``spare_ROW_COLUMN_low``, their outputs are open, and they are kept from repair. A metal-only change disconnects the inputs of the chosen spares from the tie net, connects them and the output to the nets of the change, and routes those nets again on the routed database with the cells in place, as the B0 ECO routes its changed nets.
+C0 holds 60 clusters of combinational spare cells for metal-only changes, on a grid of 10 columns by 6 rows over the band between the macro rows. Each cluster holds four each of ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and ``AOI22x1`` (RVT) and one ``TIELOx1``, 1,260 cells and 111.1 um2 in all, counted in the standard-cell area. A cluster's cells are named ``spare_ROW_COLUMN_CELL_INDEX`` (row 0 at the south, column 0 at the west), their inputs are tied to the cluster's net ``spare_ROW_COLUMN_low``, their outputs are open, and they are kept from repair. A metal-only change disconnects the inputs of the chosen spares from the tie net, connects them and the output to the nets of the change, and routes only the new wire, with every other wire held, as C1 does (below). The B0 ECO's way, where each changed net's whole wire is destroyed and routed again, moves neighbouring wires and clock trunks and cannot hold masks.
+
+C1
+--
+
+C1 is a change of C0 in metal and via layers M1 to M4 and V1 to V3 only, on C0's spare cells. It offers a row to the candidate list only when its S/N is greater than the threshold, where A0, B0 and C0 offer it when the S/N is at least the threshold, and its ID register reads 0x46464102 (version 2) in place of 0x46464101. Software reads the ID to know the rule (engine interface manual, section Scoring and section Registers). Nothing else changes: ports, rate, registers, packets and every other reply are C0's.
+
+To take C1 in C0's place, a chip changes the masks of M1 to M4 and V1 to V3 and reads C1's views (``build/handoff/C1/``, ``make handoff-level LEVEL=C1``) in place of C0's. C1 keeps C0's cells, places, clock tree, outline, pins and layers from V4 up, which its sign-off holds (``[frozen]`` with base layers, clock tree, ports, pins, pin order, outline, and M5 to M9 with V4 to V8), so its LEF view and its insertion delay are C0's and the chip's tree stays as it is for C0:
+
+=============================================  ==============  ==============
+Clock arrival at the reference register        SS              FF
+=============================================  ==============  ==============
+C0                                             215.6 ps        138.6 ps
+C1                                             215.6 ps        138.6 ps
+=============================================  ==============  ==============
+
+C1's figures are sign-off's clock arrival on C1's routed design, equal to C0's. C1's timing models pass the model check at every pin of both modes at SS and FF, so no pin carries a margin of its own, and its LEF view holds C0's pins, shapes and obstructions. C1's netlist differs from C0's at exactly nine registers, the scorer's offer-valid register and bits 0 and 1 of the four reply FIFO entries, and is proved equal at every other with scan held off (``make c1-equiv-c0``). Its scan chains are C0's.
+
+The patch is described pin by pin in ``eco/c1_patch.txt`` and made by ``make c1``. It uses 11 spares (eight ``INVx2``, two ``NAND2x1``, one ``NOR2x1``) in clusters ``spare_4_1``, ``spare_5_0`` and ``spare_5_1``, each the nearest free one of its type to the logic it joins, and leaves 1,249. It is routed in a scratch design read from C0's DEF, in which every other net keeps its wire as special wiring, so that the router neither moves nor routes it again, and the held cuts around the patch are blocked. Each pin that joins an existing net is led on M2 to M4 to that net's own wire near it, and the new wire is spliced into a copy of C0's DEF, with a check that no other net and no shape from V4 up changes. Where a pin left a net whose wire reached it over M5 or M6, that part of the branch stays in place as an open stub of the net, since those masks are held.
 

@@ -276,3 +276,43 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 
      - models -0.7 to +0.6 ps against flat timing
      - `handoff.rst <handoff.rst>`_
+   * - C1 patch: scratch route with every other wire held, splice into C0's DEF
+     - b549c56 (``make c1``)
+     - routed patch; splice PASS, 55 patch nets, no other net changed
+     - +32.4 (flow)
+     - 
+     - +5.6 (FF, flow)
+     - 
+     - router's check: 68 dead ends (stubs) only
+     - 80,882 / 10,711 (no cell changed); 11 spares used
+     - `c1_eco.rst <c1_eco.rst>`_
+   * - C1 whole sign-off run, --record, on the first splice
+     - ca84ca2 (splice of be1b3ef)
+     - SIGNOFF FAIL ffa_engine_c1, 28 passed; parasitics: 3 nets partial
+     - +32.5
+     - 0
+     - +5.6 (FF, 10 ps uncertainty)
+     - 
+     - 0 markers
+     - 80,882 / 10,711; 124.08 mW
+     - `signoff.rst <signoff.rst>`_
+   * - C1 whole sign-off run, --record
+     - b549c56
+     - SIGNOFF PASS ffa_engine_c1, 29 passed
+     - +32.5
+     - 0
+     - +5.6 (FF, 10 ps uncertainty)
+     - 
+     - 0 markers
+     - 80,882 / 10,711; 124.08 mW
+     - `signoff.rst <signoff.rst>`_
+   * - C1 hand-off with the model check
+     - 9d45cb9 (build of b549c56)
+     - every view; model check passes at every pin, both modes, SS and FF
+     - +32.4
+     - 
+     - +5.6 (FF)
+     - 
+     - 
+     - models -0.7 to +0.5 ps against flat timing
+     - `handoff.rst <handoff.rst>`_

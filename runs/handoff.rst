@@ -268,6 +268,20 @@ Model check (model less flat timing, positive is optimistic)::
 
 Every pin group of both modes at SS and FF lies between -0.7 and +0.6 ps, ``scan_in`` hold at most +0.3 ps and ``rst_n`` setup -0.2 to -0.3 ps. The ``scan_in`` pins that stay listed for A0 and B0 pass here, because each test port has a buffer next to its pin, so no port net is long (the record of C0's layout trials, Attempt 2). The read-back of the LEF view and the four models passed in both modes at SS and FF. The flat timing of the hand-off reports gives setup +32.4 ps at SS and hold +5.6 ps at FF in the functional mode, as sign-off does.
 
+Stepping C1
+-----------
+
+``make handoff-level LEVEL=C1 HANDOFF_THREADS=3`` built every view of C1 into ``build/handoff/C1/`` from C1's routed build (commit b549c56) and its whole sign-off run with ``--record`` (``SIGNOFF PASS ffa_engine_c1: 29 passed``), and ended with model check status 0. The parasitics group took 332 s. The first build's workload power ran the released bench, whose version 1 rule fails on C1 at its ID read (``BENCH FAIL: 1 errors in workload``); the hand-off's make include now gives each level its design file (``C1_DESIGN = design_c1.json``), and the power report was built again with C1's bench (``IDLE POWER PASS``, 10.40%).
+
+Model check (model less flat timing, positive is optimistic)::
+
+  MODEL CHECK C1 func SS PASS (at most 2 ps optimistic, 20 ps pessimistic)
+  MODEL CHECK C1 func FF PASS (at most 2 ps optimistic, 20 ps pessimistic)
+  MODEL CHECK C1 shift SS PASS (at most 2 ps optimistic, 20 ps pessimistic)
+  MODEL CHECK C1 shift FF PASS (at most 2 ps optimistic, 20 ps pessimistic)
+
+Every pin group of both modes at SS and FF lies between -0.7 and +0.5 ps, and nothing is listed. The read-back of the LEF view and the four models passed in both modes at SS and FF. The flat timing of the hand-off reports gives setup +32.4 ps at SS and hold +5.6 ps at FF in the functional mode, as C0's. C1's LEF view holds C0's pins, shapes and obstructions; it differs from C0's only in the order in which the supply pins stand.
+
 A0 and B0 with the reset-pin correction
 ---------------------------------------
 

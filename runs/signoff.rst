@@ -353,3 +353,47 @@ A0 again, for its hand-off (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/ffa_engine.toml -j 4`` on A0 as rebuilt in this release's working checkout (``final.def`` sha256 66c59cce..., the released one), in the checkout at commit b7c3d52, for the whole-run report that A0's hand-off copies: ``SIGNOFF PASS ffa_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the released figures (131.11 mW, 11,492 um2, setup +33.8 ps, hold +7.0 ps; wire length 1,242,500 um). B0's whole run on the fresh clone's B0 build (``final.def`` dc88b504..., the released one), for B0's hand-off in the same way: ``SIGNOFF PASS ffa_engine_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults``, record check included, with the released figures.
+
+Stepping C1 (commit b549c56)
+----------------------------
+
+``make signoff-c1`` at commit b549c56: ``make c1`` (up to date from the same commit), then ``signoff run signoff/ffa_engine_c1.toml -j 4 --record``, the project's checks on C1's routed DEF, the floorplan check and C1's comparison with C0. An earlier whole run, at commit ca84ca2 with the splice of commit be1b3ef, failed one check, ``parasitics``: three patch nets had partial parasitics (``net12133``, ``net15731``, ``net16760``), because a new branch that lands inside a wire of its net shares no point with it. Commit b549c56 splits wire at every join; the record of the patch (runs/c1_eco.rst) gives the cause.
+
+Verdict: ``SIGNOFF PASS ffa_engine_c1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, in 32 minutes on 4 cores, with the fresh clone's builds sharing the machine.
+
+::
+
+  PASS  frozen       16 of 16 items passed, 202 s
+  PASS  parasitics   3 of 3 items passed, 804 s
+  PASS  slack        36 of 36 items passed, 807 s
+  PASS  routing      5 of 5 items passed, 1085 s
+  PASS  equiv        6 of 6 items passed, 1262 s
+  PASS  drc          3 of 3 items passed, 1843 s
+  PASS  mutants      2 of 2 items passed, 1924 s
+  figures: ... cell_area_um2=10711 wire_length_um=6.1693e+05 power_mw=124.08 period_ns=0.943
+           setup_slack_ns=0.032478 hold_slack_ns=0.005605 ...
+
+==============================  ==========================  ==========================
+Figure                          C0 (bad07aa)                C1 (b549c56)
+==============================  ==========================  ==========================
+power, workload                 124.08 mW                   124.08 mW
+macros (Liberty and 3 mW each)  95.76 mW                    95.76 mW
+standard-cell area              10,711.1 um2                10,711.1 um2
+placed cells                    80,882                      80,882
+wire length                     616,600 um                  616,930 um
+setup at SS / hold at FF        +32.5 / +5.6 ps             +32.5 / +5.6 ps
+clock latency / skew, SS        215.6 / 24.1 ps             215.6 / 24.1 ps
+clock latency, FF               138.6 ps                    138.6 ps
+clock transition                31.7 ps                     31.7 ps
+static IR drop                  1.19%                       1.19%
+cells added, removed, resized,  (laid out anew)             0, 0, 0, 0
+moved
+nets rerouted                                               55, the patch's 55 nets
+DRC markers judged              0 (62,711 stock markers)    0 (62,713 stock markers)
+mutants, all / control          93.3% / 90.0%               93.3% / 90.0%
+==============================  ==========================  ==========================
+
+Every check passed, among them frozen (base layers, clock tree, ports, pins, pin order and outline against C0's routed DEF, and the layers M5 to M9 and V4 to V8), equiv (C1's routed netlist against C1's synthesized netlist), rtl (against C1's patched RTL), coverage and mutants of C1's RTL with its patched bench, routing (no marker, open or short), parasitics, slack, electrical, clocks, drc, lvs, ir, power and goals. Power and IR figures rest on the macros' typical-only model and are estimates. The four surviving mutants are those of the released RTL (runs/mutants.rst); none of the 50 drawn falls in the changed compare or ID.
+
+The project's own checks on the same DEF: ``make layout-checks`` with C1's bench (``CHECK_DESIGN=design_c1.json``) flushed all 16 chains (691 to 692 flops) and gave an SLVT share of 13.30% of cells, a hold-buffer area of 0.68% and idle standard-cell power at 10.40% of full load. The floorplan check reads C0's placed design, which C1 keeps (83 of 83). ``make c1-equiv-c0``: exactly the nine registers differ and the rest is proved equal; its fault run fails as it must. With the released bench (version 1's rule) the idle-power workload fails on C1's netlist at its ID read (``value 46464102 ... expected 46464101``), which is why the check takes the level's design file.
+
