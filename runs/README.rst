@@ -316,3 +316,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 
      - models -0.7 to +0.5 ps against flat timing
      - `handoff.rst <handoff.rst>`_
+   * - C1 whole sign-off run, --release
+     - 3b4dcdb (build of b549c56)
+     - SIGNOFF PASS ffa_engine_c1, 30 passed; record 20 of 20
+     - +32.5
+     - 0
+     - +5.6 (FF, 10 ps uncertainty)
+     - 
+     - 0 markers
+     - 80,882 / 10,711; 124.08 mW
+     - `signoff.rst <signoff.rst>`_

@@ -397,3 +397,8 @@ Every check passed, among them frozen (base layers, clock tree, ports, pins, pin
 
 The project's own checks on the same DEF: ``make layout-checks`` with C1's bench (``CHECK_DESIGN=design_c1.json``) flushed all 16 chains (691 to 692 flops) and gave an SLVT share of 13.30% of cells, a hold-buffer area of 0.68% and idle standard-cell power at 10.40% of full load. The floorplan check reads C0's placed design, which C1 keeps (83 of 83). ``make c1-equiv-c0``: exactly the nine registers differ and the rest is proved equal; its fault run fails as it must. With the released bench (version 1's rule) the idle-power workload fails on C1's netlist at its ID read (``value 46464102 ... expected 46464101``), which is why the check takes the level's design file.
 
+C1 release run
+~~~~~~~~~~~~~~
+
+``signoff run signoff/ffa_engine_c1.toml -j 4 --release --out build/signoff/ffa_engine_c1_release`` on the same build, in the working checkout from commit 3b4dcdb (which commits the record) on; the commits made during the run changed documents and the hand-off's make include, which the run does not read. Verdict: ``SIGNOFF PASS ffa_engine_c1: 30 passed; not applicable: antenna, rebuilt, levels, faults``, with ``record 20 of 20 items passed``: every figure equals the recorded one.
+

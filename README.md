@@ -1,6 +1,6 @@
 # Jember-FFA engine
 
-Jember-FFA is one fast-folding periodicity search engine of a pulsar survey processor. It takes blocks of 64 rows by 128 bins of dedispersed samples on a 128-bit AXI4-Stream port, folds each block into its 64 exact profiles with a six-stage butterfly transform held in two ping-pong buffers of eight 256x64 SRAM macros, scores every profile with wrapped boxcars of widths 1 to 32, and returns the 16 strongest candidates of each block on a 64-bit AXI4-Stream port. It is one flat block, `ffa_engine`, in ASAP7 at 1.06 GHz (943 ps). Three levels stand in the repository: A0, signed off and released; B0, its hold and slew ECO; and C0, the same engine laid out again on A0's footprint with less power and area.
+Jember-FFA is one fast-folding periodicity search engine of a pulsar survey processor. It takes blocks of 64 rows by 128 bins of dedispersed samples on a 128-bit AXI4-Stream port, folds each block into its 64 exact profiles with a six-stage butterfly transform held in two ping-pong buffers of eight 256x64 SRAM macros, scores every profile with wrapped boxcars of widths 1 to 32, and returns the 16 strongest candidates of each block on a 64-bit AXI4-Stream port. It is one flat block, `ffa_engine`, in ASAP7 at 1.06 GHz (943 ps). Four levels stand in the repository: A0, signed off and released; B0, its hold and slew ECO; C0, the same engine laid out again on A0's footprint with less power and area; and C1, a change of C0 in metal only that corrects the threshold rule.
 
 ![floorplan of the signed-off A0: die, macros with their orientation marks, placed cells, channel blockages](runs/ffa_engine_floorplan.png)
 
@@ -8,7 +8,11 @@ The 16 macros stand in two rows along the north (buffer A) and south (buffer B) 
 
 ## Status
 
-**Release 1.1, stepping C0**: design and flow at commit `bad07aa` (C0's layout) and `b835525` (its checks), records at the commit that adds this paragraph. C0 lays the same engine out again on A0's footprint, on the reliability review's limits (90 ps data transition, 10 ps hold uncertainty), with less power and area. Its whole sign-off run gave `SIGNOFF PASS ffa_engine_c0: 29 passed` with `--record` (build of commit `bad07aa`, run in the checkout at `b835525`; [runs/signoff.rst](runs/signoff.rst), Stepping C0), with both goals of the specification met: 124.08 mW against 128.5 mW and 10,711 um2 of standard cells against 10,900 um2. Under `--release` it gave `SIGNOFF PASS ffa_engine_c0: 30 passed`, record check 20 of 20, in the checkout at `eb6b021`. Its hand-off passes the model check at every pin of both modes at SS and FF ([runs/handoff.rst](runs/handoff.rst), Stepping C0), its netlist is proved equal to A0's register by register with scan held off (`make c0-equiv`, and its fault run fails as it must), and the project's checks pass on its routed layout. What C0 changed against A0 and B0, each judged at placement or on the routed design ([runs/c0_trials.rst](runs/c0_trials.rst), [runs/c0_clock_tree.rst](runs/c0_clock_tree.rst), [tools/c0_synthesis.rst](tools/c0_synthesis.rst)):
+**Release 1.2, stepping C1**: design and flow at commit `b549c56`, records at the commit that adds this paragraph. C1 is a functional change of C0 in the metal and via layers M1 to M4 and V1 to V3 only, on C0's spare cells: it offers a row to the candidate list only when its S/N is greater than the threshold, and its ID register reads 0x46464102 (engine interface manual, sections Scoring and Registers). Its whole sign-off run gave `SIGNOFF PASS ffa_engine_c1: 29 passed` with `--record` at `b549c56` ([runs/signoff.rst](runs/signoff.rst), Stepping C1), on C0's limits and goals, with C0's cells, places, clock tree, footprint and layers from V4 up held by its frozen check (no cell added, removed, resized or moved; 55 nets rerouted, the patch's 55). Under `--release` it gave `SIGNOFF PASS ffa_engine_c1: 30 passed`, record check 20 of 20, in the checkout from commit `3b4dcdb` on (the commits made during the run changed documents and the hand-off's make include, which sign-off does not read). The patch ([eco/c1_patch.txt](eco/c1_patch.txt), [runs/c1_eco.rst](runs/c1_eco.rst)) exchanges the offer compare's operands bit by bit and inverts its result under the offer enable, and changes reply bits 0 and 1 on an ID read, with 11 spares, each the nearest free one of its type. It is routed in a scratch design where every other wire is held, only new wire on M2 to M4, and spliced into a copy of C0's DEF; where a pin left a net whose wire reached it over M5 or M6, that part stays as an open stub. C1 differs from C0 at exactly nine registers and is proved equal at every other with scan held off (`make c1-equiv-c0`, whose fault run fails as it must). The RTL, model and bench changes are patches in `eco/` applied to a copy (`make c1-source`); the model and bench patches check both rules and tell them apart ([runs/c1_bench.rst](runs/c1_bench.rst)). Its hand-off (`make handoff-level LEVEL=C1`) passes the model check at every pin of both modes at SS and FF (-0.7 to +0.5 ps), with nothing listed ([runs/handoff.rst](runs/handoff.rst), Stepping C1). In a fresh clone of `b549c56`, A0, B0 and C0 rebuilt their `final.def` byte for byte (sha256 `66c59cce...`, `dc88b504...`, `7c1d5f4b...`), and C1 rebuilt its own (`b319ceb5...`); the clone ran the builds, not whole sign-off runs.
+
+**Threshold rule of A0, B0 and C0.** The statement of work asks for each block's 16 strongest candidates above threshold. A0, B0 and C0 (ID 0x46464101, version 1) also offer a row whose S/N equals the threshold, as released; this is their difference from the statement of work, and C1 (version 2) corrects it.
+
+Release 1.1, stepping C0: design and flow at commit `bad07aa` (C0's layout) and `b835525` (its checks), records at the commit that adds this paragraph. C0 lays the same engine out again on A0's footprint, on the reliability review's limits (90 ps data transition, 10 ps hold uncertainty), with less power and area. Its whole sign-off run gave `SIGNOFF PASS ffa_engine_c0: 29 passed` with `--record` (build of commit `bad07aa`, run in the checkout at `b835525`; [runs/signoff.rst](runs/signoff.rst), Stepping C0), with both goals of the specification met: 124.08 mW against 128.5 mW and 10,711 um2 of standard cells against 10,900 um2. Under `--release` it gave `SIGNOFF PASS ffa_engine_c0: 30 passed`, record check 20 of 20, in the checkout at `eb6b021`. Its hand-off passes the model check at every pin of both modes at SS and FF ([runs/handoff.rst](runs/handoff.rst), Stepping C0), its netlist is proved equal to A0's register by register with scan held off (`make c0-equiv`, and its fault run fails as it must), and the project's checks pass on its routed layout. What C0 changed against A0 and B0, each judged at placement or on the routed design ([runs/c0_trials.rst](runs/c0_trials.rst), [runs/c0_clock_tree.rst](runs/c0_clock_tree.rst), [tools/c0_synthesis.rst](tools/c0_synthesis.rst)):
 - Scan chains stitched column by column in 4 um columns. A0's chains take a clock branch's flops by height first, so each hop crossed the branch (37 um on average, 411 mm of A0's wire); C0's hops average 2.7 um. This removed most slew repair behind the scan flops and halved the wire length (616,600 um against B0's 1,236,700 um). A0 and B0 keep their chains as released; the order is listed here as their weakness.
 - The routed stages extract in OpenROAD, whose parasitics equal sign-off's (C0's `final.spef` is sign-off's SS SPEF line for line but the date), and routed repair aims 5% under 90 ps. Routing added 3,600 repair cells to C0's placement against A0's 12,387.
 - Repair may size the scan flops; slack beyond the aim is given back as area and power at placement.
@@ -23,6 +27,7 @@ C0's RTL is A0's, and no stage of A0 or B0 reads C0's settings. A0's `final.def`
 Sign-off's 96.1 mW for A0's macros is their Liberty power (48.1 mW) plus the specification's 3.0 mW a macro (48.0 mW). Of the Liberty power, 5.6 mW (estimate) is clock edges at macros that neither read nor write, because each buffer's clock gate opens all eight macros while the fill and the scorer use one bank; a gate for each bank is proposed and not made ([runs/power_area.rst](runs/power_area.rst)).
 
 **Not closed**:
+- Weaknesses of C1, listed: twelve patch nets keep open stubs on M4 to M6 where a pin left them, which the router's own check counts as 68 dead ends and sign-off passes; none of the 50 mutants drawn falls in the changed compare or ID constant, so those are tested by the directed threshold run and by the released RTL failing C1's bench; that run is judged at seed 1 in sign-off (seeds 2 to 40 were run by hand and passed); and the floorplan check is read on C0's placed design, which C1 keeps, since on a routed DEF it counts fill in the utilization and reads the clock tree's leaves as branches (two items fail there on C0 and C1 alike).
 - C0's repair cells of the slew and setup classes are 73.6% of A0's routed 43,176 (31,759), over the two thirds aimed at, after three attempts. Most are inverter pairs that timing-driven placement puts behind scan flops and full adders; the adder variant reaches 53.6% but its standard-cell area (11,159 um2) breaks the specification's goal. Listed in [signoff/pending](signoff/pending) as `c0_repair_cells`.
 - Hand-off models of A0 and B0: hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), long port nets that Liberty gives only as a lumped load; listed as `handoff_models`. With the `rst_n` correction, `make handoff-level LEVEL=A0` rebuilt A0's views (on a whole sign-off run of this release, `SIGNOFF PASS ffa_engine: 29 passed`), and B0's models and model check were made on B0 rebuilt in the fresh clone; in both only these two pins fail ([runs/handoff.rst](runs/handoff.rst), A0 and B0 with the reset-pin correction). `make handoff-level LEVEL=B0` then built every view of B0 on its whole sign-off run of this release (`SIGNOFF PASS ffa_engine_b0: 30 passed`).
 - Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%).
@@ -82,15 +87,43 @@ C0 figures come from C0's whole sign-off run (build of commit `bad07aa`, `SIGNOF
 | Timing models against flat timing | at most 2 ps optimistic, 20 pessimistic | within 0.9 ps but `scan_in[3,4]` hold (3.1 ps) | -0.7 to +0.6 ps at every pin | model check, A0 at the hand-off fix, C0 at `d2fe10f` |
 | Equivalence with A0 | | | proved, register by register, scan held off | `make c0-equiv` |
 
+### C1 against C0
+
+C1 figures come from C1's whole sign-off run at `b549c56` (`SIGNOFF PASS ffa_engine_c1`), the project's checks on the same DEF, `make c1` and `make c1-equiv-c0` at that commit, and C1's hand-off; C0's as in the table above.
+
+| Figure | Limit or goal | C0 | C1 | Run |
+|---|---|---|---|---|
+| Threshold rule, ID | the statement of work: above threshold | S/N at least the threshold, 0x46464101 | S/N greater than the threshold, 0x46464102 | bench `+test=threshold` under each version's rule |
+| Power, workload | at most 128.5 mW | 124.08 mW | 124.08 mW | sign-off power (estimate) |
+| Standard-cell area | at most 10,900 um2 | 10,711 um2 | 10,711 um2 | sign-off size and goals |
+| Cells added, removed, resized, moved | none (metal only) | | 0, 0, 0, 0 | sign-off frozen |
+| Nets rerouted | the patch's | | 55 of 55 patch nets | sign-off frozen |
+| Masks changed | M1 to M4, V1 to V3 at most | | M1 to M4, V1 to V3; M5 to M9 and V4 to V8 held | `make c1` splice, sign-off frozen |
+| Spares used | nearest free of each type | | 11 of 1,260 (8 INVx2, 2 NAND2x1, 1 NOR2x1) | `make c1` |
+| Setup at SS / hold at FF | at least 0 (10 ps hold uncertainty) | +32.5 / +5.6 ps | +32.5 / +5.6 ps | sign-off slack |
+| Through the patch, setup at SS / hold at FF | at least 0 | | +123.4 / +84.0 ps | `make c1` (OpenROAD extraction, equal to sign-off's) |
+| Data transition | 90 ps | 0 pins over | 0 pins over; 61.3 ps at most on the patch | sign-off electrical, `make c1` |
+| Insertion delay, SS / FF | | 215.6 / 138.6 ps | 215.6 / 138.6 ps | sign-off clocks |
+| Clock skew / transition | 30 ps / 60 ps | 24.1 / 31.7 ps | 24.1 / 31.7 ps | sign-off clocks |
+| Wire length | | 616,600 um | 616,930 um | sign-off routing |
+| Static IR drop | at most 3% | 1.19% | 1.19% | sign-off ir (estimate) |
+| DRC, LVS | no marker beyond a stock block's; clean | 0 markers; clean | 0 markers; clean | sign-off drc, lvs |
+| Idle standard-cell power | at most 15% | 10.39% | 10.40% | `make idle-power` with C1's bench |
+| SLVT share, hold-buffer area | 32%, 10% | 13.30%, 0.68% | 13.30%, 0.68% | `make cell-stats` |
+| Scan | 16 balanced chains | flushed | flushed (C0's chains) | `make scan-shift` |
+| Mutants, all / control | 26 of 30, 14 of 20 | 93.3% / 90.0% | 93.3% / 90.0% (C1's RTL and bench) | sign-off mutants |
+| Equivalence with C0 | exactly the nine changed registers differ | | nine differ, the rest proved equal | `make c1-equiv-c0` |
+| Timing models against flat timing | at most 2 ps optimistic, 20 pessimistic | -0.7 to +0.6 ps at every pin | -0.7 to +0.5 ps at every pin | C1's hand-off |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placed-design checks (constraints that match nothing, unconstrained endpoints, macros, supplies) and their fault run, equivalence of the netlist with the RTL, the early sign-off on the placed design of A0 and of stepping C0, the floorplan and scan check and its fault run, and the four-state reset simulation. It ends with a count of passed and failed steps.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placed-design checks (constraints that match nothing, unconstrained endpoints, macros, supplies) and their fault run, equivalence of the netlist with the RTL, the lock, design and bench checks of stepping C1's patched copy, the early sign-off on the placed design of A0 and of stepping C0, the floorplan and scan check and its fault run, and the four-state reset simulation. It ends with a count of passed and failed steps.
 
-`make signoff` rebuilds both levels from a clean checkout and judges them: A0 through clock tree, routing, the repair stage, extraction and GDS, then the B0 ECO on a copy of A0's routed design (`make b0`). It runs the whole sign-off of each level with `--record` (`signoff/ffa_engine.toml`, then `signoff/ffa_engine_b0.toml`; the two whole runs take turns, and the ECO builds while A0 is judged), the project's own checks on each routed layout, and B0's equivalence with A0. It runs outside CI; on 4 threads A0 builds in about 25 to 30 minutes, the ECO in about 80, and each whole run takes 40 to 90 minutes. A release judges against the committed record: `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`, or `SIGNOFF_A0_ARGS` and `SIGNOFF_B0_ARGS` for each level. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `finish`, `gds`, `picture`, `equiv`, `early`, `check`. B0 alone: `make b0` (from A0's build, `B0_START`), `b0-checks`, `b0-checks-faults`, `b0-equiv`, `b0-equiv-fault`, and `b0-signoff` for sign-off's timing and frozen groups. `make handoff` builds the hand-off views of each level into `build/handoff/LEVEL/` (routed database, GDS, LEF abstract, Liberty models of the func and shift modes at SS and FF, netlists, SPEF of each corner, SDC of each mode written after the tree, timing and power reports and the sign-off report), reads them back into a small chip top, and ends with the model check against flat timing (`make handoff-flat`); it needs the level's whole sign-off run. `make handoff-level LEVEL=A0` builds one level, `make handoff-faults` shows its checks refusing bad inputs, `make handoff-model-cause` measures model and flat timing without derates, and a level takes about 35 to 50 minutes on 3 threads. Stepping C0 builds with `STEPPING=C0` into `build/ffa_engine_c0` (for example `make gds finish STEPPING=C0`, about 6 minutes on 4 threads), and `make signoff-c0` builds it and judges it: its whole sign-off run (`signoff/ffa_engine_c0.toml`), the project's checks on its routed layout, the floorplan check and `make c0-equiv`, which proves C0's routed netlist equal to A0's register by register with scan held off (`c0-equiv-fault` must fail). `make power-groups POWER_BUILD=build/ffa_engine_c0` gives a routed build's power and area by group. The project's own target checks are `make scan-shift`, `cell-stats` and `idle-power` (with `CHECK_DEF` and `CHECK_SPEF` for the routed design), each with a `-fault` target that must fail. `THREADS` sets the thread count (4 by default, which the recorded runs used). `build/` holds every result and is never committed; a stage runs again only when the content of its inputs changes.
+`make signoff` rebuilds both levels from a clean checkout and judges them: A0 through clock tree, routing, the repair stage, extraction and GDS, then the B0 ECO on a copy of A0's routed design (`make b0`). It runs the whole sign-off of each level with `--record` (`signoff/ffa_engine.toml`, then `signoff/ffa_engine_b0.toml`; the two whole runs take turns, and the ECO builds while A0 is judged), the project's own checks on each routed layout, and B0's equivalence with A0. It runs outside CI; on 4 threads A0 builds in about 25 to 30 minutes, the ECO in about 80, and each whole run takes 40 to 90 minutes. A release judges against the committed record: `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`, or `SIGNOFF_A0_ARGS` and `SIGNOFF_B0_ARGS` for each level. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `finish`, `gds`, `picture`, `equiv`, `early`, `check`. B0 alone: `make b0` (from A0's build, `B0_START`), `b0-checks`, `b0-checks-faults`, `b0-equiv`, `b0-equiv-fault`, and `b0-signoff` for sign-off's timing and frozen groups. `make handoff` builds the hand-off views of each level into `build/handoff/LEVEL/` (routed database, GDS, LEF abstract, Liberty models of the func and shift modes at SS and FF, netlists, SPEF of each corner, SDC of each mode written after the tree, timing and power reports and the sign-off report), reads them back into a small chip top, and ends with the model check against flat timing (`make handoff-flat`); it needs the level's whole sign-off run. `make handoff-level LEVEL=A0` builds one level, `make handoff-faults` shows its checks refusing bad inputs, `make handoff-model-cause` measures model and flat timing without derates, and a level takes about 35 to 50 minutes on 3 threads. Stepping C0 builds with `STEPPING=C0` into `build/ffa_engine_c0` (for example `make gds finish STEPPING=C0`, about 6 minutes on 4 threads), and `make signoff-c0` builds it and judges it: its whole sign-off run (`signoff/ffa_engine_c0.toml`), the project's checks on its routed layout, the floorplan check and `make c0-equiv`, which proves C0's routed netlist equal to A0's register by register with scan held off (`c0-equiv-fault` must fail). Stepping C1 builds with `make c1` from C0's routed build into `build/ffa_engine_c1` (C1's synthesis with `STEPPING=C1`, the patch's route and splice, about 5 minutes), and `make signoff-c1` builds and judges it: its whole sign-off run (`signoff/ffa_engine_c1.toml`), the project's checks on its routed layout with C1's bench, and `make c1-equiv-c0` with its fault run `c1-equiv-c0-fault`; `make c1-diff-synth` lists the registers that C1's RTL changes against C0, and `make c1-bench-rules` runs C1's patched bench on the released and C1's RTL under both rules (about 30 minutes). `make power-groups POWER_BUILD=build/ffa_engine_c0` gives a routed build's power and area by group. The project's own target checks are `make scan-shift`, `cell-stats` and `idle-power` (with `CHECK_DEF` and `CHECK_SPEF` for the routed design), each with a `-fault` target that must fail. `THREADS` sets the thread count (4 by default, which the recorded runs used). `build/` holds every result and is never committed; a stage runs again only when the content of its inputs changes.
 
 ## Tools
 
@@ -100,8 +133,9 @@ The project needs the `signoff` command, which is the sign-off of every check it
 
 - [doc/spec.rst](doc/spec.rst): the specification, with the memory map, stage pipeline, schedule, clocking, floorplan and its derived sizes.
 - [doc/interface.rst](doc/interface.rst): ports, beat layouts, commands, registers and the outcome of every conflict.
-- [doc/integration.rst](doc/integration.rst): the integration reference: pins, port budgets, clock insertion delay, reset, scan, IR drop share, model caveats and the differences between A0 and B0.
+- [doc/integration.rst](doc/integration.rst): the integration reference: pins, port budgets, clock insertion delay, reset, scan, IR drop share, model caveats and the differences between A0, B0, C0 and C1.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them.
 - [runs/](runs/README.rst): the table of runs and a record of each run that decided something, among them the hand-off and its read-back ([runs/handoff.rst](runs/handoff.rst)).
 - [runs/c0_trials.rst](runs/c0_trials.rst), [runs/c0_clock_tree.rst](runs/c0_clock_tree.rst) and [runs/power_area.rst](runs/power_area.rst): C0's attempts, its clock tree and the power and area of A0 and C0 by group. C0's layout: [runs/ffa_engine_c0_floorplan.png](runs/ffa_engine_c0_floorplan.png), [runs/ffa_engine_c0_route.png](runs/ffa_engine_c0_route.png).
+- [runs/c1_eco.rst](runs/c1_eco.rst) and [runs/c1_bench.rst](runs/c1_bench.rst): C1's patch, route, timing and equivalence, and its model and bench under both rules. The patch's wires: [runs/ffa_engine_c1_patch.png](runs/ffa_engine_c1_patch.png).
 - [signoff/pending](signoff/pending): every open item of any level with its figure (the hand-off model check of A0 and B0, C0's repair-cell aim).
