@@ -23,12 +23,27 @@ BUILD_DIR ?= build/ffa_engine_c1
 DESIGN_FILE := design_c1.json
 SYNTH_SETTINGS := tools/synth_c0.tcl
 endif
+# STEPPING=D0 is the 1.2 GHz speed grade of C1: D0's source copy (C1's, with the units of rtl_d0/ in place of
+# C1's), synthesized with C0's settings at D0's period and laid out anew in a folder of its own
+ifeq ($(STEPPING),D0)
+BUILD_DIR ?= build/ffa_engine_d0
+DESIGN_FILE := design_d0.json
+SYNTH_SETTINGS := tools/synth_d0.tcl
+SDC_DIR := $(BUILD_DIR)/constraints
+SIGNOFF_CONFIG := signoff/ffa_engine_d0.toml
+D0_SDC := $(SDC_DIR)/func.sdc
+endif
 DESIGN_FILE ?= design.json
 BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))
 SIGNOFF_CONFIG ?= signoff/ffa_engine.toml
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SYNTH_SETTINGS) constraints/func.sdc
+# D0's source copy may be made elsewhere (D0_SOURCE), such as a trial with some of rtl_d0/'s units (D0_UNITS)
+D0_SOURCE ?= build/ffa_engine_d0/source
+ifeq ($(STEPPING),D0)
+RTL_FILES := $(patsubst build/ffa_engine_d0/source/%,$(D0_SOURCE)/%,$(RTL_FILES))
+endif
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(SYNTH_SETTINGS) constraints/func.sdc $(D0_SDC)
 LAYOUT_COMMON := flow/settings.tcl constraints/func.sdc $(STEPPING_INPUTS)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/ffa_engine.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(BUILD_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
@@ -58,11 +73,35 @@ $(C1_SOURCE_FILES): $(C1_SOURCE)/sources.sum ;
 .PHONY: c1-source
 c1-source: $(C1_SOURCE)/sources.sum
 
-# C0's constraints: A0's with the reliability review's hold uncertainty and data transition, as B0's
+# D0's sources: C1's patched copy with D0's whole units of rtl_d0/ in place of C1's, made again when the
+# content of either changes. 'make d0-source' prints each unit's difference from C1's copy.
+D0_UNITS ?= $(wildcard rtl_d0/*.sv)
+$(D0_SOURCE)/sources.sum: $(C1_SOURCE)/sources.sum $(D0_UNITS) FORCE
+	@mkdir -p $(@D)
+	@{ echo 'D0_UNITS=$(D0_UNITS)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -rf $(D0_SOURCE)/rtl $(D0_SOURCE)/tb && cp -r $(C1_SOURCE)/rtl $(C1_SOURCE)/tb $(D0_SOURCE)/ && \
+	  $(if $(D0_UNITS),cp $(D0_UNITS) $(D0_SOURCE)/rtl/ &&) mv $@.new $@ && echo "D0 sources: C1's copy with $(D0_UNITS)"; fi
+.PHONY: d0-source
+d0-source: $(D0_SOURCE)/sources.sum
+	@for unit in $(D0_UNITS); do diff -u $(C1_SOURCE)/rtl/$$(basename $$unit) $$unit; done; true
+
+# C0's constraints: A0's with the reliability review's hold uncertainty and data transition, as B0's;
+# D0's: C0's at D0's period
 ifeq ($(STEPPING),C0)
 $(SDC_DIR)/%.sdc: constraints/%.sdc eco/%.sdc.patch
 	@mkdir -p $(@D)
 	patch --quiet -F0 -o - constraints/$*.sdc eco/$*.sdc.patch > $@.new && mv $@.new $@
+endif
+ifeq ($(STEPPING),D0)
+$(SDC_DIR)/func.sdc: constraints/func.sdc eco/func.sdc.patch eco/d0_func.sdc.patch
+	@mkdir -p $(@D)
+	patch --quiet -F0 -o - constraints/func.sdc eco/func.sdc.patch > $@.c0 && \
+	  patch --quiet -F0 -o - $@.c0 eco/d0_func.sdc.patch > $@.new && rm $@.c0 && mv $@.new $@
+$(SDC_DIR)/shift.sdc: constraints/shift.sdc eco/shift.sdc.patch
+	@mkdir -p $(@D)
+	patch --quiet -F0 -o - constraints/shift.sdc eco/shift.sdc.patch > $@.new && mv $@.new $@
+$(RTL_FILES): $(D0_SOURCE)/sources.sum ;
 endif
 
 .PHONY: all synth units floorplan place cts route repair finish gds signoff place-checks place-checks-faults picture check check-faults early early-c0 equiv ci function function-c1 clean FORCE
