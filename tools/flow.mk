@@ -10,7 +10,7 @@ SLOW_LIBS = $(foreach vt,$(VT_LIST),$(foreach family,INVBUF SIMPLE AO OA SEQ,\
 timed = start=$$(date +%s); $($(2)); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/logs/times.txt; exit $$status
 
-synthesis_command = $(if $(SYNTH_SETTINGS),SYNTH_SETTINGS=$(SYNTH_SETTINGS)) gatesyn tools/synth.tcl $(LANES) $(BUILD_DIR)/synth $(THREADS) "$(VT_LIST)" $(RTL_FILES) \
+synthesis_command = $(if $(SYNTH_SETTINGS),SYNTH_SETTINGS=$(SYNTH_SETTINGS)) $(if $(D0_SDC),D0_SDC=$(D0_SDC)) gatesyn tools/synth.tcl $(LANES) $(BUILD_DIR)/synth $(THREADS) "$(VT_LIST)" $(RTL_FILES) \
   > $(BUILD_DIR)/logs/synth.log 2>&1
 synthesize = $(call timed,synth,synthesis_command)
 
