@@ -12,6 +12,15 @@ SIM_BENCH := $(call design_key,d['bench']['files'])
 # runs with their words joined by '~'
 SIM_RUNS := $(shell python3 -c "import json; \
   print(' '.join(p.replace(' ', '~') for p in json.load(open('design.json'))['bench']['plusargs']))")
+
+# D0's bench: every run of design_d0.json on D0's source copy, or on a trial copy (D0_SOURCE)
+ifeq ($(SIM_DESIGN),design_d0.json)
+SIM_RTL := $(patsubst build/ffa_engine_d0/source/%,$(D0_SOURCE)/%,$(call design_key,d['files'],$(SIM_DESIGN)))
+SIM_BENCH := $(patsubst build/ffa_engine_d0/source/%,$(D0_SOURCE)/%,$(call design_key,d['bench']['files'],$(SIM_DESIGN)))
+SIM_RUNS := $(call design_key,'~'.join(p.split()) for p in d['bench']['plusargs'],$(SIM_DESIGN))
+PERIOD_NS := 0.833
+$(SIM_RTL) $(SIM_BENCH): $(D0_SOURCE)/sources.sum ;
+endif
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(VERILATOR_EXTRA) \
@@ -140,3 +149,10 @@ c1-bench-rules: $(C1_BENCH_DIR)/model/check $(C1_BENCH_DIR)/released/bench $(C1_
 	  if [ $$verdict = yes ]; then echo "  as expected"; else echo "  NOT AS EXPECTED"; status=1; fi; \
 	done; \
 	if [ $$status = 0 ]; then echo "C1 BENCH RULES PASS"; else echo "C1 BENCH RULES FAIL"; fi; exit $$status
+
+# D0's bench on its source copy (D0_SOURCE and D0_UNITS choose a trial copy, D0_SIM_DIR its folder)
+D0_SIM_DIR ?= build/d0_bench
+.PHONY: d0-bench
+d0-bench:
+	$(MAKE) --no-print-directory sim-bench SIM_DESIGN=design_d0.json SIM_DIR=$(D0_SIM_DIR) \
+	  D0_SOURCE=$(D0_SOURCE) D0_UNITS="$(D0_UNITS)"
