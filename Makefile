@@ -32,6 +32,10 @@ SYNTH_SETTINGS := tools/synth_d0.tcl
 SDC_DIR := $(BUILD_DIR)/constraints
 SIGNOFF_CONFIG := signoff/ffa_engine_d0.toml
 D0_SDC := $(SDC_DIR)/func.sdc
+STEPPING_SETTINGS := flow/d0.tcl
+STEPPING_STAGE := flow/c0_stage.tcl
+STEPPING_INPUTS := flow/c0.tcl flow/d0.tcl flow/d0_pins.tsv $(STEPPING_STAGE) scripts/extract_def.tcl \
+  $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc tools/handoff_timer.tcl
 endif
 DESIGN_FILE ?= design.json
 BUILD_DIR ?= build/ffa_engine$(if $(filter-out 16,$(LANES)),_lanes$(LANES))
@@ -336,3 +340,21 @@ signoff-b0: $(B0_DIR)/ffa_engine.gds
 	    -j $(SIGNOFF_JOBS) --out build/signoff/ffa_engine_b0 $(SIGNOFF_B0_ARGS) > build/signoff/b0.log 2>&1 || status=1; \
 	  tail -1 build/signoff/b0.log; grep -E '^(check |compare: |[A-Z ]+ (PASS|FAIL))|Verdict:' build/signoff/b0_checks.log; \
 	  echo "B0 judged, status $$status"; exit $$status
+
+# D0's ports: the table of C1's routed pins that D0's floorplan reads, made again and compared
+.PHONY: d0-pins
+d0-pins: build/ffa_engine_c1/final.def
+	python3 scripts/pin_table.py $< > build/d0_pins.tsv
+	diff flow/d0_pins.tsv build/d0_pins.tsv
+
+# D0's starting point: every setup path of C1's hand-off (netlist and sign-off parasitics at SS) that misses
+# D0's constraints, by family, and the port paths against their budgets
+D0_PATHS_DIR := build/d0_paths
+.PHONY: d0-paths
+d0-paths:
+	$(MAKE) --no-print-directory STEPPING=D0 build/ffa_engine_d0/constraints/func.sdc
+	@mkdir -p $(D0_PATHS_DIR)
+	NETLIST=build/handoff/C1/ffa_engine.v SPEF=build/handoff/C1/ffa_engine_SS.spef \
+	  SDC=build/ffa_engine_d0/constraints/func.sdc OUT=$(D0_PATHS_DIR)/paths.tsv VT_TAGS="$(VT_TAGS)" \
+	  sta -no_init -exit scripts/path_families.tcl > $(D0_PATHS_DIR)/sta.log 2>&1
+	python3 scripts/path_families.py $(D0_PATHS_DIR)/paths.tsv | tee $(D0_PATHS_DIR)/families.txt

@@ -101,24 +101,28 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 
 # pins by side; the clock enters at the middle of the south edge, beside the root clock gates
 set die_middle [expr {$die_width / 2}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $die_middle 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$die_middle + 2.0}] 0] -force_to_die_boundary
+if {[llength [info procs stepping_pins]]} {
+  stepping_pins
+} else {
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list $die_middle 0] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [expr {$die_middle + 2.0}] 0] -force_to_die_boundary
 
-# the stream pins are spread over the height of the band, where their logic sits
-set band_bottom [expr {[dict get $row_y u_buf_b] + $macro_height + $macro_halo}]
-set band_top [expr {[dict get $row_y u_buf_a] - $macro_halo}]
-foreach {side patterns} $pin_sides {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      set name [get_full_name $port]
-      if {$name ni {clk rst_n}} { lappend names $name }
+  # the stream pins are spread over the height of the band, where their logic sits
+  set band_bottom [expr {[dict get $row_y u_buf_b] + $macro_height + $macro_halo}]
+  set band_top [expr {[dict get $row_y u_buf_a] - $macro_halo}]
+  foreach {side patterns} $pin_sides {
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        set name [get_full_name $port]
+        if {$name ni {clk rst_n}} { lappend names $name }
+      }
     }
+    set span [expr {$side eq "bottom" ? "*" : "$band_bottom-$band_top"}]
+    set_io_pin_constraint -pin_names $names -region $side:$span
   }
-  set span [expr {$side eq "bottom" ? "*" : "$band_bottom-$band_top"}]
-  set_io_pin_constraint -pin_names $names -region $side:$span
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing
 
 # power grid
 source flow/power_grid.tcl
