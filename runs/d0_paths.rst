@@ -1,7 +1,7 @@
 Stepping D0: where the time goes at 833 ps
 ==========================================
 
-Before any of D0's RTL was changed, every setup path of C1 that misses D0's clock was counted by family. ``make d0-paths`` runs an OpenSTA session (``scripts/path_families.tcl``) on C1's hand-off netlist (``build/handoff/C1/ffa_engine.v``) with C1's sign-off parasitics at SS and D0's functional constraints (C0's at 833 ps, with the 5% OCV derates, 28 ps setup uncertainty and the port budgets in picoseconds), and takes the worst path to each endpoint that misses. ``scripts/path_families.py`` groups the endpoints by family, the bus of the start register or port to the bus of the end register, with bit indices and macro numbers taken out. Depth counts the cells of the family's worst path, buffers among them; wire is the net delay between the cells of that path, most of the wire's effect being in the drivers' delays. The figures are from the run at commit 3013158 on C1's hand-off of release 1.2.
+Before any of D0's RTL was changed, every setup path of C1 that misses D0's clock was counted by family. ``make d0-paths`` runs an OpenSTA session (``scripts/path_families.tcl``) on C1's hand-off netlist (``build/handoff/C1/ffa_engine.v``) with C1's sign-off parasitics at SS and D0's functional constraints (C0's at 833 ps, with the 5% OCV derates, 28 ps setup uncertainty and the port budgets in picoseconds), and takes the worst path to each endpoint that misses. ``scripts/path_families.py`` groups the endpoints by family, the bus of the start register or port to the bus of the end register, with bit indices and macro numbers taken out. Depth counts the cells of the family's worst path, buffers among them; wire is the net delay between the cells of that path, most of the wire's effect being in the drivers' delays. The figures are from the run with the scripts of commit 4226f51, on the hand-off of C1 as released in 1.2.
 
 The same session with C0's constraints at 943 ps finds no failing endpoint, and its worst port slack on ``m_axis_tready`` (+132.6 ps) agrees with C1's sign-off report (+130.9 ps). A truncated input line and a port file that the session did not close each stop ``path_families.py`` with an error.
 
