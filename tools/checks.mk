@@ -177,3 +177,15 @@ power-groups-run: $(CHECK_SPEF) $(CHECK_DIR)/power/workload.log scripts/read_lay
 	python3 scripts/macro_activity.py --netlist $(CHECK_DIR)/netlist.v --vcd $(CHECK_DIR)/power/workload.vcd \
 	  --log $(CHECK_DIR)/power/workload.log --liberty $(MACRO_LIBERTY) --period $(BENCH_PERIOD_NS) \
 	  --out $(CHECK_DIR)/groups/macro_activity.txt
+
+# the floorplan check on a routed DEF, and its fault run on spoiled copies of that DEF, each of which must fail
+CHECK_ROUTED_DEF ?= $(BUILD_DIR)/final.def
+CHECK_ROUTED_NETLIST ?= $(BUILD_DIR)/synth/ffa_engine.v
+
+.PHONY: check-routed check-routed-faults
+check-routed check-routed-faults:
+	@for file in $(CHECK_ROUTED_DEF) $(CHECK_ROUTED_NETLIST); do \
+	  test -s $$file || { echo "floorplan check: FAIL $$file is missing"; exit 1; }; \
+	done
+	python3 scripts/check_floorplan.py --routed --def $(CHECK_ROUTED_DEF) --netlist $(CHECK_ROUTED_NETLIST) \
+	  $(if $(filter check-routed-faults,$@),--self-test)

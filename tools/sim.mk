@@ -156,3 +156,28 @@ D0_SIM_DIR ?= build/d0_bench
 d0-bench:
 	$(MAKE) --no-print-directory sim-bench SIM_DESIGN=design_d0.json SIM_DIR=$(D0_SIM_DIR) \
 	  D0_SOURCE=$(D0_SOURCE) D0_UNITS="$(D0_UNITS)"
+
+# the threshold run of C1's patched bench at seeds 1 to 40, judged as sim-bench judges a run. A run must also
+# name its own seed and version, so that a plusarg the bench did not read can't pass as the default.
+C1_SEEDS ?= $(shell seq 1 40)
+C1_SEEDS_BUILD ?= c1
+C1_SEEDS_VERSION ?= 2
+C1_SEEDS_DIR ?= build/c1_bench/seeds_$(C1_SEEDS_BUILD)_version$(C1_SEEDS_VERSION)
+.PHONY: c1-threshold-seeds
+c1-threshold-seeds: $(C1_BENCH_DIR)/$(C1_SEEDS_BUILD)/bench
+	@mkdir -p $(C1_SEEDS_DIR)
+	@start=$$(date +%s); count=0; passed=0; missed=; \
+	for seed in $(C1_SEEDS); do \
+	  count=$$((count + 1)); log=$(C1_SEEDS_DIR)/threshold_seed$$seed.log; \
+	  $< +test=threshold +seed=$$seed +version=$(C1_SEEDS_VERSION) +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1); message=$$(grep -m 1 'BENCH FAIL' $$log); \
+	  if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && [ -z "$$message" ] && \
+	      grep -q "^test threshold seed $$seed version $(C1_SEEDS_VERSION)$$" $$log; then \
+	    passed=$$((passed + 1)); echo "PASS seed $$seed"; \
+	  else \
+	    missed="$$missed $$seed"; echo "FAIL seed $$seed: $${message:-exit $$status, last line: $$last}"; \
+	  fi; \
+	done; \
+	echo "$$passed of $$count seeds passed on the $(C1_SEEDS_BUILD) build under version $(C1_SEEDS_VERSION) in $$(( $$(date +%s) - start )) s"; \
+	if [ $$count -gt 0 ] && [ -z "$$missed" ]; then echo "C1 THRESHOLD SEEDS PASS"; \
+	else echo "C1 THRESHOLD SEEDS FAIL, seeds missed:$${missed:- none run}"; exit 1; fi
