@@ -108,7 +108,7 @@ $(SDC_DIR)/shift.sdc: constraints/shift.sdc eco/shift.sdc.patch
 $(RTL_FILES): $(D0_SOURCE)/sources.sum ;
 endif
 
-.PHONY: all synth units floorplan place cts route repair finish gds signoff place-checks place-checks-faults picture check check-faults early early-c0 equiv ci function function-c1 clean FORCE
+.PHONY: all synth units floorplan place cts route repair finish gds signoff place-checks place-checks-faults picture check check-faults early early-c0 equiv ci function function-c1 function-d0 d0-reset-x clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth/ffa_engine.v
@@ -226,13 +226,13 @@ signoff-c0:
 	    CHECK_SPEF=build/ffa_engine_c0/final.spef CHECK_DIR=$(C0_CHECK_DIR) CHECK_THREADS=$(THREADS) \
 	    > build/signoff/c0_checks.log 2>&1 || status=1; \
 	  $(MAKE) --no-print-directory check STEPPING=C0 >> build/signoff/c0_checks.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory check-routed STEPPING=C0 >> build/signoff/c0_checks.log 2>&1 || status=1; \
 	  $(MAKE) --no-print-directory c0-equiv THREADS=$(THREADS) >> build/signoff/c0_checks.log 2>&1 || status=1; \
 	  grep -E '^(check |[A-Z ]+ (PASS|FAIL))|Verdict:|passed, .* failed' build/signoff/c0_checks.log; \
 	  echo "C0 judged, status $$status"; exit $$status
 
 # Stepping C1 alone: the patch on C0's routed design, its whole sign-off run, the project's checks on its
-# routed layout and its comparison with C0. The floorplan check reads C0's placed design, which C1 keeps
-# (sign-off's frozen check holds C1's cells and places to C0's). A release:
+# routed layout, the floorplan check on its routed DEF, and its comparison with C0. A release:
 # 'make signoff-c1 SIGNOFF_RECORD= SIGNOFF_FLAGS=--release'.
 SIGNOFF_C1_ARGS ?= $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 C1_CHECK_DIR = build/ffa_engine_c1/checks_routed
@@ -246,7 +246,8 @@ signoff-c1:
 	  $(MAKE) --no-print-directory layout-checks CHECK_DEF=build/ffa_engine_c1/final.def \
 	    CHECK_SPEF=build/ffa_engine_c1/final.spef CHECK_DIR=$(C1_CHECK_DIR) CHECK_DESIGN=design_c1.json CHECK_THREADS=$(THREADS) \
 	    > build/signoff/c1_checks.log 2>&1 || status=1; \
-	  $(MAKE) --no-print-directory check STEPPING=C0 >> build/signoff/c1_checks.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory check-routed CHECK_ROUTED_DEF=build/ffa_engine_c1/final.def \
+	    CHECK_ROUTED_NETLIST=build/ffa_engine_c1/synth/ffa_engine.v >> build/signoff/c1_checks.log 2>&1 || status=1; \
 	  $(MAKE) --no-print-directory c1-equiv-c0 c1-equiv-c0-fault >> build/signoff/c1_checks.log 2>&1 || status=1; \
 	  grep -E '^(check |points: |[A-Z ]+ (PASS|FAIL))|Verdict:|passed, .* failed' build/signoff/c1_checks.log; \
 	  echo "C1 judged, status $$status"; exit $$status
@@ -292,7 +293,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # the test command: function checks, the flow through placement and the checks of the placed design
-CI_STEPS := function function-c1 place place-checks place-checks-faults equiv early early-c0 check check-faults sim-reset-x
+CI_STEPS := function function-c1 function-d0 place place-checks place-checks-faults equiv early early-c0 check check-faults sim-reset-x d0-reset-x
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -311,6 +312,16 @@ function:
 # C1's patched copy: lock, design and bench; its coverage and mutants run in its whole sign-off run
 function-c1: c1-source
 	signoff run signoff/ffa_engine_c1.toml --only lock,design,bench -j $(THREADS) --out build/signoff_function_c1
+
+# D0's source copy: lock, design and bench; its coverage and mutants run in its whole sign-off run
+function-d0:
+	$(MAKE) --no-print-directory d0-source STEPPING=D0 > /dev/null
+	signoff run signoff/ffa_engine_d0.toml --only lock,design,bench -j $(THREADS) --out build/signoff_function_d0
+
+# the four-state reset check on D0's source copy
+d0-reset-x:
+	$(MAKE) --no-print-directory d0-source STEPPING=D0 > /dev/null
+	$(MAKE) --no-print-directory sim-reset-x SIM_DESIGN=design_d0.json SIM_DIR=build/d0_verif
 
 # checks of the laid-out design and the simulations
 include tools/checks.mk tools/sim.mk

@@ -95,11 +95,45 @@ mutants, control     at least 70%                     90.0% (18 of 20 caught, 1 
 
 The three branches not reached are those of the released design, among them the negative clamp of the S/N (``ffa_scorer.sv`` line 306), which no input reaches because the S/N is never negative. The four survivors are the four of the released design, with the same numbers in the draw: ``ffa_candidates`` ``head_valid`` stuck at 1 in pop (6), ``ffa_scorer`` ``take_best[8]`` stuck at 0 (29), ``ffa_scorer`` ``tag_last[3]`` inverted in ``step_row`` (97) and ``ffa_control`` ``score_tail[1]`` stuck at 0 (106). The record of the mutant runs shows that none of them changes what reaches the ports, proved for 6 and 97 and argued from the RTL for 29 and 106, whose proofs ended undecided. No new test was added for them.
 
+Threshold run at seeds 1 to 40 (run f)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off judges the threshold run at seed 1 alone. ``make c1-threshold-seeds`` runs it at seeds 1 to 40 (``C1_SEEDS``) on the patched bench built with Verilator against C1's RTL, with ``+version=2``, and judges each run as ``sim-bench`` does: the last line must be ``BENCH PASS`` and no line may hold ``BENCH FAIL``, so a run that ends without a verdict fails. A run must also exit with status 0 and name its own seed and version in the bench's first line, because a seed that the bench cannot read runs as another seed. ``C1_SEEDS_BUILD=released`` runs the bench built against the released RTL, and ``C1_SEEDS_VERSION`` sets the rule. The target reuses the builds of ``c1-bench-rules`` (``C1_BENCH_DIR``).
+
+The target was run as ``make c1-threshold-seeds SIM_THREADS=4 C1_BENCH_DIR=build/findings/c1_bench``, with the released build made beside it in parallel. All 40 seeds passed. The build and the runs took 14 min 42 s, of which the 40 runs took 4 s::
+
+    PASS seed 1
+    PASS seed 2
+    ...
+    PASS seed 40
+    40 of 40 seeds passed on the c1 build under version 2 in 4 s
+    C1 THRESHOLD SEEDS PASS
+
+The released RTL under version 1, run with ``C1_SEEDS_BUILD=released C1_SEEDS_VERSION=1``, passed at all 40 seeds as well (3 s). The target was seen to fail on four bad inputs, each with a make error:
+
+=========================================  =====================================================================
+Input                                      Result
+=========================================  =====================================================================
+released RTL under version 2               0 of 40 seeds passed, each failing at the ID read
+seed list ``3 x``                          seed 3 passed, and seed x ran as seed 0, ended ``BENCH PASS`` and was
+                                           refused because the bench named seed 0
+empty seed list (``C1_SEEDS=``)            ``0 of 0 seeds passed``, failed with no seed run
+a stand-in bench without a verdict         seeds 1 and 2 refused with the last line ``cycles 100`` (the stand-in,
+                                           a shell script, prints the bench's first line and no verdict)
+=========================================  =====================================================================
+
+On the released RTL every seed fails at the first check of the run::
+
+    FAIL seed 1: BENCH FAIL: cycle 15 (13.7 ns): got reply status 0 opcode 1 address 0 value 46464101
+      (tuser 1 tlast 1), expected reply status 0 opcode 1 address 0 value 46464102 (tuser 1 tlast 1)
+    0 of 40 seeds passed on the released build under version 2 in 2 s
+    C1 THRESHOLD SEEDS FAIL, seeds missed: 1 2 3 ... 40
+
 Weaknesses and what was not run
 -------------------------------
 
 * No mutant of the draw lies in the scorer's threshold compare or in the ID constant. The compare is tested by the rule cases above, because the released RTL differs from C1's in exactly that compare and that constant. Other faults of the compare (for example an unsigned compare) were not applied.
-* The sign-off runs the threshold run at seed 1 only. Seeds 2 to 40 were run by hand on both builds (C1's RTL under version 2, the released RTL under version 1), and all passed.
+* The sign-off runs the threshold run at seed 1 only. Seeds 1 to 40 are run by ``make c1-threshold-seeds`` (run f), outside the sign-off and CI, and all passed on both builds (C1's RTL under version 2, the released RTL under version 1). The bench does not print the pulse row and phase that each seed draws, so the rows that the 40 seeds reached are not recorded.
 * The bounds on the other rows' S/N in blocks 3 to 7 (86 and 20,081) rest on an argument that at most 32 samples of the pulse meet at one phase of any other profile. The bench states only the pulse row, and the model comparison covers the other rows.
 * The phases of the 16 entries of blocks 1 and 2 are checked against the model only.
 * In runs c and d the threshold run stops at its tenth error before its own expectations are checked. Those expectations are shown failing by the two cases with the other model version.

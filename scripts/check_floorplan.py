@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the layout settings to the floorplan and scan targets of the engine.
+"""Holds a placed or routed DEF and the layout settings to the floorplan and scan targets of the engine.
 
 Exit status 0 when every check passes, 1 when any fails. --self-test spoils copies of the
 inputs one way at a time and passes only if each spoiled copy fails.
@@ -22,6 +22,8 @@ TAP_REACH = 30.0
 SCAN_CHAINS = 16
 UNSTITCHED = re.compile(r"^u_rst_sync\.sync_stage")
 TOP_SIGNAL_LAYER = 7
+CLOCK_PORT = "clk"
+PHYSICAL_ONLY = ("CORE SPACER", "CORE WELLTAP")
 
 # south pins of release 1.0 by group, west to east
 SOUTH_LAYER = "M5"
@@ -85,7 +87,9 @@ def read_def(path):
     for entry in section.split(";"):
         m = re.search(r"- (\S+)", entry)
         if m:
-            design["nets"][m.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+            # the wiring of a routed net follows its connections, and its points look like them
+            connections = re.split(r"\s\+ (?!SYNTHESIZED)", entry, maxsplit=1)[0]
+            design["nets"][m.group(1)] = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", connections)
     return design
 
 
@@ -117,6 +121,54 @@ class Checker:
             self.failures.append(label)
 
 
+def clock_tree(design):
+    """The clock tree as the DEF connects it, and the root net that each clock pin reaches up through buffers."""
+    cells = design["cells"]
+    nets = design["nets"]
+    pin_net = {pin: net for net, pins in nets.items() for pin in pins}
+    buffered = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if pin == "Y" and re.match(r"(BUF|HB)", cells.get(inst, {}).get("master", "")):
+                buffered[net] = inst
+    gates = {net for net, pins in nets.items()
+             if any(p == "GCLK" and cells.get(i, {}).get("master", "").startswith("ICG") for i, p in pins)}
+    port = next((net for net, pins in nets.items() if ("PIN", CLOCK_PORT) in pins), None)
+
+    # tree buffers, down from the port and the gates
+    tree, queue = set(), [port, *gates]
+    while queue:
+        for inst, pin in nets.get(queue.pop(), []):
+            output = pin_net.get((inst, "Y"))
+            if pin == "A" and inst not in tree and buffered.get(output) == inst:
+                tree.add(inst)
+                queue.append(output)
+
+    # a leaf drives flops, latches, gates or macros, and a branch drives buffers of the tree
+    leaves, branches, unloaded = [], [], []
+    for inst in tree:
+        sinks = [i for i, p in nets.get(pin_net.get((inst, "Y")), []) if (i, p) != (inst, "Y")]
+        if not sinks:
+            unloaded.append(inst)
+        elif any(i in tree for i in sinks):
+            branches.append(inst)
+        else:
+            leaves.append(inst)
+
+    roots = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if pin in ("CLK", "clk") and inst in cells:
+                top = net
+                for _ in range(len(buffered) + 1):
+                    if top not in buffered:
+                        break
+                    top = pin_net.get((buffered[top], "A"))
+                roots[inst] = top
+    return {"roots": roots, "tree": tree, "leaves": sorted(leaves), "branches": sorted(branches),
+            "unloaded": sorted(unloaded), "gates": gates, "port": port}
+
+
 def box(cell, sizes):
     width, height = sizes[cell["master"]]
     if cell["orient"] in ("E", "W", "FE", "FW"):
@@ -124,7 +176,7 @@ def box(cell, sizes):
     return cell["x"], cell["y"], cell["x"] + width, cell["y"] + height
 
 
-def check(design, settings, synth_area, sizes, classes):
+def check(design, settings, synth_area, sizes, classes, routed=False):
     out = Checker()
     eps = 0.01
     cells = design["cells"]
@@ -141,9 +193,23 @@ def check(design, settings, synth_area, sizes, classes):
     starting = 100 * (synth_area + macro_area) / core_area
     out.expect(abs(starting - STARTING_UTILIZATION) <= STARTING_TOLERANCE, "starting utilization",
                f"{starting:.1f}% of the core (synthesized cells {synth_area:.0f} um2, macros {macro_area:.0f} um2)")
-    placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for n, c in cells.items() if n not in macros)
-    placed = 100 * (placed_area + macro_area) / core_area
-    out.expect(placed <= PLACED_UTILIZATION_MAX, "placed utilization", f"{placed:.1f}% with taps, buffers and scan")
+    # fill and taps are physical cells alone, so they stay out of the utilization
+    counted, physical = 0.0, {kind: [0, 0.0] for kind in PHYSICAL_ONLY}
+    for name, cell in cells.items():
+        if name in macros:
+            continue
+        area = sizes[cell["master"]][0] * sizes[cell["master"]][1]
+        kind = classes.get(cell["master"])
+        if kind in physical:
+            physical[kind][0] += 1
+            physical[kind][1] += area
+        else:
+            counted += area
+    placed = 100 * (counted + macro_area) / core_area
+    fills, taps = physical["CORE SPACER"], physical["CORE WELLTAP"]
+    out.expect(placed <= PLACED_UTILIZATION_MAX, "placed utilization",
+               f"{placed:.1f}% with buffers and scan, without {fills[0]} fill cells ({100 * fills[1] / core_area:.1f}%) "
+               f"and {taps[0]} taps ({100 * taps[1] / core_area:.1f}%)")
 
     # macro rows and orientation
     placed_macros = {}
@@ -241,6 +307,16 @@ def check(design, settings, synth_area, sizes, classes):
              for s in layers)
     out.expect(ok, "routing layers", f"signals {layers[0]}, clocks {layers[1]}, within M1 to M7")
 
+    # clock tree: every clock pin reaches the clock port or a clock gate through buffers alone
+    clocks = clock_tree(design)
+    roots = clocks["roots"]
+    stray = sorted(n for n, r in roots.items() if r != clocks["port"] and r not in clocks["gates"])
+    tree_read = bool(clocks["tree"]) or not routed
+    out.expect(not stray and tree_read, "clock tree",
+               f"{len(clocks['tree'])} buffers ({len(clocks['leaves'])} leaves, {len(clocks['branches'])} branches, "
+               f"{len(clocks['unloaded'])} unloaded {clocks['unloaded'][:3]}), {len(roots)} clock pins under "
+               f"{len(set(roots.values()))} roots, {len(stray)} off the port and gates {stray[:3]}")
+
     # scan chains
     sinks = {}
     drivers = {}
@@ -268,14 +344,14 @@ def check(design, settings, synth_area, sizes, classes):
                 ended = inst == f"scan_out\\[{chain}\\]" or inst == f"scan_out[{chain}]"
                 break
             if kind == "latch":
-                if previous is None or drivers.get((inst, "CLK")) != drivers.get((previous, "CLK")):
+                if previous is None or roots.get(inst) != roots.get(previous):
                     lockup_faults.append(inst)
                 previous = ("latch", previous)
                 continue
             if isinstance(previous, tuple):
-                if drivers.get((inst, "CLK")) == drivers.get((previous[1], "CLK")):
+                if roots.get(inst) == roots.get(previous[1]):
                     lockup_faults.append(f"needless latch before {inst}")
-            elif previous and drivers.get((inst, "CLK")) != drivers.get((previous, "CLK")):
+            elif previous and roots.get(inst) != roots.get(previous):
                 lockup_faults.append(f"no latch before {inst}")
             order.append(inst)
             previous = inst
@@ -312,7 +388,24 @@ def follow(net, sinks, drivers, cells):
     return found[0] if len(found) == 1 else None
 
 
-def mutations(design, settings):
+def adjacent_flops(design, roots):
+    """Pairs of scan flops under one clock root, the first driving the second's scan input directly."""
+    cells = design["cells"]
+    for pins in design["nets"].values():
+        first = next((i for i, p in pins if p == "QN" and cells.get(i, {}).get("master", "").startswith("SDFH")), None)
+        for inst, pin in pins:
+            if first and pin == "SI" and roots.get(inst) == roots.get(first):
+                yield first, inst
+
+
+def move_pin(design, inst, pin, net):
+    for pins in design["nets"].values():
+        if (inst, pin) in pins:
+            pins.remove((inst, pin))
+    design["nets"][net].append((inst, pin))
+
+
+def mutations(design, settings, classes, routed):
     """Spoiled copies of the inputs, each of which has to fail."""
     def macro_turned(d, s):
         d["cells"]["u_buf_a.u_sram_0.u_macro"]["orient"] = "N"
@@ -353,12 +446,46 @@ def mutations(design, settings):
     def south_pin_added(d, s):
         d["pins"]["test_mode"] = dict(d["pins"]["scan_en"], x=90.0)
 
+    def logic_doubled(d, s):
+        for name, cell in list(d["cells"].items()):
+            kind = classes.get(cell["master"], "")
+            if kind == "CORE" and not re.match(r"(SDF|DFF|DLL|ICG)", cell["master"]):
+                d["cells"][name + "_copy"] = dict(cell)
+
+    def flop_to_other_gate(d, s):
+        roots = clock_tree(d)["roots"]
+        _, flop = next(adjacent_flops(d, roots), (None, None))
+        other = next((net for net, pins in d["nets"].items()
+                      if any(p == "CLK" and roots.get(i) not in (None, roots.get(flop)) for i, p in pins)), None)
+        if flop is None or other is None:
+            return False
+        move_pin(d, flop, "CLK", other)
+
+    # A leaf buffer whose flop follows, on its chain, a flop of another leaf under the same root. Moved
+    # under another gate, it leaves that pair without the lockup latch it now needs.
+    def leaf_to_other_gate(d, s):
+        clocks = clock_tree(d)
+        roots, leaves = clocks["roots"], set(clocks["leaves"])
+        pin_net = {pin: net for net, pins in d["nets"].items() for pin in pins}
+        driver = {net: inst for net, pins in d["nets"].items() for inst, pin in pins if pin == "Y" and inst in leaves}
+        for first, second in adjacent_flops(d, roots):
+            leaf = driver.get(pin_net[(second, "CLK")])
+            if leaf and leaf != driver.get(pin_net[(first, "CLK")]):
+                break
+        else:
+            return False
+        other = next((g for g in sorted(clocks["gates"]) if g != roots[second]), None)
+        if other is None:
+            return False
+        move_pin(d, leaf, "A", other)
+
     spoils = (macro_turned, pin_moved, taps_removed, cell_in_halo, chain_broken, layer_raised,
-              scan_in_to_channel, scan_ins_swapped, south_pin_on_m4, south_pin_added)
+              scan_in_to_channel, scan_ins_swapped, south_pin_on_m4, south_pin_added,
+              logic_doubled, flop_to_other_gate) + ((leaf_to_other_gate,) if routed else ())
     for spoil in spoils:
         d, s = copy.deepcopy(design), dict(settings)
-        spoil(d, s)
-        yield spoil.__name__, d, s
+        built = spoil(d, s) is not False
+        yield spoil.__name__, built, d, s
 
 
 def main():
@@ -366,6 +493,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="the synthesized netlist, for the starting utilization")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--routed", action="store_true", help="the DEF must hold a clock tree")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
@@ -377,17 +505,24 @@ def main():
 
     if args.self_test:
         missed, tried = [], 0
-        known = set(check(design, settings, synth_area, sizes, classes).failures)
-        for name, spoiled, spoiled_settings in mutations(design, settings):
+        known = set(check(design, settings, synth_area, sizes, classes, args.routed).failures)
+        if not args.routed:
+            print("skipped leaf_to_other_gate: a placed DEF has no clock tree")
+        for name, built, spoiled, spoiled_settings in mutations(design, settings, classes, args.routed):
             tried += 1
-            new = sorted(set(check(spoiled, spoiled_settings, synth_area, sizes, classes).failures) - known)
-            print(f"{'caught' if new else 'MISSED'}  {name}: {', '.join(new) or 'no new failure'}")
+            if built:
+                new = sorted(set(check(spoiled, spoiled_settings, synth_area, sizes, classes,
+                                       args.routed).failures) - known)
+                print(f"{'caught' if new else 'MISSED'}  {name}: {', '.join(new) or 'no new failure'}")
+            else:
+                new = []
+                print(f"MISSED  {name}: the spoiled copy could not be built")
             if not new:
                 missed.append(name)
         print(f"{tried - len(missed)} passed, {len(missed)} failed")
         return 1 if missed else 0
 
-    result = check(design, settings, synth_area, sizes, classes)
+    result = check(design, settings, synth_area, sizes, classes, args.routed)
     for line in result.lines:
         if line.startswith("FAIL") or not line.split(":")[0].endswith(("macro place", "pair channel", "pair backs", "macro names")):
             print(line)

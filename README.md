@@ -27,7 +27,7 @@ C0's RTL is A0's, and no stage of A0 or B0 reads C0's settings. A0's `final.def`
 Sign-off's 96.1 mW for A0's macros is their Liberty power (48.1 mW) plus the specification's 3.0 mW a macro (48.0 mW). Of the Liberty power, 5.6 mW (estimate) is clock edges at macros that neither read nor write, because each buffer's clock gate opens all eight macros while the fill and the scorer use one bank; a gate for each bank is proposed and not made ([runs/power_area.rst](runs/power_area.rst)).
 
 **Not closed**:
-- Weaknesses of C1, listed: twelve patch nets keep open stubs on M4 to M6 where a pin left them, which the router's own check counts as 68 dead ends and sign-off passes; none of the 50 mutants drawn falls in the changed compare or ID constant, so those are tested by the directed threshold run and by the released RTL failing C1's bench; that run is judged at seed 1 in sign-off (seeds 2 to 40 were run by hand and passed); and the floorplan check is read on C0's placed design, which C1 keeps, since on a routed DEF it counts fill in the utilization and reads the clock tree's leaves as branches (two items fail there on C0 and C1 alike).
+- Weaknesses of C1, listed: twelve patch nets keep open stubs on M4 to M6 where a pin left them, which the router's own check counts as 68 dead ends and sign-off passes; none of the 50 mutants drawn falls in the changed compare or ID constant, so those are tested by the directed threshold run and by the released RTL failing C1's bench; that run is judged at seed 1 in sign-off, and `make c1-threshold-seeds` runs it at seeds 1 to 40 outside sign-off (40 of 40 passed on C1's RTL under version 2, [runs/c1_bench.rst](runs/c1_bench.rst)). The floorplan check now reads a routed DEF too, with fill and taps out of the utilization and the clock tree's leaves told from its branches: 84 of 84 on C0's and C1's routed designs, and sign-off's C1 run reads it on C1's routed DEF ([runs/floorplan_check.rst](runs/floorplan_check.rst)).
 - C0's repair cells of the slew and setup classes are 73.6% of A0's routed 43,176 (31,759), over the two thirds aimed at, after three attempts. Most are inverter pairs that timing-driven placement puts behind scan flops and full adders; the adder variant reaches 53.6% but its standard-cell area (11,159 um2) breaks the specification's goal. Listed in [signoff/pending](signoff/pending) as `c0_repair_cells`.
 - Hand-off models of A0 and B0: hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), long port nets that Liberty gives only as a lumped load; listed as `handoff_models`. With the `rst_n` correction, `make handoff-level LEVEL=A0` rebuilt A0's views (on a whole sign-off run of this release, `SIGNOFF PASS ffa_engine: 29 passed`), and B0's models and model check were made on B0 rebuilt in the fresh clone; in both only these two pins fail ([runs/handoff.rst](runs/handoff.rst), A0 and B0 with the reset-pin correction). `make handoff-level LEVEL=B0` then built every view of B0 on its whole sign-off run of this release (`SIGNOFF PASS ffa_engine_b0: 30 passed`).
 - Two of the four surviving mutants (ffa_scorer `take_best[8]` stuck at 0, ffa_control `score_tail[1]` stuck at 0) are argued from the RTL to change no port behaviour, but their equivalence proofs ended undecided ([runs/mutants.rst](runs/mutants.rst)). The mutant bars pass (93.3% / 90.0%).
