@@ -53,7 +53,7 @@ modes = ["func"]
 reason = "an outside pin, asynchronous to clk, sampled by the two-flop reset synchronizer"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
