@@ -10,7 +10,7 @@ CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/as
 # the bench of the level's design file: C1's is a patched copy
 CHECK_DESIGN ?= design.json
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
-BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
 
 run_layout_tool = VT_TAGS="$(CHECK_VT_TAGS)" laypnr -threads $(CHECK_THREADS) -no_splash -exit
 run_simulator = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 \
@@ -111,10 +111,10 @@ workload_run = $(run_simulator) -f $(1)/files.f --top ffa_engine_tb --top power_
 window_power_run = DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) VCD_FILE=$(1)/workload.vcd RUN_LOG=$(1)/workload.log \
   REPORT_PREFIX=$(1)/window $(run_layout_tool) scripts/window_power.tcl > $(1)/power.log 2>&1
 
-# the bench's files and their content, so that another design file's bench runs the workload again
+# the bench's files, their content and the period, so that another design file's bench runs the workload again
 $(CHECK_DIR)/power/bench.sum: $(BENCH_FILES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@{ echo "period_ns $(BENCH_PERIOD_NS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CHECK_DIR)/power/workload.log: $(CHECK_DIR)/sim_netlist.v $(CHECK_DIR)/power/bench.sum scripts/power_dump.sv
