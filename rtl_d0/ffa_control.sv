@@ -86,9 +86,9 @@ module ffa_control
 
   localparam int HALF_SHIFT = $clog2(HALVES);
   localparam int SLOTS = PAIRS * SUBSEGMENTS;
-  localparam int STAGE_CYCLES = SLOTS + 5;
+  localparam int PIPE = 6;
+  localparam int STAGE_CYCLES = SLOTS + PIPE;
   localparam int COUNT_BITS = $clog2(STAGE_CYCLES);
-  localparam int PIPE = 5;
   localparam int TAIL = 4;
   localparam int SCORE_BITS = ROW_BITS + SUB_BITS;
 
@@ -177,13 +177,18 @@ module ffa_control
   logic [BLOCK_BITS-1:0] current_block;
   logic [15:0]           drop_count;
 
+  // the beat strobes arrive late, so they only enable counters whose increments are already formed
   always_ff @(posedge clk) begin
     if (rst) begin
       block_count <= '0;
       drop_count <= '0;
     end else begin
-      block_count <= block_count + BLOCK_BITS'(block_begin);
-      drop_count <= drop_count + 16'(close_short | close_long);
+      if (block_begin) begin
+        block_count <= block_count + 1'b1;
+      end
+      if (close_short || close_long) begin
+        drop_count <= drop_count + 1'b1;
+      end
     end
   end
 
@@ -514,7 +519,7 @@ module ffa_control
     seg_index <= pipe[3].sub;
   end
 
-  // sums into the permutation register, with the write request beside it
+  // bank swap, copied again beside the permutation's output register
   always_ff @(posedge clk) begin
     perm_swap <= pipe[4].row[4];
   end
@@ -525,14 +530,32 @@ module ffa_control
   logic [1:0][BUFFER_MACROS-1:0]          wr_en;
   logic [1:0][BANKS-1:0][ADDR_BITS-1:0]   wr_addr;
   logic [ADDR_BITS-1:0]                   write_addr;
+  logic                                   ld_write;
+  logic                                   ld_write_buffer;
+  logic [BEAT_BITS-1:0]                   ld_write_beat;
   logic                                   ld_bank;
   logic [ADDR_BITS-1:0]                   ld_addr;
   logic                                   score_bank;
   logic [ADDR_BITS-1:0]                   score_addr;
 
-  assign write_addr = {pipe[5].row[4:0], 3'(sub_segment(pipe[5].sub))};
-  assign ld_bank = load_bank(ld_beat);
-  assign ld_addr = load_address(ld_beat);
+  // a load beat is written a cycle after it leaves the normalizer, as the permutation registers it once
+  // more on its way to the banks
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ld_write <= 1'b0;
+    end else begin
+      ld_write <= ld_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ld_write_buffer <= load_select;
+    ld_write_beat <= ld_beat;
+  end
+
+  assign write_addr = {pipe[PIPE].row[4:0], 3'(sub_segment(pipe[PIPE].sub))};
+  assign ld_bank = load_bank(ld_write_beat);
+  assign ld_addr = load_address(ld_write_beat);
   assign score_bank = position_bank(score_row);
   assign score_addr = position_address(score_row, 3'(sub_segment(score_sub)));
 
@@ -551,11 +574,11 @@ module ffa_control
         rd_en[x] = macro_mask(score_bank, sub_half(score_sub));
         rd_addr[x][score_bank] = score_addr;
       end
-      if (pipe[5].fold && pipe[5].buffer != x[0]) begin
-        wr_en[x] = macro_mask(1'b0, sub_half(pipe[5].sub)) | macro_mask(1'b1, sub_half(pipe[5].sub));
+      if (pipe[PIPE].fold && pipe[PIPE].buffer != x[0]) begin
+        wr_en[x] = macro_mask(1'b0, sub_half(pipe[PIPE].sub)) | macro_mask(1'b1, sub_half(pipe[PIPE].sub));
         wr_addr[x] = {write_addr, write_addr};
       end
-      if (ld_valid && load_select == x[0]) begin
+      if (ld_write && ld_write_buffer == x[0]) begin
         wr_en[x] = macro_mask(ld_bank, '0) | macro_mask(ld_bank, HALF_BITS'(HALVES - 1));
         wr_addr[x][ld_bank] = ld_addr;
       end
@@ -583,8 +606,8 @@ module ffa_control
 
   assign norm_busy = (smp_valid & load_allowed) | (beat_count != '0) | discard
                    | (state[0] == LOADING) | (state[1] == LOADING) | ld_valid;
-  assign path_busy = norm_busy | fold_start | fold_active | score_reading | job_accept
-                   | pipe[1].fold | pipe[2].fold | pipe[3].fold | pipe[4].fold | pipe[5].fold
+  assign path_busy = norm_busy | ld_write | fold_start | fold_active | score_reading | job_accept
+                   | pipe[1].fold | pipe[2].fold | pipe[3].fold | pipe[4].fold | pipe[5].fold | pipe[6].fold
                    | pipe[1].score | pipe[2].score | pipe[3].score | pipe[4].score;
   assign score_active = job_accept | scoring | score_busy;
   assign cand_busy = job_score | job_drop | ~job_ready | scoring | drop_pending;
