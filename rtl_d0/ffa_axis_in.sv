@@ -1,6 +1,7 @@
 module ffa_axis_in (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_next,
   input  logic         port_open,
 
   input  logic [127:0] s_axis_tdata,
@@ -29,65 +30,75 @@ module ffa_axis_in (
   logic         tail_user;
   logic         tail_last;
 
-  logic ready;
   logic push;
   logic pop;
   logic head_load;
-  logic tail_load;
+  logic head_valid_next;
+  logic tail_valid_next;
+  logic cfg_taken;
 
-  // head routing
-  assign smp_valid = head_valid && !head_user;
+  // head routing; a sample beat waits one cycle after a configuration beat, so that the normalizer's copy
+  // of the settings has caught up by beat 0
+  assign smp_valid = head_valid && !head_user && !cfg_taken;
   assign smp_data  = head_data;
   assign smp_last  = head_last;
   assign cfg_valid = head_valid && head_user;
   assign cfg_data  = head_data;
 
-  // the reset also gates the port so that it falls at the edge where the reset asserts
-  assign s_axis_tready = ready && port_open && !rst;
-
   assign push = s_axis_tvalid && s_axis_tready;
-  assign pop  = head_valid && (head_user ? cfg_ready : smp_ready);
+  assign pop  = (cfg_valid && cfg_ready) || (smp_valid && smp_ready);
 
   assign head_load = !head_valid || pop;
-  assign tail_load = push && head_valid && !pop;
 
   // occupancy
-  logic [1:0] count;
-  logic [1:0] count_next;
-
-  assign count      = {1'b0, head_valid} + {1'b0, tail_valid};
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_valid    <= 1'b0;
-      tail_valid    <= 1'b0;
-      ready         <= 1'b0;
-    end else begin
-      if (head_load)
-        head_valid <= tail_valid || push;
-      if (tail_load)
-        tail_valid <= 1'b1;
-      else if (pop)
-        tail_valid <= 1'b0;
-      ready         <= count_next < 2'd2;
+  always_comb begin
+    head_valid_next = head_valid;
+    tail_valid_next = tail_valid;
+    if (head_load) begin
+      head_valid_next = tail_valid || push;
+      tail_valid_next = 1'b0;
+    end else if (push) begin
+      tail_valid_next = 1'b1;
     end
   end
 
-  // head takes the tail first so that beats keep their order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      cfg_taken  <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      tail_valid <= tail_valid_next;
+      cfg_taken  <= cfg_valid && cfg_ready;
+    end
+  end
+
+  // tready is a register with no gate behind it. It takes the next cycle's reset so that it still falls at
+  // the edge where the reset asserts, and port_open one cycle late, which only delays its rise and fall by
+  // a cycle: a beat taken after the port shuts waits in the buffer like any other.
+  always_ff @(posedge clk) begin
+    if (rst || rst_next)
+      s_axis_tready <= 1'b0;
+    else
+      s_axis_tready <= port_open && !(head_valid_next && tail_valid_next);
+  end
+
+  // the data registers load whenever their entry is free, from registers alone, so that s_axis_tvalid
+  // reaches only the valid flags; the head takes the tail first so that beats keep their order
   always_ff @(posedge clk) begin
     if (head_load) begin
       if (tail_valid) begin
         head_data <= tail_data;
         head_user <= tail_user;
         head_last <= tail_last;
-      end else if (push) begin
+      end else begin
         head_data <= s_axis_tdata;
         head_user <= s_axis_tuser;
         head_last <= s_axis_tlast;
       end
     end
-    if (tail_load) begin
+    if (head_valid && !tail_valid) begin
       tail_data <= s_axis_tdata;
       tail_user <= s_axis_tuser;
       tail_last <= s_axis_tlast;

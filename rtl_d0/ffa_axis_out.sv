@@ -1,6 +1,7 @@
 module ffa_axis_out (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
 
   input  logic        pkt_valid,
   output logic        pkt_ready,
@@ -44,15 +45,13 @@ module ffa_axis_out (
     end
   end
 
-  assign pkt_ready = space && pick_packet;
-  assign rep_ready = space && pick_reply;
-
   logic        load;
   logic [63:0] load_data;
   logic        load_user;
   logic        load_last;
 
-  assign load = space && (pick_marker || pick_packet || pick_reply);
+  assign rep_ready = space && pick_reply;
+  assign load      = space && (pick_marker || pick_packet || pick_reply);
 
   always_comb begin
     if (pick_marker) begin
@@ -70,47 +69,98 @@ module ffa_axis_out (
     end
   end
 
+  logic marker_pending_next;
+  logic in_packet_next;
+  logic last_was_reply_next;
+
+  always_comb begin
+    marker_pending_next = marker_pending;
+    in_packet_next      = in_packet;
+    last_was_reply_next = last_was_reply;
+    if (load) begin
+      marker_pending_next = 1'b0;
+      if (pick_packet)
+        in_packet_next = !pkt_last;
+      if (!pick_marker)
+        last_was_reply_next = pick_reply;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       marker_pending <= 1'b1;
       in_packet      <= 1'b0;
       last_was_reply <= 1'b0;
-    end else if (load) begin
-      marker_pending <= 1'b0;
-      if (pick_packet)
-        in_packet <= !pkt_last;
-      if (!pick_marker)
-        last_was_reply <= pick_reply;
+    end else begin
+      marker_pending <= marker_pending_next;
+      in_packet      <= in_packet_next;
+      last_was_reply <= last_was_reply_next;
     end
   end
 
-  // skid buffer
-  logic        out_valid;
+  // skid buffer, loaded with every beat whether or not the output register takes it too, so that its
+  // enable does not wait for m_axis_tready
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        skid_user;
   logic        skid_last;
+  logic        waiting;
   logic        drain;
+  logic [63:0] next_data;
+  logic        next_user;
+  logic        next_last;
 
-  // the reset also gates the port so that it falls at the edge where the reset asserts
-  assign m_axis_tvalid = out_valid && !rst;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      skid_data <= load_data;
+      skid_user <= load_user;
+      skid_last <= load_last;
+    end
+  end
 
-  assign drain = !out_valid || m_axis_tready;
+  assign waiting   = skid_valid || load;
+  assign next_data = skid_valid ? skid_data : load_data;
+  assign next_user = skid_valid ? skid_user : load_user;
+  assign next_last = skid_valid ? skid_last : load_last;
+
+  // output stage: every m_axis output is a register, and m_axis_tready comes last, as the select of the
+  // register inputs
+  assign drain = !m_axis_tvalid || m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid     <= 1'b0;
-      skid_valid    <= 1'b0;
-      space         <= 1'b0;
+      skid_valid <= 1'b0;
+      space      <= 1'b0;
     end else begin
-      if (drain)
-        out_valid     <= skid_valid || load;
-      if (skid_valid && drain)
-        skid_valid <= 1'b0;
-      else if (load && !drain)
-        skid_valid <= 1'b1;
-      space <= !(skid_valid && !drain) && !(load && !drain);
+      skid_valid <= !drain && waiting;
+      space      <= drain || !waiting;
     end
+  end
+
+  // pkt_ready leaves out pkt_valid, which the list pairs with it anyway, and keeps the rest of its decode in
+  // two registers loaded beside the state, so that only rep_valid passes a gate on its way to the list's
+  // wide enable
+  logic output_free;
+  logic packet_favoured;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_free     <= 1'b0;
+      packet_favoured <= 1'b0;
+    end else begin
+      output_free     <= (drain || !waiting) && !marker_pending_next;
+      packet_favoured <= (drain || !waiting) && !marker_pending_next && (in_packet_next || last_was_reply_next);
+    end
+  end
+
+  assign pkt_ready = packet_favoured || (output_free && !rep_valid);
+
+  // tvalid takes the next cycle's reset, so that it falls at the edge where the reset asserts
+  always_ff @(posedge clk) begin
+    if (rst || rst_next)
+      m_axis_tvalid <= 1'b0;
+    else if (drain)
+      m_axis_tvalid <= waiting;
   end
 
   // the flags are reset so that no control output is unknown while tvalid is low
@@ -119,28 +169,14 @@ module ffa_axis_out (
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
     end else if (drain) begin
-      if (skid_valid) begin
-        m_axis_tuser <= skid_user;
-        m_axis_tlast <= skid_last;
-      end else if (load) begin
-        m_axis_tuser <= load_user;
-        m_axis_tlast <= load_last;
-      end
+      m_axis_tuser <= next_user;
+      m_axis_tlast <= next_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain) begin
-      if (skid_valid)
-        m_axis_tdata <= skid_data;
-      else if (load)
-        m_axis_tdata <= load_data;
-    end
-    if (load && !drain) begin
-      skid_data <= load_data;
-      skid_user <= load_user;
-      skid_last <= load_last;
-    end
+    if (drain)
+      m_axis_tdata <= next_data;
   end
 
 endmodule

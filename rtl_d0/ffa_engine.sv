@@ -37,12 +37,14 @@ module ffa_engine
 
   // reset
   logic rst;
+  logic rst_next;
 
   ffa_reset_sync u_rst_sync (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .rst_next  (rst_next)
   );
 
   // root clock gates
@@ -115,6 +117,7 @@ module ffa_engine
   ffa_axis_in u_in (
     .clk           (clk),
     .rst           (rst),
+    .rst_next      (rst_next),
     .port_open     (port_open),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -175,6 +178,7 @@ module ffa_engine
 
   ffa_normalizer u_norm (
     .clk           (clk_norm),
+    .clk_root      (clk),
     .rst           (rst),
     .load_enable   (load_enable),
     .smp_valid     (smp_valid),
@@ -439,6 +443,7 @@ module ffa_engine
   ffa_axis_out u_out (
     .clk           (clk),
     .rst           (rst),
+    .rst_next      (rst_next),
     .pkt_valid     (pkt_valid),
     .pkt_ready     (pkt_ready),
     .pkt_data      (pkt_data),
