@@ -31,6 +31,14 @@ C1_CONFIG ?= signoff/ffa_engine_c1.toml
 # C1's workload runs under its own threshold rule, with its patched bench
 C1_DESIGN ?= design_c1.json
 
+# D0 is laid out anew in its own build folder, with its own constraints, configuration and source copy
+D0_BUILD ?= build/ffa_engine_d0
+D0_STAGE ?= final
+D0_SIGNOFF ?= build/signoff/ffa_engine_d0
+D0_SDC_DIR ?= $(D0_BUILD)/constraints
+D0_CONFIG ?= signoff/ffa_engine_d0.toml
+D0_DESIGN ?= design_d0.json
+
 # A level's SIGNOFF_ARGS, such as -D layout=NAME, go to sign-off's parasitics run of its DEF.
 LEVEL ?= A0
 LEVEL_BUILD = $($(LEVEL)_BUILD)
