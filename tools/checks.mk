@@ -178,7 +178,8 @@ power-groups-run: $(CHECK_SPEF) $(CHECK_DIR)/power/workload.log scripts/read_lay
 	  --log $(CHECK_DIR)/power/workload.log --liberty $(MACRO_LIBERTY) --period $(BENCH_PERIOD_NS) \
 	  --out $(CHECK_DIR)/groups/macro_activity.txt
 
-# the floorplan check on a routed DEF, and its fault run on spoiled copies of that DEF, each of which must fail
+# the floorplan check on a routed DEF, and its fault run on spoiled copies of that DEF, each of which must fail;
+# a level that keeps another's outline names that level's DEF (CHECK_KEPT_OUTLINE)
 CHECK_ROUTED_DEF ?= $(BUILD_DIR)/final.def
 CHECK_ROUTED_NETLIST ?= $(BUILD_DIR)/synth/ffa_engine.v
 
@@ -188,4 +189,4 @@ check-routed check-routed-faults:
 	  test -s $$file || { echo "floorplan check: FAIL $$file is missing"; exit 1; }; \
 	done
 	python3 scripts/check_floorplan.py --routed --def $(CHECK_ROUTED_DEF) --netlist $(CHECK_ROUTED_NETLIST) \
-	  $(if $(filter check-routed-faults,$@),--self-test)
+	  $(if $(CHECK_KEPT_OUTLINE),--kept-outline $(CHECK_KEPT_OUTLINE)) $(if $(filter check-routed-faults,$@),--self-test)
