@@ -252,6 +252,28 @@ signoff-c1:
 	  grep -E '^(check |points: |[A-Z ]+ (PASS|FAIL))|Verdict:|passed, .* failed' build/signoff/c1_checks.log; \
 	  echo "C1 judged, status $$status"; exit $$status
 
+# Stepping D0 alone: its build beside C1's, its whole sign-off run, and the project's checks on its routed
+# layout (scan shift, cell statistics, idle power with D0's bench at 833 ps, the floorplan check on its routed
+# DEF). C1's routed build is made too, since D0's frozen check reads it. A release:
+# 'make signoff-d0 SIGNOFF_RECORD= SIGNOFF_FLAGS=--release'.
+SIGNOFF_D0_ARGS ?= $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
+D0_CHECK_DIR = build/ffa_engine_d0/checks_routed
+.PHONY: signoff-d0
+signoff-d0:
+	$(MAKE) gds finish picture STEPPING=D0 THREADS=$(THREADS)
+	$(MAKE) c1 THREADS=$(THREADS)
+	@mkdir -p build/signoff
+	@status=0; \
+	  signoff run signoff/ffa_engine_d0.toml -j $(SIGNOFF_JOBS) --out build/signoff/ffa_engine_d0 $(SIGNOFF_D0_ARGS) \
+	    > build/signoff/d0.log 2>&1 || status=1; tail -1 build/signoff/d0.log; \
+	  $(MAKE) --no-print-directory layout-checks CHECK_DEF=build/ffa_engine_d0/final.def \
+	    CHECK_SPEF=build/ffa_engine_d0/final.spef CHECK_DIR=$(D0_CHECK_DIR) CHECK_DESIGN=design_d0.json \
+	    CHECK_THREADS=$(THREADS) > build/signoff/d0_checks.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory check-routed STEPPING=D0 CHECK_KEPT_OUTLINE=build/ffa_engine_c1/final.def \
+	    >> build/signoff/d0_checks.log 2>&1 || status=1; \
+	  grep -E '^(check |[A-Z ]+ (PASS|FAIL))|passed, .* failed' build/signoff/d0_checks.log; \
+	  echo "D0 judged, status $$status"; exit $$status
+
 # cells by unit, from a build that keeps the units apart
 units: $(BUILD_DIR)/sums/synth.sum
 	@mkdir -p $(BUILD_DIR)/units
@@ -336,7 +358,7 @@ b0: $(B0_DIR)/ffa_engine.gds
 
 # hand-off views of each level, one level after the other; B0's folder comes from the ECO's make include
 include tools/handoff.mk
-HANDOFF_LEVELS ?= A0 B0 C0 C1
+HANDOFF_LEVELS ?= A0 B0 C0 C1 D0
 .PHONY: handoff
 handoff:
 	@for level in $(HANDOFF_LEVELS); do \

@@ -57,6 +57,18 @@ def read_lef_sizes(platform):
     return sizes, classes
 
 
+def read_die(path):
+    """The die of a DEF, in um."""
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = re.match(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", line)
+            if match:
+                return [float(v) / units for v in match.groups()]
+    sys.exit(f"{path}: no DIEAREA")
+
+
 def read_def(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -176,7 +188,7 @@ def box(cell, sizes):
     return cell["x"], cell["y"], cell["x"] + width, cell["y"] + height
 
 
-def check(design, settings, synth_area, sizes, classes, routed=False):
+def check(design, settings, synth_area, sizes, classes, routed=False, kept_die=None):
     out = Checker()
     eps = 0.01
     cells = design["cells"]
@@ -191,8 +203,14 @@ def check(design, settings, synth_area, sizes, classes, routed=False):
     aspect = core_width / core_height
     out.expect(ASPECT[0] <= aspect <= ASPECT[1], "outline", f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.2f} : 1")
     starting = 100 * (synth_area + macro_area) / core_area
-    out.expect(abs(starting - STARTING_UTILIZATION) <= STARTING_TOLERANCE, "starting utilization",
-               f"{starting:.1f}% of the core (synthesized cells {synth_area:.0f} um2, macros {macro_area:.0f} um2)")
+    figures = f"{starting:.1f}% of the core (synthesized cells {synth_area:.0f} um2, macros {macro_area:.0f} um2)"
+    if kept_die is None:
+        out.expect(abs(starting - STARTING_UTILIZATION) <= STARTING_TOLERANCE, "starting utilization", figures)
+    else:
+        # a level that keeps another level's outline records its starting utilization in that outline
+        out.expect(all(abs(a - b) < 1e-3 for a, b in zip(design["die"], kept_die)), "starting utilization",
+                   f"{figures}, in the kept outline {kept_die[2]:.3f} x {kept_die[3]:.3f} um, which "
+                   f"{STARTING_UTILIZATION:.0f}% set")
     # fill and taps are physical cells alone, so they stay out of the utilization
     counted, physical = 0.0, {kind: [0, 0.0] for kind in PHYSICAL_ONLY}
     for name, cell in cells.items():
@@ -495,6 +513,9 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--routed", action="store_true", help="the DEF must hold a clock tree")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--kept-outline", metavar="DEF",
+                        help="a level whose outline this one keeps: the die must equal it, and the starting "
+                             "utilization is recorded rather than held to the outline's aim")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -502,17 +523,18 @@ def main():
     design = read_def(args.def_file)
     settings = read_settings(args.settings)
     synth_area = netlist_area(args.netlist, sizes, classes)
+    kept_die = read_die(args.kept_outline) if args.kept_outline else None
 
     if args.self_test:
         missed, tried = [], 0
-        known = set(check(design, settings, synth_area, sizes, classes, args.routed).failures)
+        known = set(check(design, settings, synth_area, sizes, classes, args.routed, kept_die).failures)
         if not args.routed:
             print("skipped leaf_to_other_gate: a placed DEF has no clock tree")
         for name, built, spoiled, spoiled_settings in mutations(design, settings, classes, args.routed):
             tried += 1
             if built:
                 new = sorted(set(check(spoiled, spoiled_settings, synth_area, sizes, classes,
-                                       args.routed).failures) - known)
+                                       args.routed, kept_die).failures) - known)
                 print(f"{'caught' if new else 'MISSED'}  {name}: {', '.join(new) or 'no new failure'}")
             else:
                 new = []
@@ -522,7 +544,7 @@ def main():
         print(f"{tried - len(missed)} passed, {len(missed)} failed")
         return 1 if missed else 0
 
-    result = check(design, settings, synth_area, sizes, classes, args.routed)
+    result = check(design, settings, synth_area, sizes, classes, args.routed, kept_die)
     for line in result.lines:
         if line.startswith("FAIL") or not line.split(":")[0].endswith(("macro place", "pair channel", "pair backs", "macro names")):
             print(line)
