@@ -1,7 +1,7 @@
 module ffa_axis_in (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_next,
+  input  logic         port_enable,
   input  logic         port_open,
 
   input  logic [127:0] s_axis_tdata,
@@ -74,15 +74,18 @@ module ffa_axis_in (
     end
   end
 
-  // tready is a register with no gate behind it. It takes the next cycle's reset so that it still falls at
-  // the edge where the reset asserts, and port_open one cycle late, which only delays its rise and fall by
-  // a cycle: a beat taken after the port shuts waits in the buffer like any other.
+  // tready is a register behind the reset's port gate. It takes port_open one cycle late, which only delays
+  // its rise and fall by a cycle: a beat taken after the port shuts waits in the buffer like any other.
+  logic ready;
+
   always_ff @(posedge clk) begin
-    if (rst || rst_next)
-      s_axis_tready <= 1'b0;
+    if (rst)
+      ready <= 1'b0;
     else
-      s_axis_tready <= port_open && !(head_valid_next && tail_valid_next);
+      ready <= port_open && !(head_valid_next && tail_valid_next);
   end
+
+  assign s_axis_tready = ready && port_enable;
 
   // the data registers load whenever their entry is free, from registers alone, so that s_axis_tvalid
   // reaches only the valid flags; the head takes the tail first so that beats keep their order

@@ -1,7 +1,7 @@
 module ffa_axis_out (
   input  logic        clk,
   input  logic        rst,
-  input  logic        rst_next,
+  input  logic        port_enable,
 
   input  logic        pkt_valid,
   output logic        pkt_ready,
@@ -125,7 +125,7 @@ module ffa_axis_out (
 
   // output stage: every m_axis output is a register, and m_axis_tready comes last, as the select of the
   // register inputs
-  assign drain = !m_axis_tvalid || m_axis_tready;
+  assign drain = !out_valid || m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,13 +155,18 @@ module ffa_axis_out (
 
   assign pkt_ready = packet_favoured || (output_free && !rep_valid);
 
-  // tvalid takes the next cycle's reset, so that it falls at the edge where the reset asserts
+  // The port's gate falls at the edge where the reset asserts. tvalid cannot take the next cycle's reset at
+  // its register's input, because that reset is known only from the synchronizer's first stage.
+  logic out_valid;
+
   always_ff @(posedge clk) begin
-    if (rst || rst_next)
-      m_axis_tvalid <= 1'b0;
+    if (rst)
+      out_valid <= 1'b0;
     else if (drain)
-      m_axis_tvalid <= waiting;
+      out_valid <= waiting;
   end
+
+  assign m_axis_tvalid = out_valid && port_enable;
 
   // the flags are reset so that no control output is unknown while tvalid is low
   always_ff @(posedge clk) begin

@@ -37,14 +37,14 @@ module ffa_engine
 
   // reset
   logic rst;
-  logic rst_next;
+  logic port_enable;
 
   ffa_reset_sync u_rst_sync (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .rst       (rst),
-    .rst_next  (rst_next)
+    .port_enable (port_enable)
   );
 
   // root clock gates
@@ -117,7 +117,7 @@ module ffa_engine
   ffa_axis_in u_in (
     .clk           (clk),
     .rst           (rst),
-    .rst_next      (rst_next),
+    .port_enable   (port_enable),
     .port_open     (port_open),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -443,7 +443,7 @@ module ffa_engine
   ffa_axis_out u_out (
     .clk           (clk),
     .rst           (rst),
-    .rst_next      (rst_next),
+    .port_enable   (port_enable),
     .pkt_valid     (pkt_valid),
     .pkt_ready     (pkt_ready),
     .pkt_data      (pkt_data),

@@ -3,7 +3,7 @@ module ffa_reset_sync (
   input  logic rst_n,
   input  logic scan_mode,
   output logic rst,
-  output logic rst_next
+  output logic port_enable
 );
 
   // synchronizer stages, kept off the scan chains
@@ -23,19 +23,13 @@ module ffa_reset_sync (
   end
 
   // Hold the reset for four cycles from its first edge, however short the pulse on rst_n. A history is
-  // used rather than a counter, because a counter would stay unknown after power-up. The internal reset is
-  // a register loaded with its own next value, decoded from the inputs of the synchronizer and the history,
-  // so that its wide net starts at a flop and the port registers can take the next value to fall at the
-  // edge where the reset asserts.
-  logic started_next;
-  logic internal_next;
-  logic internal;
-
-  assign started_next = (!sync_stage2 && !asserted[1]) || (asserted[1] && !asserted[2]) || (asserted[2] && !asserted[3]);
-  assign internal_next = !sync_stage1 || started_next;
+  // used rather than a counter, because a counter would stay unknown after power-up. The stretch is a
+  // register loaded with its next value, decoded from the second stage and the history, so that the reset
+  // is the OR of two registers. The first stage feeds nothing but the second.
+  logic started;
 
   always_ff @(posedge clk) begin
-    internal <= internal_next;
+    started <= (!sync_stage2 && !asserted[1]) || (asserted[1] && !asserted[2]) || (asserted[2] && !asserted[3]);
   end
 
   // scan_mode takes the reset straight from the pin so that shifting cannot disturb it. The bypass net is
@@ -44,7 +38,10 @@ module ffa_reset_sync (
   (* keep *) logic bypass;
 
   assign bypass = scan_mode && !rst_n;
-  assign rst = bypass || (!scan_mode && internal);
-  assign rst_next = bypass || (!scan_mode && internal_next);
+  assign rst = bypass || (!scan_mode && (!sync_stage2 || started));
+
+  // a copy of the inverted reset for the two port registers' gates, so that the wide reset net is not on
+  // their paths to the pins
+  assign port_enable = !bypass && (scan_mode || (sync_stage2 && !started));
 
 endmodule
