@@ -14,6 +14,8 @@ module ffa_boxcar_peak #(
 );
 
   localparam int LEVELS = $clog2(LANES);
+  localparam int SPANS = $clog2(WIDTH);
+  localparam logic [WIDTH-1:0] SIGN = {1'b1, {(WIDTH - 1){1'b0}}};
 
   // compare tree, two levels a stage after the first, the left input wins a tie
   for (genvar k = 0; k <= LEVELS; k++) begin : level
@@ -28,9 +30,40 @@ module ffa_boxcar_peak #(
       logic [(LANES >> k)-1:0][k-1:0]     index;
 
       for (genvar j = 0; j < (LANES >> k); j++) begin : pair
-        logic right;
+        logic             right;
+        logic [WIDTH-1:0] augend;
+        logic [WIDTH-1:0] addend;
 
-        assign right = $signed(level[k-1].value[2*j+1]) > $signed(level[k-1].value[2*j]);
+        // The right input is the larger where right + ~left, sign bits flipped, carries out. The carry
+        // comes from a tree of kept nets, because synthesis otherwise ripples it through every bit.
+        assign augend = level[k-1].value[2*j+1] ^ SIGN;
+        assign addend = ~(level[k-1].value[2*j] ^ SIGN);
+
+        for (genvar s = 0; s <= SPANS; s++) begin : span
+          localparam int GROUPS = ((WIDTH - 1) >> s) + 1;
+          (* keep *) logic [GROUPS-1:0] group_generate;
+          logic [GROUPS-1:0]            group_propagate;
+
+          if (s == 0) begin : bits
+            assign group_generate = augend & addend;
+            assign group_propagate = augend | addend;
+          end else begin : groups
+            localparam int BELOW = ((WIDTH - 1) >> (s - 1)) + 1;
+
+            for (genvar g = 0; g < GROUPS; g++) begin : group
+              if (2 * g + 1 < BELOW) begin : node
+                assign group_generate[g] = span[s-1].group_generate[2*g+1]
+                                         | (span[s-1].group_propagate[2*g+1] & span[s-1].group_generate[2*g]);
+                assign group_propagate[g] = span[s-1].group_propagate[2*g+1] & span[s-1].group_propagate[2*g];
+              end else begin : pass
+                assign group_generate[g] = span[s-1].group_generate[2*g];
+                assign group_propagate[g] = span[s-1].group_propagate[2*g];
+              end
+            end
+          end
+        end
+
+        assign right = span[SPANS].group_generate[0];
         assign larger[j] = right ? level[k-1].value[2*j+1] : level[k-1].value[2*j];
 
         if (k == 1) begin : bottom

@@ -44,6 +44,13 @@ module ffa_scorer #(
     end
   end
 
+  // -S for the offsets. It follows the record a cycle late, long before the first row ends.
+  logic [24:0] negative_sum;
+
+  always_ff @(posedge clk) begin
+    negative_sum <= -25'($signed(record_sum));
+  end
+
   // input register
   logic                      in_valid;
   logic [5:0]                in_row;
@@ -193,8 +200,15 @@ module ffa_scorer #(
     end else begin : sums
       logic [COUNT-1:0][15+c:0] total;
 
+      // each sum has a prefix carry, whose nets synthesis keeps
       for (genvar i = 0; i < COUNT; i++) begin : position
-        assign total[i] = {width[c-1].box[i][14+c], width[c-1].box[i]} + {width[c-1].box[i+HALF][14+c], width[c-1].box[i+HALF]};
+        ffa_prefix_adder #(
+          .BITS (16 + c)
+        ) u_add (
+          .augend ({width[c-1].box[i][14+c], width[c-1].box[i]}),
+          .addend ({width[c-1].box[i+HALF][14+c], width[c-1].box[i+HALF]}),
+          .sum    (total[i])
+        );
       end
 
       if (c % 2 == 0) begin : held
@@ -230,7 +244,7 @@ module ffa_scorer #(
   logic [STEPS-1:0][5:0]  step_row;
   logic [STEPS-1:0][6:0]  step_phase;
   logic [20:0]            take_best;
-  logic [28:0]            take_offset;
+  logic [29:0]            take_offset;
   logic [7:0]             take_gain;
 
   always_ff @(posedge clk) begin
@@ -257,40 +271,100 @@ module ffa_scorer #(
         step_row[0] <= tag_row[c+BASE+1];
         step_phase[0] <= peak_phase[c];
         take_best <= peak_value[c];
-        take_offset <= 29'($signed(record_sum)) <<< c;
+        take_offset <= 30'($signed(negative_sum)) <<< c;
         take_gain <= record_wgain[c];
       end
     end
   end
 
-  // e = 128 * best - w * S
+  // End-of-row sums, with kept carry trees as the boxcar's: e, the low half of the product, and its high
+  // half, whose bit 0 brings in the low half's carry.
+  localparam int ROW_BITS = 23;
+  logic [2:0][ROW_BITS-1:0] row_augend;
+  logic [2:0][ROW_BITS-1:0] row_addend;
+  logic [2:0][ROW_BITS-1:0] row_total;
+
+  for (genvar k = 0; k < 3; k++) begin : row_adder
+    localparam int BITS = k == 0 ? ROW_BITS : 20;
+    logic [BITS-1:0] sum;
+
+    ffa_prefix_adder #(
+      .BITS (BITS)
+    ) u_add (
+      .augend (row_augend[k][BITS-1:0]),
+      .addend (row_addend[k][BITS-1:0]),
+      .sum    (sum)
+    );
+
+    assign row_total[k] = ROW_BITS'(sum);
+  end
+
+  // e = 128 * best - w * S, whose low 7 bits are those of -w * S
   logic [29:0] excess;
   logic [7:0]  gain;
 
+  assign row_augend[0] = 23'($signed(take_best));
+  assign row_addend[0] = take_offset[29:7];
+
   always_ff @(posedge clk) begin
-    excess <= {{2{take_best[20]}}, take_best, 7'd0} - {take_offset[28], take_offset};
+    excess <= {row_total[0], take_offset[6:0]};
     gain <= take_gain;
   end
 
-  // floor(e * G / 2048) in three adder steps
-  logic [3:0][31:0] partial;
-  logic [1:0][33:0] half;
-  logic [26:0]      product;
+  // e * G as eight rows, reduced to two rows by four levels of full adders
+  function automatic logic [1:0][37:0] reduce(input logic [37:0] first, input logic [37:0] second,
+                                              input logic [37:0] third);
+    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
+  endfunction
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      partial[k] <= (gain[2*k] ? 32'($signed(excess)) : 32'd0) + (gain[2*k+1] ? 32'($signed({excess, 1'b0})) : 32'd0);
-    end
+  logic [7:0][37:0] row;
+  logic [1:0][37:0] level_one [2];
+  logic [1:0][37:0] level_two [2];
+  logic [1:0][37:0] level_three;
+  logic [1:0][37:0] level_four;
+  logic [37:0]      rows_sum;
+  logic [37:0]      rows_carry;
+
+  for (genvar j = 0; j < 8; j++) begin : term
+    assign row[j] = gain[j] ? 38'($signed(excess)) << j : 38'd0;
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      half[k] <= 34'($signed(partial[2*k])) + 34'($signed({partial[2*k+1], 2'b00}));
-    end
-  end
+  assign level_one[0] = reduce(row[0], row[1], row[2]);
+  assign level_one[1] = reduce(row[3], row[4], row[5]);
+  assign level_two[0] = reduce(level_one[0][1], level_one[0][0], level_one[1][1]);
+  assign level_two[1] = reduce(level_one[1][0], row[6], row[7]);
+  assign level_three = reduce(level_two[0][1], level_two[0][0], level_two[1][1]);
+  assign level_four = reduce(level_three[1], level_three[0], level_two[1][0]);
 
   always_ff @(posedge clk) begin
-    product <= 27'((38'($signed(half[0])) + 38'($signed({half[1], 4'b0000}))) >>> 11);
+    rows_sum <= level_four[1];
+    rows_carry <= level_four[0];
+  end
+
+  // floor(e * G / 2048), low half first
+  logic [19:0] low_total;
+  logic        low_carry;
+  logic [7:0]  product_low;
+  logic [18:0] high_sum;
+  logic [18:0] high_carry;
+  logic [26:0] product;
+
+  assign row_augend[1] = ROW_BITS'(rows_sum[18:0]);
+  assign row_addend[1] = ROW_BITS'(rows_carry[18:0]);
+  assign low_total = row_total[1][19:0];
+
+  always_ff @(posedge clk) begin
+    low_carry <= low_total[19];
+    product_low <= low_total[18:11];
+    high_sum <= rows_sum[37:19];
+    high_carry <= rows_carry[37:19];
+  end
+
+  assign row_augend[2] = ROW_BITS'({high_sum, low_carry});
+  assign row_addend[2] = ROW_BITS'({high_carry, low_carry});
+
+  always_ff @(posedge clk) begin
+    product <= {row_total[2][19:1], product_low};
   end
 
   // saturate to 16 bits
