@@ -92,7 +92,7 @@ The row's result is the width with the largest sn_w, the smallest width on a tie
 Version  ID              Steppings                    A row is offered when
 =======  ==============  ===========================  =================================
 1        0x46464101      A0, B0, C0                   sn_w >= threshold
-2        0x46464102      C1                           sn_w > threshold
+2        0x46464102      C1, D0                       sn_w > threshold
 =======  ==============  ===========================  =================================
 
 Version 2 reports only rows above the threshold, as the candidate search is defined. Version 1 also reports a row whose S/N equals the threshold. The rules differ only at that one value. Since best_w is at least the mean boxcar and the gains are unsigned, sn_w is never negative, so a negative threshold passes every row under either rule. A threshold of 0 passes every row under version 1 and only rows with a positive S/N under version 2. A threshold of 0x7FFF passes only rows clamped at 32,767 under version 1, and no row under version 2.
@@ -203,7 +203,7 @@ Address  Name        Access  Reset        Field
 0x0D     WGAIN5      RW      0x03         7:0 G_5, width 32
 =======  ==========  ======  ===========  =============================================================
 
-ID reads 0x46464101 on version 1 (A0, B0, C0) and 0x46464102 on version 2 (C1). Bits 31:8 identify the engine and bits 7:0 give the version, which software reads to know the threshold rule (section Scoring).
+ID reads 0x46464101 on version 1 (A0, B0, C0) and 0x46464102 on version 2 (C1, D0). Bits 31:8 identify the engine and bits 7:0 give the version, which software reads to know the threshold rule (section Scoring).
 
 Every other address gives status 2. A write to ID or STATUS gives status 3 and changes nothing.
 
@@ -215,6 +215,22 @@ Flow control and rate
 A block is loaded while the block before it is scored, then transformed in six stages during which s_axis_tready is low. With samples offered on every cycle and m_axis_tready high, a block takes about 2,100 cycles. Back-pressure on m_axis stalls the candidate list; the engine then keeps at most three blocks: one in the list, one finished and waiting to be scored, and one loading. Loading stops when the next block would need a buffer that still holds an unscored block.
 
 After a dropped block the engine takes no sample of a new block until the dropped block's summary has entered the output interface behind every earlier packet. Configuration beats ahead of that sample are still handled.
+
+Speed grades
+------------
+
+D0 is the 1.2 GHz speed grade of C1, clocked at 833 ps. Its ports, their pins and order, its function, registers, ID (0x46464102) and threshold rule are C1's, and nothing that this manual states changes at the ports. Software tells the two apart only by their rate. The cycle counts that this manual leaves free differ as follows:
+
+==============================================  ==========  ==========
+Cycles                                          C1          D0
+==============================================  ==========  ==========
+block, workload run (``FIGURE block_cycles``)   2,088       2,094
+s_axis_tready after the internal reset ends     1           2
+s_axis_tready after the engine can take a beat  0           1
+sample beat after a configuration beat          0           1
+==============================================  ==========  ==========
+
+In D0 s_axis_tready follows the engine's readiness one cycle later, and a beat taken in that cycle waits in the input buffer.
 
 Reset
 -----

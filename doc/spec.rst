@@ -330,3 +330,73 @@ A0 is built and signed off on the base limits. B0 is a script run on A0's routed
 * Setup stays met, and the SLVT, hold-buffer and idle-power limits still hold.
 
 The macro pins need no new hold buffers if the clock offset at the fast corner covers 50 ps plus the 10 ps uncertainty. B0 is proved equivalent to the frozen A0 netlist and signed off again with its own configuration, which has the same limits, a frozen table and its own targets. The A0 RTL and scripts stay as they are, for the build to make A0's database again, and any RTL or test change for B0 is a patch applied to a copy.
+
+Speed grade D0
+--------------
+
+D0 is C1's function, registers and interface closed at 833 ps (1.2 GHz) at SS, in C1's outline with C1's pins. Its clock, uncertainty, transition and layer targets are C1's but for the period, and its port budgets stay in picoseconds: 380 ps outside the block on the sample interface and 425 ps on the candidate interface, which leave 425 ps and 380 ps inside it after the 28 ps setup uncertainty. D0 reads C1's ID and threshold rule (version 2). Its RTL is C1's with the units of ``rtl_d0/`` in place of C1's (``make d0-source``, which prints each unit's difference from C1's copy). The changes answer the paths that miss 833 ps on C1's netlist, counted by family before any change.
+
+=====================  ===============================================================================
+Unit                   D0's change
+=====================  ===============================================================================
+``ffa_prefix_adder``   new: an adder with a Brent-Kung carry tree, whose propagate and carry nets are kept
+                       through synthesis, because synthesis otherwise folds any carry tree back into a
+                       ripple that just meets its estimate
+``ffa_butterfly``      each of the 32 adders is a prefix adder
+``ffa_permute``        the sums are registered behind the adders, and the bank select moves to the next
+                       cycle, into the output register; a load beat shares the sum register; each group of
+                       bins has its own copy of the bank swap
+``ffa_control``        stage and load writes a cycle later; the beat strobes enable the block and drop
+                       counters instead of adding to them
+``ffa_normalizer``     gain product in carry-save form; offset and gain copied while no block is open; block
+                       sum and clip count in carry-save form, resolved over the last two cycles
+``ffa_scorer``         every boxcar sum and the three end-of-row sums are prefix adders, in C1's register
+                       stages; the end-of-row chain holds the negated sum in a register of its own and
+                       forms e x G as eight gated rows reduced by 3:2 counters, its final carry over two
+                       stages
+``ffa_boxcar_peak``    each compare of the tree takes its carry from a kept prefix tree
+``ffa_axis_in``        s_axis_tready from a register behind the reset's port gate; the buffer's data
+                       registers load whenever their entry is free, so s_axis_tvalid reaches only the
+                       valid flags; a sample beat waits one cycle after a configuration beat
+``ffa_axis_out``       m_axis_tdata, tuser and tlast straight from registers, tvalid from its register
+                       behind the reset's port gate; the skid register loads on every beat
+``ffa_reset_sync``     the four-cycle stretch is a register, so that the internal reset is the OR of two
+                       registers; a copy of its inverse gates the two port registers
+``ffa_engine``         wiring of the port gate and of the normalizer's ungated clock
+=====================  ===============================================================================
+
+Stage pipeline
+~~~~~~~~~~~~~~
+
+A stage of D0 takes 7 cycles from a T read address to its bank write, where C1 takes 6.
+
+=======  ===========================================  ===============================================
+Cycle    C1                                           D0
+=======  ===========================================  ===============================================
+1        address register at the source macros        the same
+2        macro read                                   the same
+3        read-data register                           the same
+4        select, B rotation, T and B delay            the same
+5        adders (ripple)                              adders (Brent-Kung), into the sum registers
+6        output register and write                    bank select, into the output register
+7                                                     output register and write
+=======  ===========================================  ===============================================
+
+The drain after a stage's last read is 6 cycles in D0 and 5 in C1, so a stage takes 262 cycles at ``LANES`` = 16 (518 at 8) and a block 36 cycles of drain in place of 30. Rule R1 holds: stage t's last write request is at its final count, and stage t+1's first read request follows in the next cycle. A copy with a stage one cycle shorter fires the single-port assertion of ``ffa_sram``. The shortest distance from a write to a read of the same row within a stage is 128 cycles. A load beat is written a cycle later than in C1, because it passes the sum register.
+
+======================================  ===========  ===========
+Quantity                                C1           D0
+======================================  ===========  ===========
+stage, read address to bank write       6 cycles     7 cycles
+drain a stage                           5 cycles     6 cycles
+block, workload run                     2,088        2,094
+block, LANES = 8                        4,028        4,034
+block time                              1,969 ns     1,744 ns
+======================================  ===========  ===========
+
+Scorer, normalizer and interfaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scorer's offer comes 20 cycles after the row's last segment is presented, in C1 and D0 (21 at ``LANES`` = 8), and ``score_done`` one cycle after row 63's offer. The boxcar chain keeps C1's register stages, two additions a stage, with a prefix carry in each addition in place of the plan's register after every addition: on a trial the registers timed worse after routing than C1's ripples and took 558 um2 more, because synthesis builds each sum of one addition a stage as a ripple that just meets the clock (runs/d0_trials.rst). The kept segments of R7 are C1's. The normalizer's latency is C1's: the load outputs are valid 4 edges after a beat is taken, and the block's end, sum and clip count are registered at the 7th. It leaves one cycle free after a beat with tlast that ends a block, which the sequencer leaves anyway. Its offset and gain copies run on the ungated clock (72 flops), because the normalizer's branch opens only at the edge that takes beat 0 and would miss a configuration write made while it was shut.
+
+Every ``m_axis`` output comes from a register. tdata, tuser and tlast have no logic after their registers, and tvalid and s_axis_tready each pass one gate, the reset's port gate, which is the inverted OR of the synchronizer's second stage and the stretch register. The plan had tvalid's register take the next cycle's reset at its input, but that reset is known only from the synchronizer's first stage, which must feed nothing but the second stage, so the gate stays behind the register. m_axis_tready steers the enables of the output registers through a pin buffer and a buffer tree, and the skid register loads independently of it.
