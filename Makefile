@@ -88,7 +88,8 @@ $(D0_SOURCE)/sources.sum: $(C1_SOURCE)/sources.sum $(D0_UNITS) FORCE
 	  $(if $(D0_UNITS),cp $(D0_UNITS) $(D0_SOURCE)/rtl/ &&) mv $@.new $@ && echo "D0 sources: C1's copy with $(D0_UNITS)"; fi
 .PHONY: d0-source
 d0-source: $(D0_SOURCE)/sources.sum
-	@for unit in $(D0_UNITS); do diff -u --new-file $(C1_SOURCE)/rtl/$$(basename $$unit) $$unit; done; true
+	@for unit in $(D0_UNITS); do name=$$(basename $$unit); \
+	  diff -u --new-file --label c1/rtl/$$name --label $$unit $(C1_SOURCE)/rtl/$$name $$unit; done; true
 
 # C0's constraints: A0's with the reliability review's hold uncertainty and data transition, as B0's;
 # D0's: C0's at D0's period
