@@ -34,6 +34,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after the first placement"
 
+# Synthesis drops the bits of the normalizer's carry-save words that are constant and renames the rest, which
+# the register check cannot pair. The synthesized netlist is proved equal to D0's RTL ('make equiv STEPPING=D0'),
+# and sign-off's equiv holds the routed netlist to the synthesized one.
+[[retimed]]
+registers = ["u_norm.*"]
+reason = "synthesis drops the constant bits of the normalizer's carry-save product, rounding, beat and clip words and renames the rest; eqcheck proves the synthesized netlist equal to the RTL"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
