@@ -145,7 +145,9 @@ idle-power-fault: $(CHECK_DIR)/sim_netlist.v $(CHECK_DIR)/def.sum scripts/read_l
 # layout tool's own extraction reads more capacitance than sign-off's.
 POWER_BUILD ?= $(BUILD_DIR)
 POWER_DIR ?= build/power_groups_$(notdir $(POWER_BUILD))
-POWER_INPUTS = $(POWER_BUILD)/final.def $(POWER_BUILD)/synth/ffa_engine.v
+# the netlist that the layout started from: C1's is C0's, patched in metal
+POWER_SYNTH ?= $(POWER_BUILD)/synth/ffa_engine.v
+POWER_INPUTS = $(POWER_BUILD)/final.def $(POWER_SYNTH)
 MACRO_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 .PHONY: power-groups power-groups-run
@@ -163,7 +165,7 @@ $(CHECK_DIR)/final_openroad.spef: $(CHECK_DIR)/def.sum scripts/extract_def.tcl f
 	mv $@.new $@
 
 power_groups_run = DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) VCD_FILE=$(1)/power/workload.vcd \
-  RUN_LOG=$(1)/power/workload.log REPORT_PREFIX=$(1)/groups/window SYNTH_NETLIST=$(POWER_BUILD)/synth/ffa_engine.v \
+  RUN_LOG=$(1)/power/workload.log REPORT_PREFIX=$(1)/groups/window SYNTH_NETLIST=$(POWER_SYNTH) \
   $(run_layout_tool) scripts/power_groups.tcl > $(1)/groups/power_groups.log 2>&1
 
 power-groups-run: $(CHECK_SPEF) $(CHECK_DIR)/power/workload.log scripts/read_layout.tcl scripts/window_power.tcl \
