@@ -121,6 +121,9 @@ foreach inst [$block getInsts] {
     set group spares
   } elseif {[dict exists $synth_names $plain]} {
     set group synth_logic
+  } elseif {[string match TIE* $master_name]} {
+    # a tie cell that the layout's repair gave one of the loads of a constant
+    set group repair
   } else {
     set group unclassified
   }
