@@ -208,3 +208,36 @@ standard cells          11,492.0            10,711.1
 ======================  ==================  ==================
 
 Most of the recovery is in the repair cells: 6.4 mW and 1,085 um2, from short scan hops, which also took the switching of the scan wire out of the functional nets (the synthesized logic's switching fell by 1.1 mW), and from routed repair on sign-off's parasitics. The registers grew by 112 um2 and 0.44 mW because repair sized a third of the scan flops up (SDFHx2 and SDFHx4), and the faster clock tree of SLVT buffers and ICGx5 gates costs 0.3 mW more than A0's. Sign-off's power of C0 is 124.08 mW (standard cells 28.3 mW, macros 95.76 mW with the specification's 48 mW), against 131.11 mW for A0. The per-bank clock gate for the macros (5.6 mW, est.) was not made: C0 meets its power goal without an RTL change.
+
+D0 beside C1
+------------
+
+D0 as laid out at its RTL freeze (``build/ffa_engine_d0``, commit 634ec59, ``final.def`` sha256 9d15577d...) beside C1 as released (``build/ffa_engine_c1``), made by ``make power-groups POWER_BUILD=build/ffa_engine_d0 POWER_DIR=build/power_groups_d0 CHECK_DESIGN=design_d0.json`` and ``make power-groups POWER_BUILD=build/ffa_engine_c1 POWER_SYNTH=build/ffa_engine_c0/synth/ffa_engine.v POWER_DIR=build/power_groups_c1 CHECK_DESIGN=design_c1.json`` (``CHECK_THREADS=2``), with the scripts of the commit that adds this section. C1's layout is C0's netlist patched in metal, so its groups read C0's synthesized names (``POWER_SYNTH``); the first run of each failed, C1's with 254 instances and D0's with 10 tie cells of the layout's repair in no group, and both pass since. Each busy window spans five block periods of its own workload run: 439 to 9,161 ns for D0 at 833 ps and 495 to 10,340 ns for C1 at 943 ps. TT, mW; the macro figures are **estimates**:
+
+=====================  ========  ========
+Group                  C1        D0
+=====================  ========  ========
+macros (est.)          47.77     53.62
+register clock pins    7.57      9.20
+repair                 7.90      8.58
+synthesized logic      4.50      6.22
+registers              3.80      4.92
+clock tree             4.73      5.88
+clock gates            0.02      0.03
+standard cells         28.53     34.83
+=====================  ========  ========
+
+Area, um2:
+
+=====================  ========  ========
+Group                  C1        D0
+=====================  ========  ========
+registers              4,145.6   4,388.4
+synthesized logic      3,829.5   4,731.8
+repair                 2,506.5   2,286.6
+clock tree             113.6     130.4
+spares                 111.1     111.1
+standard cells         10,711.1  11,653.0
+=====================  ========  ========
+
+At the same work per block, D0's clock is 13.2% faster, which alone takes C1's standard cells to 32.3 mW. The rest of D0's 34.8 mW is its 701 more registers (clock pins and data, 1.3 mW above C1's scaled to D0's rate) and the prefix carries, whose XOR and AND-OR cells switch more than the full adders they replace (synthesized logic 6.2 mW against 5.1 scaled). Repair takes 220 um2 less than C1's and about the same power, and the clock tree grows by 58 buffers for the new registers.
