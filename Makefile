@@ -392,3 +392,22 @@ d0-paths:
 	  SDC=build/ffa_engine_d0/constraints/func.sdc OUT=$(D0_PATHS_DIR)/paths.tsv VT_TAGS="$(VT_TAGS)" \
 	  sta -no_init -exit scripts/path_families.tcl > $(D0_PATHS_DIR)/sta.log 2>&1
 	python3 scripts/path_families.py $(D0_PATHS_DIR)/paths.tsv | tee $(D0_PATHS_DIR)/families.txt
+
+# D0's routed design beside C1's: the setup paths within 80 ps of the clock at SS and the hold paths within
+# 12 ps at FF, by family, each level under its own constraints
+D0_FAMILIES_DIR := build/d0_families
+D0_FAMILY_RUNS := d0:build/ffa_engine_d0/final.v:build/ffa_engine_d0/final.spef:build/ffa_engine_d0/final.spef:build/ffa_engine_d0/constraints/func.sdc \
+  c1:build/handoff/C1/ffa_engine.v:build/handoff/C1/ffa_engine_SS.spef:build/handoff/C1/ffa_engine_FF.spef:build/ffa_engine_c0/constraints/func.sdc
+.PHONY: d0-families
+d0-families:
+	@mkdir -p $(D0_FAMILIES_DIR)
+	@for run in $(D0_FAMILY_RUNS); do \
+	  set -- $$(echo $$run | tr ':' ' '); \
+	  for side in SS:max:80:$$3 FF:min:12:$$4; do \
+	    set -- $$1 $$2 $$3 $$4 $$5 $$(echo $$side | tr ':' ' '); out=$(D0_FAMILIES_DIR)/$$1_$$6_$$7; \
+	    NETLIST=$$2 SPEF=$$9 SDC=$$5 OUT=$$out.tsv CORNER=$$6 DELAY=$$7 SLACK_MAX=$$8 VT_TAGS="$(VT_TAGS)" \
+	      sta -no_init -exit scripts/path_families.tcl > $$out.log 2>&1 || exit 1; \
+	    python3 scripts/path_families.py $$out.tsv "within $$8 ps of the clock" > $$out.txt || exit 1; \
+	    head -1 $$out.txt; \
+	  done; \
+	done

@@ -265,3 +265,20 @@ C1's figures are sign-off's clock arrival on C1's routed design, equal to C0's. 
 
 The patch is described pin by pin in ``eco/c1_patch.txt`` and made by ``make c1``. It uses 11 spares (eight ``INVx2``, two ``NAND2x1``, one ``NOR2x1``) in clusters ``spare_4_1``, ``spare_5_0`` and ``spare_5_1``, each the nearest free one of its type to the logic it joins, and leaves 1,249. It is routed in a scratch design read from C0's DEF, in which every other net keeps its wire as special wiring, so that the router neither moves nor routes it again, and the held cuts around the patch are blocked. Each pin that joins an existing net is led on M2 to M4 to that net's own wire near it, and the new wire is spliced into a copy of C0's DEF, with a check that no other net and no shape from V4 up changes. Where a pin left a net whose wire reached it over M5 or M6, that part of the branch stays in place as an open stub of the net, since those masks are held.
 
+
+D0
+--
+
+D0 is the 1.2 GHz speed grade of C1: C1's function, registers, interface, ID (0x46464102) and threshold rule, closed at 833 ps in C1's outline with C1's pins, pin shapes and pin order, which its sign-off holds (``[frozen]`` with ports, pins, pin order and outline against C1's routed DEF). It is laid out anew from its own RTL, so its cells, places, clock tree, scan chains and metal differ from C1's. To take D0 in C1's place at 1.2 GHz, a chip reads D0's views (``build/handoff/D0/``, ``make handoff-level LEVEL=D0``) in place of C1's, clocks the engine at 833 ps, and rebalances its clock tree to D0's insertion delay:
+
+=============================================  ==============  ==============
+Clock arrival at the reference register        SS              FF
+=============================================  ==============  ==============
+C1                                             215.6 ps        138.6 ps
+D0                                             212.8 ps        135.5 ps
+difference, by which the chip's tree changes   -2.8 ps         -3.1 ps
+=============================================  ==============  ==============
+
+D0's figures are sign-off's clock arrival (``clock_arrival_clk_func_SS_ns`` and ``_FF_ns``) on D0's routed design. The port budgets are the same in picoseconds as C1's: 380 ps outside the block on ``s_axis_*`` and 425 ps on ``m_axis_*``, counted from the mean clock arrival at the registers, which leaves 425 ps and 380 ps inside the engine at 833 ps after the 28 ps setup uncertainty. The test ports take 40% of the period outside (333.2 ps at 833 ps). The chip's wire and its launch and capture registers around the engine are those of C1 at any clock, so the chip's own share of each port path does not change.
+
+Workload power at 833 ps is 136.5 mW (C1 124.1 mW at 943 ps), with 101.6 mW of it the macros (**estimate**). D0 keeps C1's supply grid and pins, and its static IR drop at that power is 1.27% against the 3% limit (sign-off ``ir``). The block takes 2,094 cycles (1,744 ns) where C1 takes 2,088 cycles (1,969 ns). The cycle counts that differ from C1's at the ports are listed in the engine interface manual (section Speed grades); none changes what the manual states.

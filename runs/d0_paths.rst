@@ -84,3 +84,121 @@ The worst path through each port against its budget, the register inside the blo
     ===============  =========  =========  ====  =======  ========  ======================
 
 Only ``s_axis_tvalid`` fails on C1's netlist, by 47.7 ps, into the enables of the input skid buffer's second entry (11 cells deep). The candidate interface passes by 11.8 to 22.6 ps: ``m_axis_tvalid`` is the tvalid register gated by the internal reset decode, and ``m_axis_tready`` steers the enables of the output registers. A new layout does not keep margins of that size, so the interface fixes of the plan are made in D0's RTL as well: every ``m_axis_`` output and ``s_axis_tready`` from a register with no logic after it, the reset taken at the register's input one cycle ahead, and the skid buffers' enables not decoded from tvalid in depth.
+
+D0 beside C1
+------------
+
+``make d0-families`` reads D0's routed design at its RTL freeze (``build/ffa_engine_d0``, commit 634ec59; ``final.spef`` is OpenROAD's extraction, sign-off's parasitics line for line) under D0's constraints at 833 ps, and C1's hand-off under C0's constraints at 943 ps, with the same scripts: every setup endpoint within 80 ps of the clock at SS and every hold endpoint within 12 ps at FF, by family. Setup, D0::
+
+    =========================================  ==============================================  =========  ========  =====  =======  =======  ======================
+    start                                      end                                             endpoints  worst_ps  depth  buffers  wire_ps  slowest cells
+    =========================================  ==============================================  =========  ========  =====  =======  =======  ======================
+    u_score.width[*].u_peak.level[*].value[*]  u_score.width[*].u_peak.level[*].node.index[*]  15         42.7      22     6        6.5      AO32x1 OA332x1 AO221x1
+    u_score.width[*].box[*]                    u_score.width[*].box[*]                         118        45.4      20     4        12.2     AO32x1 XOR2x2 XOR2x1
+    u_score.width[*].u_peak.level[*].value[*]  u_score.width[*].u_peak.level[*].value[*]       87         50.2      22     6        9.8      AO32x1 OA332x1 AO221x1
+    u_score.width[*].box[*]                    u_score.width[*].u_peak.level[*].value[*]       140        51.9      21     7        10.9     AO32x1 OA211x2 OA332x1
+    u_score.window[*]                          u_score.width[*].box[*]                         120        52.2      20     5        8.2      AO32x1 XOR2x2 XNOR2x2
+    u_score.window[*]                          u_score.width[*].u_peak.level[*].value[*]       33         53.4      17     4        10.1     AO32x1 OA332x1 OA211x2
+    u_score.width[*].box[*]                    u_score.width[*].u_peak.level[*].node.index[*]  4          66.6      21     6        10.5     AO32x1 OA332x1 AO22x1
+    m_axis_tready                              u_out.packet_favoured                           1          69.8      12     8        28.4     OA21x2 BUFx3
+    scan_lockup_9_3                            u_score.off_sn[*]                               1          73.8      7      7        17.2     BUFx5 BUFx4f BUFx6f
+    u_score.window[*]                          u_score.width[*].u_peak.level[*].node.index[*]  1          77.5      19     7        10.8     AO32x1 OA332x1 AO221x1
+    scan_lockup_1_0                            u_cand.entry[*].sn[*]                           1          77.8      6      6        18.5     BUFx4 BUFx5 BUFx3
+    m_axis_tready                              u_out.m_axis_tdata[*]                           3          78.6      12     10       31.7     BUFx6f AND2x4 AO32x1
+    =========================================  ==============================================  =========  ========  =====  =======  =======  ======================
+
+Setup, C1 at 943 ps::
+
+    =========================================  ==============================================  =========  ========  =====  =======  =======  ======================
+    start                                      end                                             endpoints  worst_ps  depth  buffers  wire_ps  slowest cells
+    =========================================  ==============================================  =========  ========  =====  =======  =======  ======================
+    u_rot.top[*]                               u_perm.wr_data[*]                               45         32.5      36     18       2.9      AO332x1 BUFx2 FAx1
+    u_score.window[*]                          u_score.width[*].box[*]                         123        33.2      35     18       4.6      FAx1 MAJx2 BUFx2
+    u_score.width[*].box[*]                    u_score.width[*].box[*]                         108        33.9      33     13       4.4      MAJx2 FAx1 AO21x1
+    u_score.width[*].box[*]                    u_score.width[*].u_peak.level[*].value[*]       233        34.9      36     12       4.9      MAJx2 AO32x1 AO331x1
+    u_score.partial[*]                         u_score.half[*]                                 4          36.8      36     15       3.8      OA331x1 OA222x2 MAJx2
+    u_rot.bottom_even[*]                       u_perm.wr_data[*]                               9          39.2      36     19       3.8      AO221x1 FAx1 AO32x1
+    u_score.excess[*]                          u_score.partial[*]                              12         40.6      35     16       3.6      OR3x1 OA211x2 OR2x2
+    u_rot.bottom_odd[*]                        u_perm.wr_data[*]                               14         41.6      36     18       3.8      AO332x1 BUFx2 FAx1
+    u_score.window[*]                          u_score.width[*].u_peak.level[*].value[*]       34         42.8      25     6        7.7      MAJx2 AO32x1 AO331x1
+    u_norm.tag[*][*]                           u_norm.blk_sum[*]                               4          44.0      33     12       4.4      AO332x1 AO331x1 MAJx2
+    u_score.width[*].u_peak.level[*].value[*]  u_score.width[*].u_peak.level[*].node.index[*]  3          48.9      25     6        4.3      OA331x1 AO32x1 OA332x1
+    u_score.half[*]                            u_score.product[*]                              2          53.6      31     14       4.7      OA332x1 AO32x1 FAx1
+    u_norm.gain_1[*]                           u_norm.product_high[*][*]                       12         55.6      31     19       14.4     FAx1 OA222x2 BUFx2
+    u_score.window[*]                          u_score.width[*].u_peak.level[*].node.index[*]  1          59.0      23     7        6.9      AO32x1 AO331x1
+    u_score.width[*].u_peak.level[*].value[*]  u_score.width[*].u_peak.level[*].value[*]       17         59.3      27     9        9.6      AO32x1 OA331x1 AO32x2
+    u_norm.ld_data[*]                          u_norm.quad_sum[*][*]                           2          60.5      33     20       6.6      FAx1
+    u_norm.quad_sum[*][*]                      u_norm.beat_sum[*]                              3          61.9      32     17       4.5      FAx1 BUFx3 OA21x2
+    s_axis_tvalid                              u_in.tail_data[*]                               9          62.3      11     8        10.0     BUFx5 OR3x1 AO32x1
+    u_norm.gain_1[*]                           u_norm.product_low[*][*]                        3          65.9      32     18       8.2      OA332x1 FAx1 OR5x1
+    u_score.take_offset[*]                     u_score.excess[*]                               1          69.0      36     19       3.3      OA332x1 OA331x1
+    u_score.width[*].box[*]                    u_score.width[*].u_peak.level[*].node.index[*]  3          69.5      23     3        4.0      MAJx2 AO32x2 OA22x2
+    =========================================  ==============================================  =========  ========  =====  =======  =======  ======================
+
+Every family of D0 within 80 ps of its clock lies in the scorer's boxcar sums and compare tree, apart from two paths of m_axis_tready (+69.8 ps into ``u_out.packet_favoured``, +78.6 ps into the output registers) and two scan paths through lockup latches. The butterfly, the normalizer and the end-of-row chain, which make up nine of C1's 21 families, are more than 80 ps from D0's clock. The port paths of D0 at 833 ps against those of C1 at 943 ps::
+
+    =========================================  ==============================================  =========  ========  =====  =======  =======  ======================
+    start                                      end                                             endpoints  worst_ps  depth  buffers  wire_ps  slowest cells
+    =========================================  ==============================================  =========  ========  =====  =======  =======  ======================
+    u_score.width[*].u_peak.level[*].value[*]  u_score.width[*].u_peak.level[*].node.index[*]  15         42.7      22     6        6.5      AO32x1 OA332x1 AO221x1
+    u_score.width[*].box[*]                    u_score.width[*].box[*]                         118        45.4      20     4        12.2     AO32x1 XOR2x2 XOR2x1
+    u_score.width[*].u_peak.level[*].value[*]  u_score.width[*].u_peak.level[*].value[*]       87         50.2      22     6        9.8      AO32x1 OA332x1 AO221x1
+    u_score.width[*].box[*]                    u_score.width[*].u_peak.level[*].value[*]       140        51.9      21     7        10.9     AO32x1 OA211x2 OA332x1
+    u_score.window[*]                          u_score.width[*].box[*]                         120        52.2      20     5        8.2      AO32x1 XOR2x2 XNOR2x2
+    u_score.window[*]                          u_score.width[*].u_peak.level[*].value[*]       33         53.4      17     4        10.1     AO32x1 OA332x1 OA211x2
+    u_score.width[*].box[*]                    u_score.width[*].u_peak.level[*].node.index[*]  4          66.6      21     6        10.5     AO32x1 OA332x1 AO22x1
+    m_axis_tready                              u_out.packet_favoured                           1          69.8      12     8        28.4     OA21x2 BUFx3
+    scan_lockup_9_3                            u_score.off_sn[*]                               1          73.8      7      7        17.2     BUFx5 BUFx4f BUFx6f
+    u_score.window[*]                          u_score.width[*].u_peak.level[*].node.index[*]  1          77.5      19     7        10.8     AO32x1 OA332x1 AO221x1
+    scan_lockup_1_0                            u_cand.entry[*].sn[*]                           1          77.8      6      6        18.5     BUFx4 BUFx5 BUFx3
+    m_axis_tready                              u_out.m_axis_tdata[*]                           3          78.6      12     10       31.7     BUFx6f AND2x4 AO32x1
+    =========================================  ==============================================  =========  ========  =====  =======  =======  ======================
+    
+    ===============  =========  =========  ====  =======  ========  =====================
+    port             direction  budget_ps  pins  failing  worst_ps  register
+    ===============  =========  =========  ====  =======  ========  =====================
+    m_axis_tdata[*]  output     425        64    0        95.9      u_out.m_axis_tdata[*]
+    m_axis_tlast     output     425        1     0        109.0     u_out.m_axis_tlast
+    m_axis_tready    input      425        1     0        69.8      u_out.packet_favoured
+    m_axis_tuser     output     425        1     0        108.7     u_out.m_axis_tuser
+    m_axis_tvalid    output     425        1     0        99.6      u_out.out_valid
+    s_axis_tdata[*]  input      380        128   0        125.5     u_in.head_data[*]
+    s_axis_tlast     input      380        1     0        124.1     u_in.head_last
+    s_axis_tready    output     380        1     0        154.8     u_in.ready
+    s_axis_tuser     input      380        1     0        144.7     u_in.head_user
+    s_axis_tvalid    input      380        1     0        169.7     u_in.ready
+    ===============  =========  =========  ====  =======  ========  =====================
+
+Hold at FF, the first ten families of each (D0: 263 endpoints in 48 families; C1: 348 in 68)::
+
+    =========================================  ==============================================  =========  ========  =====  =======  =======  =============
+    start                                      end                                             endpoints  worst_ps  depth  buffers  wire_ps  slowest cells
+    =========================================  ==============================================  =========  ========  =====  =======  =======  =============
+    u_score.width[*].box[*]                    u_score.width[*].box[*]                         125        5.4       0      0        0.2
+    u_score.window[*]                          u_score.window[*]                               35         6.7       0      0        0.2
+    u_score.width[*].u_peak.level[*].value[*]  u_score.width[*].u_peak.level[*].value[*]       23         6.9       0      0        0.1
+    u_rst_sync.started                         u_ctrl.cand_tail[*]                             1          7.3       0      0        0.2
+    u_score.width[*].box[*]                    u_score.in_data[*]                              1          7.4       0      0        0.1
+    u_score.width[*].box[*]                    u_score.width[*].u_peak.level[*].value[*]       6          7.5       0      0        0.1
+    u_ctrl.sel_buffer[*]                       u_ctrl.sel_bank[*]                              1          7.7       0      0        0.3
+    u_score.off_sn[*]                          u_score.off_sn[*]                               2          8.0       0      0        0.0
+    u_score.width[*].box[*]                    u_score.width[*].u_peak.late_value[*]           4          8.5       0      0        0.1
+    u_norm.rounded_low[*][*]                   u_norm.rounded_high[*][*]                       1          8.9       0      0        0.1
+    u_score.window[*]                          u_score.kept[*]                                 10         9.0       0      0        0.1      BUFx2
+
+    =========================================  ==============================================  =========  ========  =====  =======  =======  =============
+    start                                      end                                             endpoints  worst_ps  depth  buffers  wire_ps  slowest cells
+    =========================================  ==============================================  =========  ========  =====  =======  =======  =============
+    u_rot.top[*]                               u_rot.bottom_even[*]                            9          5.6       0      0        0.1
+    u_score.width[*].box[*]                    u_score.width[*].u_peak.level[*].value[*]       13         5.9       0      0        0.1
+    u_score.partial[*]                         u_score.half[*]                                 3          6.1       0      0        0.2
+    u_score.window[*]                          u_score.window[*]                               77         6.2       0      0        0.2
+    u_score.partial[*]                         u_score.partial[*]                              5          6.3       0      0        0.1
+    u_score.width[*].box[*]                    u_score.width[*].box[*]                         114        6.4       0      0        0.2
+    u_score.window[*]                          u_score.width[*].u_peak.level[*].value[*]       6          6.5       0      0        0.3
+    u_rot.top[*]                               u_rot.bottom_odd[*]                             9          7.3       0      0        0.1
+    u_rot.bottom_odd[*]                        u_perm.wr_data[*]                               2          7.4       0      0        0.1
+    u_out.m_axis_tdata[*]                      u_out.m_axis_tdata[*]                           2          7.5       0      0        0.1
+    u_rst_sync.asserted[*]                     u_rst_sync.asserted[*]                          2          7.5       0      0        0.1
+
+Every hold endpoint of D0 within 12 ps is a scan input (``SI``): the chains' hops from one flop's output straight to the next flop, which the functional constraints time with ``scan_en`` at 0. No functional data path of D0 comes within 12 ps of hold at FF.

@@ -43,7 +43,7 @@ def table(header, rows):
     return '\n'.join(lines + [rule])
 
 
-def main(paths_file, budgets):
+def main(paths_file, budgets, label):
     paths = read_tsv(paths_file, ['start', 'end', 'slack_ps', 'arrival_ps', 'required_ps', 'cells', 'buffers',
                                   'wire_ps', 'cell_ps', 'slowest'])
     families = collections.defaultdict(list)
@@ -58,7 +58,7 @@ def main(paths_file, budgets):
                 cells[re.sub(r'_ASAP7_75t_\w+:.*', '', arc)] += 1
         rows.append([start, end, len(members), worst['slack_ps'], worst['cells'], worst['buffers'], worst['wire_ps'],
                      ' '.join(cell for cell, _ in cells.most_common(3))])
-    print(f'{len(paths)} endpoints miss the clock, in {len(families)} families\n')
+    print(f'{len(paths)} endpoints {label}, in {len(families)} families\n')
     print(table(['start', 'end', 'endpoints', 'worst_ps', 'depth', 'buffers', 'wire_ps', 'slowest cells'], rows))
 
     ports = read_tsv(paths_file + '.ports', ['ports', 'direction', 'slack_ps', 'arrival_ps', 'required_ps', 'start', 'end'],
@@ -80,4 +80,5 @@ def main(paths_file, budgets):
 
 
 if __name__ == '__main__':
-    main(sys.argv[1], [(r's_axis_.*', 380), (r'm_axis_.*', 425)])
+    main(sys.argv[1], [(r's_axis_.*', 380), (r'm_axis_.*', 425)],
+         sys.argv[2] if len(sys.argv) > 2 else 'miss the clock')

@@ -1,10 +1,14 @@
 # Every setup path that misses a clock, one line an endpoint, for grouping by family (scripts/path_families.py).
-# An OpenSTA session on a routed netlist with its parasitics at the slow corner and a constraints set of the
-# caller's choice: NETLIST, SPEF, SDC and OUT (a TSV file) from the environment.
+# An OpenSTA session on a routed netlist with its parasitics and a constraints set of the caller's choice:
+# NETLIST, SPEF, SDC and OUT (a TSV file) from the environment. CORNER (SS), DELAY (max, or min for hold) and
+# SLACK_MAX (0 ps) choose other paths: those under SLACK_MAX at that corner.
 source flow/settings.tcl
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set path_delay [expr {[info exists ::env(DELAY)] ? $::env(DELAY) : "max"}]
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
 foreach tag $vt_tags {
   foreach family {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${tag}VT_SS_nldm_*.lib*]] 0]
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${family}_${tag}VT_${corner}_nldm_*.lib*]] 0]
   }
 }
 read_liberty $lib_dir/$macro_master.lib
@@ -22,7 +26,7 @@ proc instance_of {name} {
 
 set out [open $::env(OUT) w]
 puts $out [join {start end slack_ps arrival_ps required_ps cells buffers wire_ps cell_ps slowest} "\t"]
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+set paths [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max]
 foreach path $paths {
   set cells 0
   set buffers 0
@@ -77,7 +81,7 @@ foreach {group patterns} {
   foreach port [get_ports $patterns] {
     set direction [get_property $port direction]
     set flag [expr {$direction eq "input" ? "-from" : "-to"}]
-    set path [lindex [find_timing_paths -path_delay max $flag $port -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -path_delay $path_delay $flag $port -group_path_count 1] 0]
     if {$path eq ""} {
       puts $ports_out [join [list [get_full_name $port] $direction unconstrained - - - -] "\t"]
       continue
