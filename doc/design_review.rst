@@ -162,3 +162,43 @@ The plan for stepping C1 (a functional change of C0 in metal only, on C0's spare
      - ``+test=threshold`` (runs/c1_bench.rst); ``make c1-diff-synth`` and ``make c1-equiv-c0`` with its fault run
 
 Design note: stubs on held layers. Twelve of the patch's nets lose pins that their wire reached over M5 or M6. When such a pin leaves its net, the branch that led to it serves nothing, but its part on M5 and up cannot be removed without changing held masks. The branch is cut on M4 and below, its part from V4 up stays in place on its net, and each V4 cut keeps a pad on M4 of the layer's least area. The stubs add wire to their nets and end open, which the router's own check lists as dead ends; sign-off's routing check passes them.
+
+Speed grade D0
+--------------
+
+The plan for D0 (C1 closed at 833 ps in C1's outline) was reviewed by reading, against C1's records. Five faults were found and the plan was changed before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A beat is held until it is taken, so m_axis_tready steers the enables of about 67 output flops in its cycle, and registering it first would repeat or drop a beat. The plan left out the 28 ps uncertainty: 380 ps remain inside the block on the candidate interface at 833 ps, not 408.
+     - high
+     - m_axis_tready's 380 ps are budgeted as pin buffer, buffer tree and enable multiplexer, with the skid register loaded on every beat. tdata, tuser and tlast come straight from registers. tvalid and s_axis_tready keep one gate behind their registers, the reset's port gate, because the next cycle's reset that their inputs would need is known only from the synchronizer's first stage (runs/d0_trials.rst, trial 1's crossing check).
+     - runs/d0_paths.rst (the port paths), sign-off crossings and slack, the bench's reset and stall runs, the four-state reset check
+   * - F2
+     - Neither butterfly cut closes: the path already starts at the rotator's registers, and a register after the adders removes only the select.
+     - high
+     - A register after the adders and a Brent-Kung carry in each of the 32 adders, the stage grown to 7 cycles and the drain to 6 a stage, rule R1 kept.
+     - the bench (ffa_sram's single-port assertion, which a stage one cycle shorter fires), runs/d0_trials.rst, sign-off slack
+   * - F3
+     - The area goal had no count: one addition a scorer stage adds 1,878 register bits and the butterfly register 512.
+     - high
+     - Registers and carries counted, a goal of 12,500 um2 with the registers at their upper bound, and a trial synthesis and placement at 833 ps judged against it before D0's RTL is frozen, with a faster carry as the first recovery.
+     - runs/d0_trials.rst, sign-off goals (cell_area_um2)
+   * - F4
+     - A beat-for-beat comparison with C1 fails a correct D0: the bench's stall gaps follow s_axis_tready, and a reply and a packet that meet may leave in either order.
+     - medium
+     - D0 is judged by the locked bench and model alone, every run at 833 ps under version 2's rule.
+     - ``make function-d0`` in CI, D0's whole sign-off run (bench, coverage, mutants)
+   * - F5
+     - C1's pins came from the pin placer on A0's netlist; on D0's netlist the placer can order the 132 west and 68 east pins differently, which the frozen check would find only after a whole layout.
+     - medium
+     - D0's floorplan places every port at the layer, place and size of C1's routed DEF (``flow/d0_pins.tsv``, made again and compared by ``make d0-pins``) and runs no pin placer.
+     - ``make d0-pins``, sign-off frozen (ports, pins, pin order, outline against C1's routed DEF)

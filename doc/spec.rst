@@ -400,3 +400,19 @@ Scorer, normalizer and interfaces
 The scorer's offer comes 20 cycles after the row's last segment is presented, in C1 and D0 (21 at ``LANES`` = 8), and ``score_done`` one cycle after row 63's offer. The boxcar chain keeps C1's register stages, two additions a stage, with a prefix carry in each addition in place of the plan's register after every addition: on a trial the registers timed worse after routing than C1's ripples and took 558 um2 more, because synthesis builds each sum of one addition a stage as a ripple that just meets the clock (runs/d0_trials.rst). The kept segments of R7 are C1's. The normalizer's latency is C1's: the load outputs are valid 4 edges after a beat is taken, and the block's end, sum and clip count are registered at the 7th. It leaves one cycle free after a beat with tlast that ends a block, which the sequencer leaves anyway. Its offset and gain copies run on the ungated clock (72 flops), because the normalizer's branch opens only at the edge that takes beat 0 and would miss a configuration write made while it was shut.
 
 Every ``m_axis`` output comes from a register. tdata, tuser and tlast have no logic after their registers, and tvalid and s_axis_tready each pass one gate, the reset's port gate, which is the inverted OR of the synchronizer's second stage and the stretch register. The plan had tvalid's register take the next cycle's reset at its input, but that reset is known only from the synchronizer's first stage, which must feed nothing but the second stage, so the gate stays behind the register. m_axis_tready steers the enables of the output registers through a pin buffer and a buffer tree, and the skid register loads independently of it.
+
+Registers and area
+~~~~~~~~~~~~~~~~~~
+
+D0 has 701 registers more than C1: the permutation's 512 sum registers and 16 bank-swap copies, 20 more in the sequencer for the seventh stage cycle and the delayed load write, and 194 in the interfaces and the normalizer's carry-save words and settings copies, net of the bits that synthesis drops as constant. The scorer's rebuilt end-of-row chain holds 41 fewer than C1's. Figures of D0 are from its RTL freeze (commit 634ec59) and its whole sign-off run, C1's from release 1.2.
+
+========================================  ==============  ==============
+Quantity                                  C1              D0
+========================================  ==============  ==============
+registers                                 11,063          11,764
+synthesized cells                         50,056          65,088
+synthesized standard-cell area            7,326 um2       8,756 um2
+starting utilization in C1's outline      46.9%           50.5%
+routed standard-cell area                 10,711 um2      11,653 um2
+standard-cell area goal                   10,900 um2      12,500 um2
+========================================  ==============  ==============
