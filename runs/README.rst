@@ -326,3 +326,53 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0 markers
      - 80,882 / 10,711; 124.08 mW
      - `signoff.rst <signoff.rst>`_
+   * - D0 path count: C1's hand-off at 833 ps
+     - 4226f51
+     - OpenSTA on C1's routed netlist, sign-off's parasitics, D0's constraints
+     - -77.5
+     - 
+     - 
+     - 
+     - 
+     - 1,270 endpoints in 27 families
+     - `d0_paths.rst <d0_paths.rst>`_
+   * - D0 trial 0: C1's RTL at 833 ps
+     - 3975633
+     - routed and repaired
+     - +24.0
+     - 0
+     - +4.8 (FF)
+     - 
+     - 0 markers
+     - 52,513 synthesized / 10,899; 134.44 mW
+     - `d0_trials.rst <d0_trials.rst>`_
+   * - D0 trials 1 and 2: D0's units, the reset fix
+     - 5a795ee, 40efef7
+     - routed and repaired; trial 1 fails sign-off's crossings, trial 2 passes
+     - +33.6, +28.5
+     - 0
+     - +5.6, +5.8 (FF)
+     - 
+     - 0 markers
+     - 62,600 synthesized / 11,558; 136.49 mW (trial 2)
+     - `d0_trials.rst <d0_trials.rst>`_
+   * - D0 scorer trials (registers, prefix carries)
+     - 5a795ee to 7d84d7c
+     - routed and repaired, each variant alone
+     - u_score +19.2 to +43.6
+     - 
+     - 
+     - 
+     - 
+     - 10,893 to 11,276 standard cells
+     - `d0_trials.rst <d0_trials.rst>`_
+   * - D0 layout at its RTL freeze
+     - 634ec59
+     - GDS; repeats byte for byte at 4 threads (final.def 9d15577d...)
+     - +42.7
+     - 0
+     - +5.4 (FF)
+     - 5 tracks at global route, none short
+     - 0 markers
+     - 65,104 synthesized / 11,653
+     - `d0_layout.rst <d0_layout.rst>`_

@@ -42,3 +42,8 @@ FF       buffer B       106.1        106.9        107.4
 =======  =============  ===========  ===========  ===========
 
 At FF buffer B's macros lead the registers' mean by 40.7 ps and buffer A's by 13.5 ps, short of the macros' 50 ps hold plus 10 ps of uncertainty, as in C0 (13.0 ps for buffer A). Hold into the macros is met by hold buffers. The routed tree's transitions stay under 47.1 ps at SS and 41.9 ps at FF.
+
+Repeatability
+-------------
+
+The same build in another folder at the same thread count (``make finish STEPPING=D0 BUILD_DIR=build/d0_repeat THREADS=4``) gave the same ``final.def`` byte for byte (sha256 9d15577d...).
