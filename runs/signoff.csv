@@ -72,3 +72,22 @@ ffa_engine_c1,setup_slack_ns,0.032478
 ffa_engine_c1,synth_cells,50056
 ffa_engine_c1,timed_endpoints,46805
 ffa_engine_c1,wire_length_um,616930
+ffa_engine_d0,bench_block_cycles,2094
+ffa_engine_d0,bench_busy_end_ns,9161
+ffa_engine_d0,bench_busy_start_ns,439
+ffa_engine_d0,bench_idle_end_ns,13608
+ffa_engine_d0,bench_idle_start_ns,11109
+ffa_engine_d0,block_time_ns,1744.3
+ffa_engine_d0,cell_area_um2,11653
+ffa_engine_d0,core_area_um2,39567.4
+ffa_engine_d0,die_area_um2,41339.9
+ffa_engine_d0,excepted_endpoints,1106
+ffa_engine_d0,exceptions,8
+ffa_engine_d0,hold_slack_ns,0.005365
+ffa_engine_d0,max_delays_ns,6.4998
+ffa_engine_d0,period_ns,0.833
+ffa_engine_d0,power_mw,136.513
+ffa_engine_d0,setup_slack_ns,0.04272
+ffa_engine_d0,synth_cells,65088
+ffa_engine_d0,timed_endpoints,49591
+ffa_engine_d0,wire_length_um,608208
