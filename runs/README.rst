@@ -376,3 +376,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0 markers
      - 65,104 synthesized / 11,653
      - `d0_layout.rst <d0_layout.rst>`_
+   * - D0 whole sign-off run, --record
+     - 22175ee (RTL of 634ec59)
+     - SIGNOFF PASS ffa_engine_d0, 29 passed
+     - +42.7
+     - 0
+     - +5.4 (FF, 10 ps uncertainty)
+     - 
+     - 0 markers
+     - 88,805 / 11,653; 136.51 mW
+     - `signoff.rst <signoff.rst>`_
