@@ -1,12 +1,43 @@
 # Jember-FFA engine
 
-Jember-FFA is one fast-folding periodicity search engine of a pulsar survey processor. It takes blocks of 64 rows by 128 bins of dedispersed samples on a 128-bit AXI4-Stream port, folds each block into its 64 exact profiles with a six-stage butterfly transform held in two ping-pong buffers of eight 256x64 SRAM macros, scores every profile with wrapped boxcars of widths 1 to 32, and returns the 16 strongest candidates of each block on a 64-bit AXI4-Stream port. It is one flat block, `ffa_engine`, in ASAP7 at 1.06 GHz (943 ps). Four levels stand in the repository: A0, signed off and released; B0, its hold and slew ECO; C0, the same engine laid out again on A0's footprint with less power and area; and C1, a change of C0 in metal only that corrects the threshold rule.
+Jember-FFA is one fast-folding periodicity search engine of a pulsar survey processor. It takes blocks of 64 rows by 128 bins of dedispersed samples on a 128-bit AXI4-Stream port, folds each block into its 64 exact profiles with a six-stage butterfly transform held in two ping-pong buffers of eight 256x64 SRAM macros, scores every profile with wrapped boxcars of widths 1 to 32, and returns the 16 strongest candidates of each block on a 64-bit AXI4-Stream port. It is one flat block, `ffa_engine`, in ASAP7 at 1.06 GHz (943 ps). Five levels stand in the repository: A0, signed off and released; B0, its hold and slew ECO; C0, the same engine laid out again on A0's footprint with less power and area; C1, a change of C0 in metal only that corrects the threshold rule; and D0, C1's 1.2 GHz speed grade (833 ps) in C1's outline.
 
 ![floorplan of the signed-off A0: die, macros with their orientation marks, placed cells, channel blockages](runs/ffa_engine_floorplan.png)
 
 The 16 macros stand in two rows along the north (buffer A) and south (buffer B) edges, in pairs that face each other across an 18.4 um channel (bank 0 mirrored, MY; bank 1 unmirrored, R0). The logic fills the band between the rows. The sample port enters on the west edge, the candidate port leaves on the east edge, and clk, rst_n and the scan ports are on the south edge. The routing and the pins are pictured in [runs/ffa_engine_route.png](runs/ffa_engine_route.png).
 
 ## Status
+
+**Release 1.3, speed grade D0** (not yet marked): D0 is C1's function, registers, interface, ID and threshold rule closed at 833 ps (1.2 GHz) at SS, in C1's outline with C1's pins, so that it drops into C1's place on the chip. Its RTL is C1's with eleven units of `rtl_d0/` in place of C1's ([runs/d0_source.diff](runs/d0_source.diff), made by `make d0-source`), frozen at commit `634ec59`; the released RTL, model and bench are unchanged, and D0 is judged by the locked bench and model under version 2's rule, every run at 833 ps. Before any RTL change, C1's paths that miss 833 ps were counted by family (1,270 endpoints in 27 families, worst -77.5 ps; [runs/d0_paths.rst](runs/d0_paths.rst)), and each family was fixed in the RTL: the butterfly's adders take a Brent-Kung carry with a register behind them and the stage grows from 6 to 7 cycles (drain 6 a stage, block 2,094 cycles against 2,088); the scorer's boxcar sums, end-of-row sums and compares take kept prefix carries in C1's register stages, since the plan's register after every addition timed worse after routing and took 558 um2 more on a trial; the normalizer works in carry-save form; every `m_axis` output and `s_axis_tready` comes from a register, and the sample skid buffer's enables no longer decode `s_axis_tvalid` ([runs/d0_trials.rst](runs/d0_trials.rst), [doc/spec.rst](doc/spec.rst), section Speed grade D0). D0 is laid out anew with C0's methods and no setting of its own ([runs/d0_layout.rst](runs/d0_layout.rst), [runs/ffa_engine_d0_route.png](runs/ffa_engine_d0_route.png)); the build repeats byte for byte at 4 threads. Its whole sign-off run gave `SIGNOFF PASS ffa_engine_d0: 29 passed` with `--record` at commit `22175ee` ([runs/signoff.rst](runs/signoff.rst), Speed grade D0), with every goal of D0's limits met (table below), its frozen check holding C1's ports, pins, pin order and outline, and the project's checks passing on its routed DEF. Still open for the release: the run under `--release` and D0's hand-off with its model check. In a fresh clone of `7d84d7c`, A0, B0, C0 and C1 rebuilt their `final.def` byte for byte (`66c59cce...`, `dc88b504...`, `7c1d5f4b...`, `b319ceb5...`); no later commit changes a file that those builds read. CI passed 13 of 13 in a fresh clone of `22175ee` with an empty HOME.
+
+### D0 against C1
+
+D0 figures come from D0's whole sign-off run (RTL of `634ec59`, run at `22175ee`), the project's checks on the same DEF, `make power-groups` and `make d0-families` on both builds ([runs/power_area.rst](runs/power_area.rst), [runs/d0_paths.rst](runs/d0_paths.rst)); C1's from release 1.2 as in the table further down.
+
+| Figure | D0's limit or goal | C1 (943 ps) | D0 (833 ps) | Run |
+|---|---|---|---|---|
+| Setup at SS / hold at FF | at least 0, 28 / 10 ps uncertainty | +32.5 / +5.6 ps | +42.7 / +5.4 ps | sign-off slack |
+| Families within 80 ps of the clock | | 642 endpoints in 21 (butterfly, scorer, normalizer) | 524 in 12, all but four in the scorer | `make d0-families` |
+| Port paths, worst | 380 ps samples, 425 ps candidates outside | `s_axis_tvalid` -47.7 ps at 833 ps | `m_axis_tready` +69.8 ps | `make d0-paths`, `make d0-families` |
+| Rate | at most 2,650 cycles, 1,800 ns a block | 2,088 cycles, 1,969 ns | 2,094 cycles, 1,744 ns | bench `+test=workload` in sign-off |
+| Rate at LANES = 8 | listed miss if over 2,650 | 4,028 cycles | 4,034 cycles (listed miss, as A0's) | bench at 8 lanes by hand |
+| Power, workload | at most 145 mW | 124.08 mW | 136.51 mW (macros 101.61, estimate) | sign-off power |
+| Standard cells by group, TT | | 28.53 mW | 34.83 mW: macros aside, clock pins 9.20, repair 8.58, logic 6.22, tree 5.88, registers 4.92 | `make power-groups` |
+| Standard-cell area | at most 12,500 um2 | 10,711 um2 | 11,653 um2 | sign-off goals |
+| Registers, synthesized cells | | 11,063, 50,056 | 11,764, 65,088 | synthesis, sign-off size |
+| Starting utilization | recorded in C1's outline | 46.9% | 50.5% | `make check-routed` |
+| Die, pins, pin order | C1's | | held | sign-off frozen |
+| Insertion delay SS / FF, skew | | 215.6 / 138.6 ps, 24.1 ps | 212.8 / 135.5 ps, 27.7 ps | sign-off clocks |
+| Macros' early clock at FF | 60 ps | A 13.0 ps, B 40 ps (C0's tree) | A 13.5 ps, B 40.7 ps; hold met by buffers | tree stage report |
+| Data / clock transition | 90 / 60 ps | 0 over / 31.7 ps | 0 over / 31.4 ps | sign-off electrical, clocks |
+| Static IR drop | at most 3% | 1.19% | 1.27% (estimate) | sign-off ir |
+| DRC, LVS | | 0 markers; clean | 0 markers; clean | sign-off drc, lvs |
+| SLVT share, hold-buffer area | 32%, 10% | 13.30%, 0.68% | 7.27%, 0.67% | `make cell-stats` |
+| Idle standard-cell power | at most 15% | 10.40% | 10.67% | `make idle-power` with D0's bench at 833 ps |
+| Scan | 16 balanced chains | 691 to 692, flushed | 735 to 736, flushed | `make scan-shift` |
+| Coverage, mutants all / control | 90%; 26 of 30, 14 of 20 | 93.3% / 90.0% mutants | lines 100%, branches 99.4%; 86.7% / 85.0% | sign-off coverage, mutants |
+| Layout repeat | byte for byte at a fixed thread count | | `final.def` 9d15577d... twice at 4 threads | `make finish STEPPING=D0` |
+
 
 **Release 1.2, stepping C1**: design and flow at commit `b549c56`, records at the commit that adds this paragraph. C1 is a functional change of C0 in the metal and via layers M1 to M4 and V1 to V3 only, on C0's spare cells: it offers a row to the candidate list only when its S/N is greater than the threshold, and its ID register reads 0x46464102 (engine interface manual, sections Scoring and Registers). Its whole sign-off run gave `SIGNOFF PASS ffa_engine_c1: 29 passed` with `--record` at `b549c56` ([runs/signoff.rst](runs/signoff.rst), Stepping C1), on C0's limits and goals, with C0's cells, places, clock tree, footprint and layers from V4 up held by its frozen check (no cell added, removed, resized or moved; 55 nets rerouted, the patch's 55). Under `--release` it gave `SIGNOFF PASS ffa_engine_c1: 30 passed`, record check 20 of 20, in the checkout from commit `3b4dcdb` on (the commits made during the run changed documents and the hand-off's make include, which sign-off does not read). The patch ([eco/c1_patch.txt](eco/c1_patch.txt), [runs/c1_eco.rst](runs/c1_eco.rst)) exchanges the offer compare's operands bit by bit and inverts its result under the offer enable, and changes reply bits 0 and 1 on an ID read, with 11 spares, each the nearest free one of its type. It is routed in a scratch design where every other wire is held, only new wire on M2 to M4, and spliced into a copy of C0's DEF; where a pin left a net whose wire reached it over M5 or M6, that part stays as an open stub. C1 differs from C0 at exactly nine registers and is proved equal at every other with scan held off (`make c1-equiv-c0`, whose fault run fails as it must). The RTL, model and bench changes are patches in `eco/` applied to a copy (`make c1-source`); the model and bench patches check both rules and tell them apart ([runs/c1_bench.rst](runs/c1_bench.rst)). Its hand-off (`make handoff-level LEVEL=C1`) passes the model check at every pin of both modes at SS and FF (-0.7 to +0.5 ps), with nothing listed ([runs/handoff.rst](runs/handoff.rst), Stepping C1). In a fresh clone of `b549c56`, A0, B0 and C0 rebuilt their `final.def` byte for byte (sha256 `66c59cce...`, `dc88b504...`, `7c1d5f4b...`), and C1 rebuilt its own (`b319ceb5...`); the clone ran the builds, not whole sign-off runs.
 
@@ -27,6 +58,8 @@ C0's RTL is A0's, and no stage of A0 or B0 reads C0's settings. A0's `final.def`
 Sign-off's 96.1 mW for A0's macros is their Liberty power (48.1 mW) plus the specification's 3.0 mW a macro (48.0 mW). Of the Liberty power, 5.6 mW (estimate) is clock edges at macros that neither read nor write, because each buffer's clock gate opens all eight macros while the fill and the scorer use one bank; a gate for each bank is proposed and not made ([runs/power_area.rst](runs/power_area.rst)).
 
 **Not closed**:
+- Release 1.3 is not marked: D0's run under `--release` and its hand-off with the model check are still to be shown.
+- Weaknesses of D0, listed: four drawn mutants of all logic survive D0's bench (a prefix node of the peak tree, caught by runs the twelve-run limit leaves out; the candidate list's pop with `head_valid` stuck at 1; the path branch's clock-gate enable stuck at 1, power only, its proof undecided; the input interface's hold after a configuration beat, which no run reaches) and three of control logic (`u_score.tag_last[3]`, `u_out.output_free`, `u_ctrl.score_tail[1]`); the bench is locked, so they can take no better test of their own. The normalizer's one-cycle gap after a block and that hold are guards that no bench run exercises. The stall run fails at seed 17 on C1's RTL and D0's alike (it never reaches a status read), a weakness of the locked bench. `m_axis_tvalid` and `s_axis_tready` keep one gate behind their registers, where the plan had them take the next cycle's reset at their inputs: that reset is known only from the synchronizer's first stage, which sign-off's crossing check requires to feed nothing but the second ([runs/d0_trials.rst](runs/d0_trials.rst), trial 1). The macros' clock leads the registers at FF by 13.5 ps (buffer A) and 40.7 ps (buffer B), not the 60 ps of the macros' hold and uncertainty; hold there is met by buffers, as in C0. The scorer takes prefix carries in place of the plan's register after every addition, which timed worse on a trial. The chip top of the hand-off's model check is clocked at 943 ps for every level.
 - Weaknesses of C1, listed: twelve patch nets keep open stubs on M4 to M6 where a pin left them, which the router's own check counts as 68 dead ends and sign-off passes; none of the 50 mutants drawn falls in the changed compare or ID constant, so those are tested by the directed threshold run and by the released RTL failing C1's bench; that run is judged at seed 1 in sign-off, and `make c1-threshold-seeds` runs it at seeds 1 to 40 outside sign-off (40 of 40 passed on C1's RTL under version 2, [runs/c1_bench.rst](runs/c1_bench.rst)). The floorplan check now reads a routed DEF too, with fill and taps out of the utilization and the clock tree's leaves told from its branches: 84 of 84 on C0's and C1's routed designs, and sign-off's C1 run reads it on C1's routed DEF ([runs/floorplan_check.rst](runs/floorplan_check.rst)).
 - C0's repair cells of the slew and setup classes are 73.6% of A0's routed 43,176 (31,759), over the two thirds aimed at, after three attempts. Most are inverter pairs that timing-driven placement puts behind scan flops and full adders; the adder variant reaches 53.6% but its standard-cell area (11,159 um2) breaks the specification's goal. Listed in [signoff/pending](signoff/pending) as `c0_repair_cells`.
 - Hand-off models of A0 and B0: hold at `scan_in[4]` (3.1 ps optimistic at SS, 2.6 at FF) and `scan_in[3]` (2.1 ps at SS), long port nets that Liberty gives only as a lumped load; listed as `handoff_models`. With the `rst_n` correction, `make handoff-level LEVEL=A0` rebuilt A0's views (on a whole sign-off run of this release, `SIGNOFF PASS ffa_engine: 29 passed`), and B0's models and model check were made on B0 rebuilt in the fresh clone; in both only these two pins fail ([runs/handoff.rst](runs/handoff.rst), A0 and B0 with the reset-pin correction). `make handoff-level LEVEL=B0` then built every view of B0 on its whole sign-off run of this release (`SIGNOFF PASS ffa_engine_b0: 30 passed`).
@@ -121,9 +154,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placed-design checks (constraints that match nothing, unconstrained endpoints, macros, supplies) and their fault run, equivalence of the netlist with the RTL, the lock, design and bench checks of stepping C1's patched copy, the early sign-off on the placed design of A0 and of stepping C0, the floorplan and scan check and its fault run, and the four-state reset simulation. It ends with a count of passed and failed steps.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placed-design checks (constraints that match nothing, unconstrained endpoints, macros, supplies) and their fault run, equivalence of the netlist with the RTL, the lock, design and bench checks of stepping C1's patched copy and of stepping D0's source copy, the early sign-off on the placed design of A0 and of stepping C0, the floorplan and scan check and its fault run, and the four-state reset simulation of A0's RTL and of D0's. It ends with a count of passed and failed steps.
 
-`make signoff` rebuilds both levels from a clean checkout and judges them: A0 through clock tree, routing, the repair stage, extraction and GDS, then the B0 ECO on a copy of A0's routed design (`make b0`). It runs the whole sign-off of each level with `--record` (`signoff/ffa_engine.toml`, then `signoff/ffa_engine_b0.toml`; the two whole runs take turns, and the ECO builds while A0 is judged), the project's own checks on each routed layout, and B0's equivalence with A0. It runs outside CI; on 4 threads A0 builds in about 25 to 30 minutes, the ECO in about 80, and each whole run takes 40 to 90 minutes. A release judges against the committed record: `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`, or `SIGNOFF_A0_ARGS` and `SIGNOFF_B0_ARGS` for each level. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `finish`, `gds`, `picture`, `equiv`, `early`, `check`. B0 alone: `make b0` (from A0's build, `B0_START`), `b0-checks`, `b0-checks-faults`, `b0-equiv`, `b0-equiv-fault`, and `b0-signoff` for sign-off's timing and frozen groups. `make handoff` builds the hand-off views of each level into `build/handoff/LEVEL/` (routed database, GDS, LEF abstract, Liberty models of the func and shift modes at SS and FF, netlists, SPEF of each corner, SDC of each mode written after the tree, timing and power reports and the sign-off report), reads them back into a small chip top, and ends with the model check against flat timing (`make handoff-flat`); it needs the level's whole sign-off run. `make handoff-level LEVEL=A0` builds one level, `make handoff-faults` shows its checks refusing bad inputs, `make handoff-model-cause` measures model and flat timing without derates, and a level takes about 35 to 50 minutes on 3 threads. Stepping C0 builds with `STEPPING=C0` into `build/ffa_engine_c0` (for example `make gds finish STEPPING=C0`, about 6 minutes on 4 threads), and `make signoff-c0` builds it and judges it: its whole sign-off run (`signoff/ffa_engine_c0.toml`), the project's checks on its routed layout, the floorplan check and `make c0-equiv`, which proves C0's routed netlist equal to A0's register by register with scan held off (`c0-equiv-fault` must fail). Stepping C1 builds with `make c1` from C0's routed build into `build/ffa_engine_c1` (C1's synthesis with `STEPPING=C1`, the patch's route and splice, about 5 minutes), and `make signoff-c1` builds and judges it: its whole sign-off run (`signoff/ffa_engine_c1.toml`), the project's checks on its routed layout with C1's bench, and `make c1-equiv-c0` with its fault run `c1-equiv-c0-fault`; `make c1-diff-synth` lists the registers that C1's RTL changes against C0, and `make c1-bench-rules` runs C1's patched bench on the released and C1's RTL under both rules (about 30 minutes). `make power-groups POWER_BUILD=build/ffa_engine_c0` gives a routed build's power and area by group. The project's own target checks are `make scan-shift`, `cell-stats` and `idle-power` (with `CHECK_DEF` and `CHECK_SPEF` for the routed design), each with a `-fault` target that must fail. `THREADS` sets the thread count (4 by default, which the recorded runs used). `build/` holds every result and is never committed; a stage runs again only when the content of its inputs changes.
+`make signoff` rebuilds both levels from a clean checkout and judges them: A0 through clock tree, routing, the repair stage, extraction and GDS, then the B0 ECO on a copy of A0's routed design (`make b0`). It runs the whole sign-off of each level with `--record` (`signoff/ffa_engine.toml`, then `signoff/ffa_engine_b0.toml`; the two whole runs take turns, and the ECO builds while A0 is judged), the project's own checks on each routed layout, and B0's equivalence with A0. It runs outside CI; on 4 threads A0 builds in about 25 to 30 minutes, the ECO in about 80, and each whole run takes 40 to 90 minutes. A release judges against the committed record: `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`, or `SIGNOFF_A0_ARGS` and `SIGNOFF_B0_ARGS` for each level. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `finish`, `gds`, `picture`, `equiv`, `early`, `check`. B0 alone: `make b0` (from A0's build, `B0_START`), `b0-checks`, `b0-checks-faults`, `b0-equiv`, `b0-equiv-fault`, and `b0-signoff` for sign-off's timing and frozen groups. `make handoff` builds the hand-off views of each level into `build/handoff/LEVEL/` (routed database, GDS, LEF abstract, Liberty models of the func and shift modes at SS and FF, netlists, SPEF of each corner, SDC of each mode written after the tree, timing and power reports and the sign-off report), reads them back into a small chip top, and ends with the model check against flat timing (`make handoff-flat`); it needs the level's whole sign-off run. `make handoff-level LEVEL=A0` builds one level, `make handoff-faults` shows its checks refusing bad inputs, `make handoff-model-cause` measures model and flat timing without derates, and a level takes about 35 to 50 minutes on 3 threads. Stepping C0 builds with `STEPPING=C0` into `build/ffa_engine_c0` (for example `make gds finish STEPPING=C0`, about 6 minutes on 4 threads), and `make signoff-c0` builds it and judges it: its whole sign-off run (`signoff/ffa_engine_c0.toml`), the project's checks on its routed layout, the floorplan check and `make c0-equiv`, which proves C0's routed netlist equal to A0's register by register with scan held off (`c0-equiv-fault` must fail). Stepping C1 builds with `make c1` from C0's routed build into `build/ffa_engine_c1` (C1's synthesis with `STEPPING=C1`, the patch's route and splice, about 5 minutes), and `make signoff-c1` builds and judges it: its whole sign-off run (`signoff/ffa_engine_c1.toml`), the project's checks on its routed layout with C1's bench, and `make c1-equiv-c0` with its fault run `c1-equiv-c0-fault`; `make c1-diff-synth` lists the registers that C1's RTL changes against C0, and `make c1-bench-rules` runs C1's patched bench on the released and C1's RTL under both rules (about 30 minutes). Stepping D0 builds with `STEPPING=D0` into `build/ffa_engine_d0` from its source copy (`make d0-source STEPPING=D0`, C1's patched copy with the units of `rtl_d0/` in place, printing each unit's difference from C1's), for example `make gds finish STEPPING=D0` (about 12 minutes on 4 threads), and `make signoff-d0` builds it and judges it: its whole sign-off run (`signoff/ffa_engine_d0.toml`, about 45 minutes), the project's checks on its routed layout with D0's bench at 833 ps, and the floorplan check on its routed DEF in C1's kept outline (`make check-routed`). `make d0-bench` and `make d0-reset-x` run the locked bench and the four-state reset check on D0's copy (`D0_SOURCE` and `D0_UNITS` choose a trial copy), `make d0-pins` compares the pin table that D0's floorplan reads with C1's routed DEF, `make d0-paths` counts C1's paths that miss 833 ps by family, and `make d0-families` lists D0's and C1's paths nearest their clocks by family. `make power-groups POWER_BUILD=build/ffa_engine_c0` gives a routed build's power and area by group. The project's own target checks are `make scan-shift`, `cell-stats` and `idle-power` (with `CHECK_DEF` and `CHECK_SPEF` for the routed design), each with a `-fault` target that must fail. `THREADS` sets the thread count (4 by default, which the recorded runs used). `build/` holds every result and is never committed; a stage runs again only when the content of its inputs changes.
 
 ## Tools
 
