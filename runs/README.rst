@@ -386,3 +386,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0 markers
      - 88,805 / 11,653; 136.51 mW
      - `signoff.rst <signoff.rst>`_
+   * - D0 hand-off with the model check
+     - 22175ee (RTL of 634ec59)
+     - every view; model check passes at every pin, both modes, SS and FF
+     - +42.7
+     - 
+     - +5.4 (FF)
+     - 
+     - 
+     - models -0.7 to +0.8 ps against flat timing
+     - `handoff.rst <handoff.rst>`_

@@ -298,3 +298,17 @@ A0 and B0 with the reset-pin correction
   model check B0 shift SS: rst_n              setup   -0.3 ps (rst_n) to   -0.3 ps (rst_n)
   model check B0 shift FF: FAIL scan_in[4] hold model -107.6 ps, flat -110.2 ps, 2.6 ps optimistic
 
+
+Speed grade D0
+--------------
+
+``make handoff-level LEVEL=D0 THREADS=4`` (the hand-off's own sessions on 3 threads) built every view of D0 into ``build/handoff/D0/`` from D0's routed build (RTL of commit 634ec59) and its whole sign-off run with ``--record`` at commit 22175ee (``SIGNOFF PASS ffa_engine_d0: 29 passed``), and ended with model check status 0 in 14 minutes. The parasitics group took 353 s. The workload power ran D0's bench at 833 ps (``IDLE POWER PASS``, 10.67%) and the scan shift check passed.
+
+Model check (model less flat timing, positive is optimistic)::
+
+  MODEL CHECK D0 func SS PASS (at most 2 ps optimistic, 20 ps pessimistic)
+  MODEL CHECK D0 func FF PASS (at most 2 ps optimistic, 20 ps pessimistic)
+  MODEL CHECK D0 shift SS PASS (at most 2 ps optimistic, 20 ps pessimistic)
+  MODEL CHECK D0 shift FF PASS (at most 2 ps optimistic, 20 ps pessimistic)
+
+Every pin group of both modes at SS and FF lies between -0.7 and +0.8 ps, and nothing is listed. The read-back of the LEF view and the four models passed in both modes at SS and FF. The chip top of the check is clocked at 943 ps for every level (``tests/cases/handoff_top_func.sdc``), which moves the model's and the flat slack alike. The flat timing of the hand-off reports gives setup +42.7 ps at SS and hold +5.4 ps at FF in the functional mode at 833 ps, as sign-off. The hand-off constraints name ``u_perm.even_word[101]`` as the reference register, with its clock arriving at 194.8 to 230.6 ps at SS and 125.0 to 146.1 ps at FF (early to late). Worst port slacks at SS in the functional mode: ``s_axis`` inputs +123.6 ps, ``s_axis_tready`` +126.1 ps, ``m_axis`` outputs +67.1 ps, ``m_axis_tready`` +69.4 ps. D0's LEF view holds C1's pins, which sign-off's frozen check holds to C1's routed DEF; its obstructions are D0's own.
