@@ -279,6 +279,6 @@ D0                                             212.8 ps        135.5 ps
 difference, by which the chip's tree changes   -2.8 ps         -3.1 ps
 =============================================  ==============  ==============
 
-D0's figures are sign-off's clock arrival (``clock_arrival_clk_func_SS_ns`` and ``_FF_ns``) on D0's routed design. The port budgets are the same in picoseconds as C1's: 380 ps outside the block on ``s_axis_*`` and 425 ps on ``m_axis_*``, counted from the mean clock arrival at the registers, which leaves 425 ps and 380 ps inside the engine at 833 ps after the 28 ps setup uncertainty. The test ports take 40% of the period outside (333.2 ps at 833 ps). The chip's wire and its launch and capture registers around the engine are those of C1 at any clock, so the chip's own share of each port path does not change.
+D0's figures are sign-off's clock arrival (``clock_arrival_clk_func_SS_ns`` and ``_FF_ns``) on D0's routed design; the reference register of its hand-off constraints is ``u_perm.even_word[101]``. D0's timing models pass the model check at every pin of both modes at SS and FF (-0.7 to +0.8 ps), so no pin carries a margin of its own. Its worst port slacks at SS in the functional mode are +123.6 ps on the ``s_axis`` inputs, +126.1 ps on ``s_axis_tready``, +67.1 ps on the ``m_axis`` outputs and +69.4 ps on ``m_axis_tready`` (the hand-off's timing reports). The port budgets are the same in picoseconds as C1's: 380 ps outside the block on ``s_axis_*`` and 425 ps on ``m_axis_*``, counted from the mean clock arrival at the registers, which leaves 425 ps and 380 ps inside the engine at 833 ps after the 28 ps setup uncertainty. The test ports take 40% of the period outside (333.2 ps at 833 ps). The chip's wire and its launch and capture registers around the engine are those of C1 at any clock, so the chip's own share of each port path does not change.
 
 Workload power at 833 ps is 136.5 mW (C1 124.1 mW at 943 ps), with 101.6 mW of it the macros (**estimate**). D0 keeps C1's supply grid and pins, and its static IR drop at that power is 1.27% against the 3% limit (sign-off ``ir``). The block takes 2,094 cycles (1,744 ns) where C1 takes 2,088 cycles (1,969 ns). The cycle counts that differ from C1's at the ports are listed in the engine interface manual (section Speed grades); none changes what the manual states.
