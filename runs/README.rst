@@ -396,3 +396,13 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 
      - models -0.7 to +0.8 ps against flat timing
      - `handoff.rst <handoff.rst>`_
+   * - D0 whole sign-off run, --release
+     - 99d1f58 (build of 22175ee, RTL of 634ec59)
+     - SIGNOFF PASS ffa_engine_d0, 30 passed; record 21 of 21
+     - +42.7
+     - 0
+     - +5.4 (FF, 10 ps uncertainty)
+     - 
+     - 0 markers
+     - 88,805 / 11,653; 136.51 mW
+     - `signoff.rst <signoff.rst>`_
