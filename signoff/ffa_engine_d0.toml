@@ -39,7 +39,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 # and sign-off's equiv holds the routed netlist to the synthesized one.
 [[retimed]]
 registers = ["u_norm.*"]
-reason = "synthesis drops the constant bits of the normalizer's carry-save product, rounding, beat and clip words and renames the rest; eqcheck proves the synthesized netlist equal to the RTL"
+reason = "synthesis drops the constant bits of the normalizer's carry-save product, rounding, beat and clip words and renames the rest; the equivalence tool proves the synthesized netlist equal to the RTL (make equiv STEPPING=D0)"
 
 [[allow]]
 what = "latch"
