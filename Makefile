@@ -316,7 +316,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # the test command: function checks, the flow through placement and the checks of the placed design
-CI_STEPS := function function-c1 function-d0 place place-checks place-checks-faults equiv early early-c0 check check-faults sim-reset-x d0-reset-x
+CI_STEPS := function function-c1 function-d0 strict-read place place-checks place-checks-faults equiv early early-c0 check check-faults sim-reset-x d0-reset-x
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -340,6 +340,30 @@ function-c1: c1-source
 function-d0:
 	$(MAKE) --no-print-directory d0-source STEPPING=D0 > /dev/null
 	signoff run signoff/ffa_engine_d0.toml --only lock,design,bench -j $(THREADS) --out build/signoff_function_d0
+
+# Every level's RTL elaborated by a reader that enforces declaration before use (IEEE 1800), the kit's
+# clock gate and the macro read from Liberty as black boxes. A0, B0 and C0 share rtl/; C1 and D0 read
+# their source copies. The case in tests/cases/strict_read must be refused first, or the read proves nothing.
+STRICT_READ_DIR := build/strict_read
+STRICT_READ_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+strict_read = yosys -p "$(foreach lib,$(STRICT_READ_LIBS),read_liberty -lib $(lib); )read_slang --top $(1) $(2)" \
+  > $(STRICT_READ_DIR)/$(3).log 2>&1
+.PHONY: strict-read
+strict-read: c1-source
+	@$(MAKE) --no-print-directory d0-source STEPPING=D0 > /dev/null
+	@mkdir -p $(STRICT_READ_DIR)
+	@if $(call strict_read,use_before_declaration,tests/cases/strict_read/use_before_declaration.sv,bad_case); then \
+	  echo "FAIL the strict read accepts tests/cases/strict_read/use_before_declaration.sv"; exit 1; fi; \
+	  grep -q "used before its declaration" $(STRICT_READ_DIR)/bad_case.log || \
+	    { echo "FAIL the bad case was refused for another reason"; grep error: $(STRICT_READ_DIR)/bad_case.log; exit 1; }; \
+	  echo "bad case refused: $$(grep -m1 -o "identifier '[a-z_]*' used before its declaration" $(STRICT_READ_DIR)/bad_case.log)"
+	@status=0; for level in A0:design.json C1:design_c1.json D0:design_d0.json; do \
+	  name=$${level%%:*}; design=$${level#*:}; \
+	  files=$$(python3 -c "import json; print(' '.join(json.load(open('$$design'))['files']))"); \
+	  if $(call strict_read,ffa_engine,$$files,$$name); then echo "PASS $$name ($$design)"; \
+	  else echo "FAIL $$name ($$design)"; grep -A2 "error:" $(STRICT_READ_DIR)/$$name.log; status=1; fi; \
+	done; exit $$status
 
 # the four-state reset check on D0's source copy
 d0-reset-x:

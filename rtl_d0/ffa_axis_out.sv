@@ -106,6 +106,7 @@ module ffa_axis_out (
   logic        skid_last;
   logic        waiting;
   logic        drain;
+  logic        out_valid;
   logic [63:0] next_data;
   logic        next_user;
   logic        next_last;
@@ -157,8 +158,6 @@ module ffa_axis_out (
 
   // The port's gate falls at the edge where the reset asserts. tvalid cannot take the next cycle's reset at
   // its register's input, because that reset is known only from the synchronizer's first stage.
-  logic out_valid;
-
   always_ff @(posedge clk) begin
     if (rst)
       out_valid <= 1'b0;
