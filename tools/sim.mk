@@ -181,3 +181,26 @@ c1-threshold-seeds: $(C1_BENCH_DIR)/$(C1_SEEDS_BUILD)/bench
 	echo "$$passed of $$count seeds passed on the $(C1_SEEDS_BUILD) build under version $(C1_SEEDS_VERSION) in $$(( $$(date +%s) - start )) s"; \
 	if [ $$count -gt 0 ] && [ -z "$$missed" ]; then echo "C1 THRESHOLD SEEDS PASS"; \
 	else echo "C1 THRESHOLD SEEDS FAIL, seeds missed:$${missed:- none run}"; exit 1; fi
+
+# The rate at LANES = 8, interval by interval: the bench of each level at 8 lanes, in Poppy, with a line printed
+# at every block's last beat. The first interval is short, because the first block waits for no scorer, so the
+# rate is the mean of the intervals from the second block on. A0, B0 and C0 share A0's RTL.
+LANES8_DIR ?= build/lanes8_intervals
+LANES8_LEVELS ?= A0:design.json:0.943 C1:design_c1.json:0.943 D0:design_d0.json:0.833
+.PHONY: lanes8-intervals
+lanes8-intervals: c1-source
+	@$(MAKE) --no-print-directory d0-source STEPPING=D0 > /dev/null
+	@status=0; for level in $(LANES8_LEVELS); do \
+	  set -- $$(echo $$level | tr ':' ' '); dir=$(LANES8_DIR)/$$1; mkdir -p $$dir; \
+	  bench=$$(python3 -c "import json; print([f for f in json.load(open('$$2'))['bench']['files'] if f.endswith('/ffa_engine_tb.sv')][0])"); \
+	  sed -e 's/^  ffa_engine dut (/  ffa_engine #(.LANES(8)) dut (/' \
+	    -e 's/^\( *\)complete_cycle.push_back(cycle);/&\n\1$$display("INTERVAL block %0d last beat at cycle %0d", complete_cycle.size() - 1, cycle);/' \
+	    $$bench > $$dir/ffa_engine_tb.sv; \
+	  grep -q 'LANES(8)' $$dir/ffa_engine_tb.sv && grep -q INTERVAL $$dir/ffa_engine_tb.sv || { echo "$$1: bench copy not made"; exit 1; }; \
+	  python3 -c "import json; d = json.load(open('$$2')); \
+	    print('\n'.join(d['files'] + [f for f in d['bench']['files'] if not f.endswith('/ffa_engine_tb.sv')]))" > $$dir/files.f; \
+	  echo $$dir/ffa_engine_tb.sv >> $$dir/files.f; echo $(KIT_CELLS) >> $$dir/files.f; \
+	  $(POPPY) sim -f $$dir/files.f --top ffa_engine_tb --seed 1 --timescale 1ns/1ps -nospecify \
+	    +test=workload +period_ns=$$3 > $$dir/workload.log 2>&1; \
+	  python3 scripts/block_intervals.py $$1 $$dir/workload.log || status=1; \
+	done; exit $$status
