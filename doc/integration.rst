@@ -35,7 +35,7 @@ The reset sequence is as follows:
 #. ``s_axis_tready`` rises within four cycles after the internal reset ends. A beat offered then is taken as beat 0 of block 0 or as a configuration beat.
 #. The first ``m_axis`` beat is the reset marker (``m_axis_tuser`` and ``m_axis_tlast`` set, type 0x04), which closes any packet that the reset cut short.
 
-A reset drops the block being loaded, transformed or scored and every unsent candidate, clears block numbers and counters, and returns every register to its reset value. The upstream does not need to be reset with the engine. A sample stream cut by the reset continues at the engine as a short block, which is dropped with a flagged summary at the upstream's next ``s_axis_tlast``, and the block after it is taken whole. Block 0 after such a reset is the dropped remainder, and the engine's block numbers then run one ahead of a count of whole upstream blocks.
+A reset drops the block being loaded, transformed or scored and every unsent candidate and reply, clears block numbers and counters, and returns every register to its reset value. The upstream does not need to be reset with the engine. A sample stream cut by the reset continues at the engine as a short block, which is dropped with a flagged summary at the upstream's next ``s_axis_tlast``, and the block after it is taken whole. Block 0 after such a reset is the dropped remainder, and the engine's block numbers then run one ahead of a count of whole upstream blocks.
 
 The engine has one clock domain, and a reset always covers the whole block. ``rst_n`` has no hold check (it is asynchronous), and its wire inside the block is bounded to 60% of the period, counted without the clock tree. In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` drives the internal reset directly.
 
@@ -44,7 +44,7 @@ Flow control
 
 The engine never waits for ``s_axis_tvalid`` before raising ``s_axis_tready``. It refuses samples while the six transform stages of a block run, and while the next block would need a buffer that still holds an unscored block. In the planned schedule the stages take about 1,580 of the 2,100 cycles of a block. The specification's rate, with samples offered every cycle and ``m_axis_tready`` held high, is one block per 2,650 cycles at most, and the workload run of the testbench measures it.
 
-Back-pressure on ``m_axis`` stalls the candidate list. The engine then holds at most three blocks (one in the list, one finished and waiting to be scored, one loading). With three blocks held, ``s_axis_tready`` stays low until the list drains. No beat or candidate is lost under back-pressure. Configuration beats are handled in stream order, and a configuration beat behind a waiting sample beat also waits. Replies go out only between packets.
+Back-pressure on ``m_axis`` stalls the candidate list. The engine then holds at most three blocks (one in the list, one finished and waiting to be scored, one loading). With three blocks held, the engine loads no sample until the list drains. Up to two beats may be taken before ``s_axis_tready`` falls, and they wait in the two-entry input buffer. While ``m_axis`` stalls, the engine holds at least four replies. A configuration beat beyond those waits, and so does every beat behind it. No beat or candidate is lost under back-pressure. Configuration beats are handled in stream order, and a configuration beat behind a waiting sample beat also waits. Replies go out only between packets.
 
 Port timing
 -----------

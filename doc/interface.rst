@@ -144,7 +144,7 @@ Block numbers count the blocks started since the last reset, from 0, modulo 65,5
 Replies and the reset marker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every configuration beat produces exactly one reply. Replies leave in the order of their configuration beats.
+Every configuration beat produces exactly one reply, unless a reset drops it. Replies leave in the order of their configuration beats.
 
 Reply beat (tuser = 1, tlast = 1):
 
@@ -152,7 +152,7 @@ Reply beat (tuser = 1, tlast = 1):
 Bits      Field
 ========  ==============================================================================
 63:56     type, 0x03
-55:48     status: 0 done, 1 unknown opcode, 2 unknown address, 3 register is read-only
+55:48     status: 0 done, 1 unknown opcode (at any address), 2 unknown address, 3 register is read-only
 47:40     opcode of the command
 39:32     address of the command
 31:0      read: the register's value; write: the register's value after the write; 0 when status is not 0
@@ -207,14 +207,14 @@ ID reads 0x46464101 on version 1 (A0, B0, C0) and 0x46464102 on version 2 (C1, D
 
 Every other address gives status 2. A write to ID or STATUS gives status 3 and changes nothing.
 
-OFFSET, GAIN, THRESHOLD and WGAIN0 to WGAIN5 are datapath settings. A block uses the values in force at its beat 0, so a write that comes in the middle of a block takes effect from the next block. STATUS counts in stream order: a read that follows a block's beat 0 counts that block, and a read that follows the beat that ends a dropped block counts the drop.
+OFFSET, GAIN, THRESHOLD and WGAIN0 to WGAIN5 are datapath settings. A block uses the values in force at its beat 0, so a write that comes in the middle of a block takes effect from the next block. STATUS counts in stream order: a read that follows a block's beat 0 counts that block, and a read that follows the beat that ends a dropped block (beat 511 for a long block) counts the drop.
 
 Flow control and rate
 ---------------------
 
-A block is loaded while the block before it is scored, then transformed in six stages during which s_axis_tready is low. With samples offered on every cycle and m_axis_tready high, a block takes about 2,100 cycles. Back-pressure on m_axis stalls the candidate list; the engine then keeps at most three blocks: one in the list, one finished and waiting to be scored, and one loading. Loading stops when the next block would need a buffer that still holds an unscored block.
+A block is loaded while the block before it is scored, then transformed in six stages during which s_axis_tready is low. With samples offered on every cycle and m_axis_tready high, a block takes about 2,100 cycles. Back-pressure on m_axis stalls the candidate list; the engine then keeps at most three blocks: one in the list, one finished and waiting to be scored, and one loading. Loading stops when the next block would need a buffer that still holds an unscored block. While m_axis stalls, the engine holds at least four replies. A configuration beat beyond those waits, and so does every beat behind it.
 
-After a dropped block the engine takes no sample of a new block until the dropped block's summary has entered the output interface behind every earlier packet. Configuration beats ahead of that sample are still handled.
+After a dropped block the engine loads no sample of a new block until the dropped block's summary has entered the output interface behind every earlier packet. Up to two beats of the new block may be taken meanwhile, and they wait in the two-entry input buffer. The same holds while three blocks are held. Configuration beats ahead of those samples are still handled.
 
 Speed grades
 ------------
@@ -237,7 +237,7 @@ Reset
 
 ``rst_n`` is sampled by a two-stage synchronizer. It must stay low for at least three cycles of a running ``clk``. The internal reset asserts at the second rising edge after rst_n falls (the third if the fall comes inside the setup window) and lasts four cycles from that edge or until the second edge after rst_n rises, whichever is later. s_axis_tready and m_axis_tvalid are driven from registers and fall at the same edge at which the internal reset asserts, and stay low while it is asserted, so the neighbours see no asynchronous change and no beat is transferred while the engine is in reset. A beat transferred at or before that edge counts as transferred. A sample beat so taken belongs to the block that the reset drops.
 
-A reset drops the block being loaded, transformed or scored and every unsent candidate, clears block numbers and counters, and returns every register to its reset value. The first m_axis beat after the reset is the reset marker; it closes any packet that the reset cut short. s_axis_tready rises within four cycles after the internal reset ends, and a beat offered in that first cycle is taken as beat 0 of block 0 or as a configuration beat.
+A reset drops the block being loaded, transformed or scored and every unsent candidate and reply, clears block numbers and counters, and returns every register to its reset value. The first m_axis beat after the reset is the reset marker; it closes any packet that the reset cut short. s_axis_tready rises within four cycles after the internal reset ends, and a beat offered in that first cycle is taken as beat 0 of block 0 or as a configuration beat.
 
 A sample stream cut by a reset continues, at the engine, as a short block: it ends at the upstream's next tlast, and is dropped with a flagged summary. The next block is then taken whole.
 

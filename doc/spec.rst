@@ -134,7 +134,7 @@ total per block                  about 2,100        about 4,140
 
 The scorer needs 8 cycles per row at 16 lanes (512 cycles and 8 of latency) and 16 cycles per row at 8 lanes, when it is no longer hidden under the 512-beat load. 16 lanes are planned because the specification's rate is one block per 2,650 cycles at most. At 8 lanes the rate would stand as a listed miss (R9).
 
-The rate is measured by the workload run of the testbench (``+test=workload``), which prints ``FIGURE block_cycles N``. N is the mean number of cycles between the last accepted beats of consecutive blocks, over at least four back-to-back blocks, with samples offered every cycle and ``m_axis_tready`` held high. The 8-lane count comes from a testbench build at ``LANES`` = 8, recorded with the trial synthesis.
+The rate is measured by the workload run of the testbench (``+test=workload``), which prints ``FIGURE block_cycles N``. N is the mean number of cycles between the last accepted beats of consecutive blocks, over at least four back-to-back blocks from the second block on, with samples offered every cycle and ``m_axis_tready`` held high. The first interval is left out because the first block waits for no scorer. The testbench averages from the first block, which gives the same N at 16 lanes, where every interval is equal. The 8-lane rate comes from ``make lanes8-intervals``, which runs the workload at ``LANES`` = 8 and prints every interval.
 
 Block records
 ~~~~~~~~~~~~~
@@ -390,7 +390,7 @@ Quantity                                C1           D0
 stage, read address to bank write       6 cycles     7 cycles
 drain a stage                           5 cycles     6 cycles
 block, workload run                     2,088        2,094
-block, LANES = 8                        4,028        4,034
+block, LANES = 8                        4,129        4,135
 block time                              1,969 ns     1,744 ns
 ======================================  ===========  ===========
 

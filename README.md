@@ -20,7 +20,7 @@ D0 figures come from D0's whole sign-off run (RTL of `634ec59`, run at `22175ee`
 | Families within 80 ps of the clock | | 642 endpoints in 21 (butterfly, scorer, normalizer) | 524 in 12, all but four in the scorer | `make d0-families` |
 | Port paths, worst | 380 ps samples, 425 ps candidates outside | `s_axis_tvalid` -47.7 ps at 833 ps | `m_axis_tready` +69.8 ps | `make d0-paths`, `make d0-families` |
 | Rate | at most 2,650 cycles, 1,800 ns a block | 2,088 cycles, 1,969 ns | 2,094 cycles, 1,744 ns | bench `+test=workload` in sign-off |
-| Rate at LANES = 8 | listed miss if over 2,650 | 4,028 cycles | 4,034 cycles (listed miss, as A0's) | bench at 8 lanes by hand |
+| Rate at LANES = 8 | listed miss if over 2,650 | 4,129 cycles | 4,135 cycles (listed miss, as A0's) | `make lanes8-intervals`, from the second block on |
 | Power, workload | at most 145 mW | 124.08 mW | 136.51 mW (macros 101.61, estimate) | sign-off power |
 | Standard cells by group, TT | | 28.53 mW | 34.83 mW: macros aside, clock pins 9.20, repair 8.58, logic 6.22, tree 5.88, registers 4.92 | `make power-groups` |
 | Standard-cell area | at most 12,500 um2 | 10,711 um2 | 11,653 um2 | sign-off goals |
@@ -72,7 +72,7 @@ A0 figures come from the whole sign-off run of `make signoff` at commit `fe655cd
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
 | Sustained rate | at most 2,650 cycles a block | 2,088 cycles | 2,088 cycles (same RTL) | bench `+test=workload` in sign-off |
-| Rate at LANES = 8 | listed miss if over 2,650 | 4,028 cycles, a listed miss (frozen RTL at `d76a8ac`) | | `make sim-lanes8` |
+| Rate at LANES = 8 | listed miss if over 2,650 | 4,129 cycles, a listed miss | | `make lanes8-intervals`, from the second block on |
 | Size | about 50,000 cells, at most 100,000 | 50,194 synthesized, 91,085 placed | 91,105 placed | sign-off size and placement |
 | Outline | die at most 41,350 um2 | 247.75 x 166.86 um, 41,340 um2 | frozen | sign-off goals, frozen |
 | Starting utilization | 47% | 46.9% (57.9% after routing) | 57.9% after the ECO | `make check`, sign-off |
