@@ -42,6 +42,7 @@ equiv_command = mkdir -p $(EQUIV_DIR)/in && \
     "report_json: report.json" "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml && \
   (cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1)
 prove_synthesis = $(call timed,equiv,equiv_command)
+
 comma := ,
 space := $(subst ,, )
 
@@ -73,3 +74,18 @@ check_placed_faults = mkdir -p $(FAULT_DIR)/constraints && \
   ! $(call placed_check,shift,REPORTS_DIR=$(FAULT_DIR) CHECK_SDC_DIR=$(FAULT_DIR)/constraints,_bad_sdc) && \
   grep -q "unconstrained endpoint scan_out" $(BUILD_DIR)/logs/check_placed_shift_bad_sdc.log && \
   echo "placed checks failed on each damaged input, as they must"
+
+# D0's proof against a copy of D0's RTL with the normalizer edited, on the unchanged netlist; it must not pass
+D0_EQUIV_FAULT_DIR := build/d0_equiv_fault
+define prove_d0_fault
+	rm -rf $(D0_EQUIV_FAULT_DIR) && mkdir -p $(D0_EQUIV_FAULT_DIR)/logs $(D0_EQUIV_FAULT_DIR)/source
+	cp -r build/ffa_engine_d0/synth $(D0_EQUIV_FAULT_DIR)/
+	cp -r build/ffa_engine_d0/source/rtl $(D0_EQUIV_FAULT_DIR)/source/
+	sed -i 's/blk_end_short <= valid\[6\] && end_tag\[6\]\[1\];/blk_end_short <= valid[6] \&\& end_tag[6][2];/' \
+	  $(D0_EQUIV_FAULT_DIR)/source/rtl/ffa_normalizer.sv
+	! cmp -s build/ffa_engine_d0/source/rtl/ffa_normalizer.sv $(D0_EQUIV_FAULT_DIR)/source/rtl/ffa_normalizer.sv
+	! $(MAKE) --no-print-directory equiv STEPPING=D0 BUILD_DIR=$(D0_EQUIV_FAULT_DIR) \
+	  RTL_FILES="$(patsubst build/ffa_engine_d0/source/%,$(D0_EQUIV_FAULT_DIR)/source/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design_d0.json"))["files"]))'))" \
+	  -o $(D0_EQUIV_FAULT_DIR)/synth/ffa_engine.v THREADS=$(THREADS)
+	grep -m1 "Verdict" $(D0_EQUIV_FAULT_DIR)/equiv/eqcheck.out
+endef
