@@ -180,12 +180,13 @@ $(BUILD_DIR)/final.spef: $(BUILD_DIR)/sums/finish.sum
 $(BUILD_DIR)/ffa_engine.gds: $(BUILD_DIR)/sums/gds.sum
 	$(stream_gds)
 
-# The whole sign-off runs outside CI. Both levels: A0 is built and judged, and the B0 ECO, built from A0's
-# routed design, is judged beside it. The project's own checks run on each level's routed layout, B0's
-# equivalence with A0 too. Every step runs, and the target fails if any did. The two whole runs take turns
-# (a lock file), since each can take most of the machine's memory; the ECO builds while A0 is judged. By
-# default each run renews its level's figures in runs/signoff.csv, which is then committed. A release
-# compares with that committed record and can't write it: 'make signoff SIGNOFF_RECORD=
+# The whole sign-off runs outside CI and judges every level. A0, C0 and D0 are built side by side, then C1's
+# metal change on C0's routed design. A0 is judged while the B0 ECO is built from A0's routed design, then
+# B0, C0, C1 and D0 in turn, each with the project's checks on its routed layout (B0's equivalence with A0,
+# C0's with A0, C1's comparison with C0, D0's proof against its RTL). A0's and B0's whole runs take turns
+# (a lock file), since each can take most of the machine's memory. Every level is judged, and the target
+# fails if any failed. By default each run renews its level's figures in runs/signoff.csv, which is then
+# committed. A release compares with that committed record and can't write it: 'make signoff SIGNOFF_RECORD=
 # SIGNOFF_FLAGS=--release', or per level, such as 'SIGNOFF_A0_ARGS=--release' while B0 is still recorded.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_FLAGS ?=
@@ -193,14 +194,26 @@ SIGNOFF_A0_ARGS ?= $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 SIGNOFF_B0_ARGS ?= $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 SIGNOFF_JOBS ?= $(THREADS)
 A0_CHECK_DIR = $(BUILD_DIR)/checks_routed
-.PHONY: signoff-a0 signoff-b0
+.PHONY: signoff-a0 signoff-b0 signoff-builds build-a0 build-c0 build-d0
 signoff:
-	$(MAKE) gds finish THREADS=$(THREADS)
+	$(MAKE) -j3 --no-print-directory signoff-builds THREADS=$(THREADS)
+	$(MAKE) --no-print-directory c1 THREADS=$(THREADS)
 	@mkdir -p build/signoff
-	@start=$$(date +%s); \
-	  $(MAKE) -j2 --no-print-directory signoff-a0 signoff-b0 THREADS=$(THREADS); \
-	  status=$$?; echo "both levels judged in $$(( $$(date +%s) - start )) s, status $$status"; \
-	  grep -h '^SIGNOFF' build/signoff/a0.log build/signoff/b0.log; exit $$status
+	@start=$$(date +%s); status=0; \
+	  $(MAKE) -j2 --no-print-directory signoff-a0 signoff-b0 THREADS=$(THREADS) || status=1; \
+	  for level in c0 c1 d0; do $(MAKE) --no-print-directory signoff-$$level THREADS=$(THREADS) || status=1; done; \
+	  echo "every level judged in $$(( $$(date +%s) - start )) s, status $$status"; \
+	  grep -h '^SIGNOFF' build/signoff/a0.log build/signoff/b0.log build/signoff/c0.log build/signoff/c1.log \
+	    build/signoff/d0.log; exit $$status
+
+# the three laid-out levels; they share no build folder or source copy
+signoff-builds: build-a0 build-c0 build-d0
+build-a0:
+	$(MAKE) --no-print-directory gds finish THREADS=$(THREADS)
+build-c0:
+	$(MAKE) --no-print-directory gds finish picture STEPPING=C0 THREADS=$(THREADS)
+build-d0:
+	$(MAKE) --no-print-directory gds finish picture STEPPING=D0 THREADS=$(THREADS)
 
 signoff-a0:
 	@status=0; \
@@ -253,9 +266,10 @@ signoff-c1:
 	  grep -E '^(check |points: |[A-Z ]+ (PASS|FAIL))|Verdict:|passed, .* failed' build/signoff/c1_checks.log; \
 	  echo "C1 judged, status $$status"; exit $$status
 
-# Stepping D0 alone: its build beside C1's, its whole sign-off run, and the project's checks on its routed
-# layout (scan shift, cell statistics, idle power with D0's bench at 833 ps, the floorplan check on its routed
-# DEF). C1's routed build is made too, since D0's frozen check reads it. A release:
+# Stepping D0 alone: its build beside C1's, its whole sign-off run, the project's checks on its routed layout
+# (scan shift, cell statistics, idle power with D0's bench at 833 ps, the floorplan check on its routed DEF)
+# and the proof of its synthesized netlist against its RTL. C1's routed build is made too, since D0's frozen
+# check reads it. A release:
 # 'make signoff-d0 SIGNOFF_RECORD= SIGNOFF_FLAGS=--release'.
 SIGNOFF_D0_ARGS ?= $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS)
 D0_CHECK_DIR = build/ffa_engine_d0/checks_routed
@@ -272,7 +286,8 @@ signoff-d0:
 	    CHECK_THREADS=$(THREADS) > build/signoff/d0_checks.log 2>&1 || status=1; \
 	  $(MAKE) --no-print-directory check-routed STEPPING=D0 CHECK_KEPT_OUTLINE=build/ffa_engine_c1/final.def \
 	    >> build/signoff/d0_checks.log 2>&1 || status=1; \
-	  grep -E '^(check |[A-Z ]+ (PASS|FAIL))|passed, .* failed' build/signoff/d0_checks.log; \
+	  $(MAKE) --no-print-directory equiv-d0 THREADS=$(THREADS) >> build/signoff/d0_checks.log 2>&1 || status=1; \
+	  grep -E '^(check |[A-Z ]+ (PASS|FAIL))|Verdict:|passed, .* failed' build/signoff/d0_checks.log; \
 	  echo "D0 judged, status $$status"; exit $$status
 
 # cells by unit, from a build that keeps the units apart
@@ -312,11 +327,68 @@ early-c0:
 equiv: $(BUILD_DIR)/synth/ffa_engine.v
 	$(prove_synthesis)
 
+# The early check of the levels that CI does not place: B0 on A0's placed design (B0's cells before its ECO)
+# under B0's constraints, C1 and D0 on their synthesized netlists. Their inputs are made one after the other,
+# since C1's and D0's source copies share a sum file, and the three runs then go side by side.
+EARLY_DIR := build/signoff_early_levels
+EARLY_INPUT_b0 := build/ffa_engine/place.def
+EARLY_INPUT_c1 := build/ffa_engine_c1/synth/ffa_engine.v
+EARLY_INPUT_d0 := build/ffa_engine_d0/synth/ffa_engine.v
+early_b0 = signoff run signoff/ffa_engine_b0.toml -D eco=$(patsubst build/%,%,$(B0_DIR)) -j $(THREADS) \
+  --out $(EARLY_DIR)/b0 --early $(EARLY_INPUT_b0)
+early_c1 = signoff run signoff/ffa_engine_c1.toml -j $(THREADS) --out $(EARLY_DIR)/c1 --early $(EARLY_INPUT_c1)
+early_d0 = signoff run signoff/ffa_engine_d0.toml -j $(THREADS) --out $(EARLY_DIR)/d0 --early $(EARLY_INPUT_d0)
+.PHONY: early-inputs early-b0 early-c1 early-d0 early-levels early-faults equiv-d0 equiv-d0-fault
+early-inputs:
+	$(MAKE) --no-print-directory place $(B0_DIR)/constraints/func.sdc $(B0_DIR)/constraints/shift.sdc
+	$(MAKE) --no-print-directory STEPPING=C0 build/ffa_engine_c0/constraints/func.sdc build/ffa_engine_c0/constraints/shift.sdc
+	$(MAKE) --no-print-directory synth STEPPING=C1
+	$(MAKE) --no-print-directory synth build/ffa_engine_d0/constraints/shift.sdc STEPPING=D0
+early-b0 early-c1 early-d0: early-inputs
+	@mkdir -p $(EARLY_DIR)
+	$(early_$(subst early-,,$@))
+early-levels: early-inputs
+	@mkdir -p $(EARLY_DIR)
+	@$(early_b0) > $(EARLY_DIR)/b0.log 2>&1 & b0=$$!; $(early_c1) > $(EARLY_DIR)/c1.log 2>&1 & c1=$$!; \
+	  $(early_d0) > $(EARLY_DIR)/d0.log 2>&1 & d0=$$!; status=0; \
+	  for level in b0:$$b0 c1:$$c1 d0:$$d0; do \
+	    wait $${level#*:} || status=1; cat $(EARLY_DIR)/$${level%%:*}.log; \
+	  done; exit $$status
+
+# Each early check above must fail on a copy of its level's constraints with an exception that names no
+# port. The copy takes the place of the level's constraint folder through the configuration's variable.
+EARLY_FAULT_DIR := build/early_faults
+EARLY_FAULTS = b0:ffa_engine_b0:eco:$(patsubst build/%,%,$(B0_DIR)):$(EARLY_INPUT_b0) \
+  c1:ffa_engine_c1:start:ffa_engine_c0:$(EARLY_INPUT_c1) d0:ffa_engine_d0:layout:ffa_engine_d0:$(EARLY_INPUT_d0)
+early-faults: early-inputs
+	@status=0; for fault in $(EARLY_FAULTS); do \
+	  set -- $$(echo $$fault | tr ':' ' '); copy=$(EARLY_FAULT_DIR)/$$1; mkdir -p $$copy/constraints; \
+	  cp build/$$4/constraints/func.sdc build/$$4/constraints/shift.sdc $$copy/constraints/; \
+	  echo 'set_false_path -from [get_ports no_such_port]' >> $$copy/constraints/func.sdc; \
+	  if signoff run signoff/$$2.toml -D $$3=$${copy#build/} -j $(THREADS) --out $$copy/signoff --early $$5 \
+	      > $$copy/signoff.log 2>&1; then echo "FAIL $$1: the early check passed a constraint that names no port"; status=1; \
+	  elif grep -q no_such_port $$copy/signoff.log $$copy/signoff/report.json; then \
+	    echo "$$1 refused: $$(grep -m1 '^FAIL' $$copy/signoff.log)"; \
+	  else echo "FAIL $$1: the early check failed for another reason"; tail -5 $$copy/signoff.log; status=1; fi; \
+	done; exit $$status
+
+# D0's synthesized netlist against D0's RTL; sign-off's register check leaves the normalizer's carry-save
+# registers to this proof
+equiv-d0:
+	$(MAKE) --no-print-directory equiv STEPPING=D0 THREADS=$(THREADS)
+
+# the proof above must fail when D0's normalizer is edited and the netlist is not made again
+equiv-d0-fault:
+	$(MAKE) --no-print-directory synth STEPPING=D0 THREADS=$(THREADS)
+	$(prove_d0_fault)
+
 clean:
 	rm -rf $(BUILD_DIR)
 
-# the test command: function checks, the flow through placement and the checks of the placed design
-CI_STEPS := function function-c1 function-d0 strict-read place place-checks place-checks-faults equiv early early-c0 check check-faults sim-reset-x d0-reset-x
+# the test command: function checks, a strict read of every level's RTL, the flow through placement, the proofs of
+# A0's and D0's synthesized netlists, the early check of every level and the checks of the placed design
+CI_STEPS := function function-c1 function-d0 strict-read place place-checks place-checks-faults equiv equiv-d0 early early-c0 \
+  early-levels check check-faults sim-reset-x d0-reset-x
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

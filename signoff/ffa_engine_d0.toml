@@ -34,12 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after the first placement"
 
-# Synthesis drops the bits of the normalizer's carry-save words that are constant and renames the rest, which
-# the register check cannot pair. The synthesized netlist is proved equal to D0's RTL ('make equiv STEPPING=D0'),
-# and sign-off's equiv holds the routed netlist to the synthesized one.
+# Synthesis drops the constant bits of the normalizer's carry-save product and rounding words and renames the
+# rest, which the register check cannot pair, and the registers loaded from the rounding words are then
+# unpaired too. Every other register of the normalizer stays in the check.
 [[retimed]]
-registers = ["u_norm.*"]
-reason = "synthesis drops the constant bits of the normalizer's carry-save product, rounding, beat and clip words and renames the rest; the equivalence tool proves the synthesized netlist equal to the RTL (make equiv STEPPING=D0)"
+registers = ["u_norm.product_sum", "u_norm.product_carry", "u_norm.rounded_low", "u_norm.rounded_high", "u_norm.ld_data", "u_norm.beat_words", "u_norm.clip_words"]
+reason = "synthesis drops the constant bits of the normalizer's carry-save product words and rounding words and renames the rest, and the load data, beat words and clip words are loaded from the rounding words; make equiv-d0, which signoff-d0 and CI run, proves the synthesized netlist equal to D0's RTL, and sign-off's equiv holds the routed netlist to the synthesized one"
 
 [[allow]]
 what = "latch"

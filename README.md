@@ -154,9 +154,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan and placement, the placed-design checks (constraints that match nothing, unconstrained endpoints, macros, supplies) and their fault run, equivalence of the netlist with the RTL, the lock, design and bench checks of stepping C1's patched copy and of stepping D0's source copy, the early sign-off on the placed design of A0 and of stepping C0, the floorplan and scan check and its fault run, and the four-state reset simulation of A0's RTL and of D0's. It ends with a count of passed and failed steps.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the lock, design and bench checks of stepping C1's patched copy and of stepping D0's source copy, a read of every level's RTL by a reader that enforces declaration before use (`make strict-read`), synthesis, floorplan and placement, the placed-design checks (constraints that match nothing, unconstrained endpoints, macros, supplies) and their fault run, the proofs of A0's and D0's synthesized netlists against their RTL (`make equiv`, `make equiv-d0`), the early sign-off of every level (`make early` on A0's placed design, `early-c0` on C0's, and `early-levels`: B0's constraints on A0's placed design, C1's and D0's synthesized netlists), the floorplan and scan check and its fault run, and the four-state reset simulation of A0's RTL and of D0's. It ends with a count of passed and failed steps. `make early-faults` and `make equiv-d0-fault` show the early checks of B0, C1 and D0 and D0's proof failing on bad inputs.
 
-`make signoff` rebuilds both levels from a clean checkout and judges them: A0 through clock tree, routing, the repair stage, extraction and GDS, then the B0 ECO on a copy of A0's routed design (`make b0`). It runs the whole sign-off of each level with `--record` (`signoff/ffa_engine.toml`, then `signoff/ffa_engine_b0.toml`; the two whole runs take turns, and the ECO builds while A0 is judged), the project's own checks on each routed layout, and B0's equivalence with A0. It runs outside CI; on 4 threads A0 builds in about 25 to 30 minutes, the ECO in about 80, and each whole run takes 40 to 90 minutes. A release judges against the committed record: `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`, or `SIGNOFF_A0_ARGS` and `SIGNOFF_B0_ARGS` for each level. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `finish`, `gds`, `picture`, `equiv`, `early`, `check`. B0 alone: `make b0` (from A0's build, `B0_START`), `b0-checks`, `b0-checks-faults`, `b0-equiv`, `b0-equiv-fault`, and `b0-signoff` for sign-off's timing and frozen groups. `make handoff` builds the hand-off views of each level into `build/handoff/LEVEL/` (routed database, GDS, LEF abstract, Liberty models of the func and shift modes at SS and FF, netlists, SPEF of each corner, SDC of each mode written after the tree, timing and power reports and the sign-off report), reads them back into a small chip top, and ends with the model check against flat timing (`make handoff-flat`); it needs the level's whole sign-off run. `make handoff-level LEVEL=A0` builds one level, `make handoff-faults` shows its checks refusing bad inputs, `make handoff-model-cause` measures model and flat timing without derates, and a level takes about 35 to 50 minutes on 3 threads. Stepping C0 builds with `STEPPING=C0` into `build/ffa_engine_c0` (for example `make gds finish STEPPING=C0`, about 6 minutes on 4 threads), and `make signoff-c0` builds it and judges it: its whole sign-off run (`signoff/ffa_engine_c0.toml`), the project's checks on its routed layout, the floorplan check and `make c0-equiv`, which proves C0's routed netlist equal to A0's register by register with scan held off (`c0-equiv-fault` must fail). Stepping C1 builds with `make c1` from C0's routed build into `build/ffa_engine_c1` (C1's synthesis with `STEPPING=C1`, the patch's route and splice, about 5 minutes), and `make signoff-c1` builds and judges it: its whole sign-off run (`signoff/ffa_engine_c1.toml`), the project's checks on its routed layout with C1's bench, and `make c1-equiv-c0` with its fault run `c1-equiv-c0-fault`; `make c1-diff-synth` lists the registers that C1's RTL changes against C0, and `make c1-bench-rules` runs C1's patched bench on the released and C1's RTL under both rules (about 30 minutes). Stepping D0 builds with `STEPPING=D0` into `build/ffa_engine_d0` from its source copy (`make d0-source STEPPING=D0`, C1's patched copy with the units of `rtl_d0/` in place, printing each unit's difference from C1's), for example `make gds finish STEPPING=D0` (about 12 minutes on 4 threads), and `make signoff-d0` builds it and judges it: its whole sign-off run (`signoff/ffa_engine_d0.toml`, about 45 minutes), the project's checks on its routed layout with D0's bench at 833 ps, and the floorplan check on its routed DEF in C1's kept outline (`make check-routed`). `make d0-bench` and `make d0-reset-x` run the locked bench and the four-state reset check on D0's copy (`D0_SOURCE` and `D0_UNITS` choose a trial copy), `make d0-pins` compares the pin table that D0's floorplan reads with C1's routed DEF, `make d0-paths` counts C1's paths that miss 833 ps by family, and `make d0-families` lists D0's and C1's paths nearest their clocks by family. `make power-groups POWER_BUILD=build/ffa_engine_c0` gives a routed build's power and area by group. The project's own target checks are `make scan-shift`, `cell-stats` and `idle-power` (with `CHECK_DEF` and `CHECK_SPEF` for the routed design), each with a `-fault` target that must fail. `THREADS` sets the thread count (4 by default, which the recorded runs used). `build/` holds every result and is never committed; a stage runs again only when the content of its inputs changes.
+`make signoff` rebuilds every level from a clean checkout and judges it: A0, C0 and D0 through clock tree, routing, the repair stage, extraction and GDS, side by side, then C1's metal change on C0's routed design (`make c1`) and the B0 ECO on a copy of A0's routed design (`make b0`). It runs the whole sign-off of each level with `--record` (A0 while the ECO builds, then B0, C0, C1 and D0 in turn) and the project's own checks on each routed layout, as `make signoff-c0`, `signoff-c1` and `signoff-d0` do for one level. It runs outside CI; on 4 threads A0 builds in about 25 to 30 minutes, the ECO in about 80, and each whole run takes 40 to 90 minutes. A release judges against the committed record: `make signoff SIGNOFF_RECORD= SIGNOFF_FLAGS=--release`, or `SIGNOFF_A0_ARGS` and `SIGNOFF_B0_ARGS` for each level. Single stages: `make synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `finish`, `gds`, `picture`, `equiv`, `early`, `check`. B0 alone: `make b0` (from A0's build, `B0_START`), `b0-checks`, `b0-checks-faults`, `b0-equiv`, `b0-equiv-fault`, and `b0-signoff` for sign-off's timing and frozen groups. `make handoff` builds the hand-off views of each level into `build/handoff/LEVEL/` (routed database, GDS, LEF abstract, Liberty models of the func and shift modes at SS and FF, netlists, SPEF of each corner, SDC of each mode written after the tree, timing and power reports and the sign-off report), reads them back into a small chip top, and ends with the model check against flat timing (`make handoff-flat`); it needs the level's whole sign-off run. `make handoff-level LEVEL=A0` builds one level, `make handoff-faults` shows its checks refusing bad inputs, `make handoff-model-cause` measures model and flat timing without derates, and a level takes about 35 to 50 minutes on 3 threads. Stepping C0 builds with `STEPPING=C0` into `build/ffa_engine_c0` (for example `make gds finish STEPPING=C0`, about 6 minutes on 4 threads), and `make signoff-c0` builds it and judges it: its whole sign-off run (`signoff/ffa_engine_c0.toml`), the project's checks on its routed layout, the floorplan check and `make c0-equiv`, which proves C0's routed netlist equal to A0's register by register with scan held off (`c0-equiv-fault` must fail). Stepping C1 builds with `make c1` from C0's routed build into `build/ffa_engine_c1` (C1's synthesis with `STEPPING=C1`, the patch's route and splice, about 5 minutes), and `make signoff-c1` builds and judges it: its whole sign-off run (`signoff/ffa_engine_c1.toml`), the project's checks on its routed layout with C1's bench, and `make c1-equiv-c0` with its fault run `c1-equiv-c0-fault`; `make c1-diff-synth` lists the registers that C1's RTL changes against C0, and `make c1-bench-rules` runs C1's patched bench on the released and C1's RTL under both rules (about 30 minutes). Stepping D0 builds with `STEPPING=D0` into `build/ffa_engine_d0` from its source copy (`make d0-source STEPPING=D0`, C1's patched copy with the units of `rtl_d0/` in place, printing each unit's difference from C1's), for example `make gds finish STEPPING=D0` (about 12 minutes on 4 threads), and `make signoff-d0` builds it and judges it: its whole sign-off run (`signoff/ffa_engine_d0.toml`, about 45 minutes), the project's checks on its routed layout with D0's bench at 833 ps, the floorplan check on its routed DEF in C1's kept outline (`make check-routed`), and `make equiv-d0`. `make d0-bench` and `make d0-reset-x` run the locked bench and the four-state reset check on D0's copy (`D0_SOURCE` and `D0_UNITS` choose a trial copy), `make d0-pins` compares the pin table that D0's floorplan reads with C1's routed DEF, `make d0-paths` counts C1's paths that miss 833 ps by family, and `make d0-families` lists D0's and C1's paths nearest their clocks by family. `make power-groups POWER_BUILD=build/ffa_engine_c0` gives a routed build's power and area by group. The project's own target checks are `make scan-shift`, `cell-stats` and `idle-power` (with `CHECK_DEF` and `CHECK_SPEF` for the routed design), each with a `-fault` target that must fail. `THREADS` sets the thread count (4 by default, which the recorded runs used). `build/` holds every result and is never committed; a stage runs again only when the content of its inputs changes.
 
 ## Tools
 
