@@ -329,15 +329,17 @@ equiv: $(BUILD_DIR)/synth/ffa_engine.v
 
 # The early check of the levels that CI does not place: B0 on A0's placed design (B0's cells before its ECO)
 # under B0's constraints, C1 and D0 on their synthesized netlists. Their inputs are made one after the other,
-# since C1's and D0's source copies share a sum file, and the three runs then go side by side.
+# since C1's and D0's source copies share a sum file, and the three runs then go side by side, each on
+# EARLY_THREADS.
 EARLY_DIR := build/signoff_early_levels
+EARLY_THREADS ?= 4
 EARLY_INPUT_b0 := build/ffa_engine/place.def
 EARLY_INPUT_c1 := build/ffa_engine_c1/synth/ffa_engine.v
 EARLY_INPUT_d0 := build/ffa_engine_d0/synth/ffa_engine.v
-early_b0 = signoff run signoff/ffa_engine_b0.toml -D eco=$(patsubst build/%,%,$(B0_DIR)) -j $(THREADS) \
+early_b0 = signoff run signoff/ffa_engine_b0.toml -D eco=$(patsubst build/%,%,$(B0_DIR)) -j $(EARLY_THREADS) \
   --out $(EARLY_DIR)/b0 --early $(EARLY_INPUT_b0)
-early_c1 = signoff run signoff/ffa_engine_c1.toml -j $(THREADS) --out $(EARLY_DIR)/c1 --early $(EARLY_INPUT_c1)
-early_d0 = signoff run signoff/ffa_engine_d0.toml -j $(THREADS) --out $(EARLY_DIR)/d0 --early $(EARLY_INPUT_d0)
+early_c1 = signoff run signoff/ffa_engine_c1.toml -j $(EARLY_THREADS) --out $(EARLY_DIR)/c1 --early $(EARLY_INPUT_c1)
+early_d0 = signoff run signoff/ffa_engine_d0.toml -j $(EARLY_THREADS) --out $(EARLY_DIR)/d0 --early $(EARLY_INPUT_d0)
 .PHONY: early-inputs early-b0 early-c1 early-d0 early-levels early-faults equiv-d0 equiv-d0-fault
 early-inputs:
 	$(MAKE) --no-print-directory place $(B0_DIR)/constraints/func.sdc $(B0_DIR)/constraints/shift.sdc
