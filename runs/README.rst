@@ -406,3 +406,43 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0 markers
      - 88,805 / 11,653; 136.51 mW
      - `signoff.rst <signoff.rst>`_
+   * - D0 register check without its waiver
+     - 20b342f
+     - sign-off rtl alone: 686 registers in seven normalizer words not proved
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci_levels.rst <ci_levels.rst>`_
+   * - D0 whole sign-off run, --record, narrowed waiver
+     - b44db00 (RTL of 20b342f)
+     - SIGNOFF PASS ffa_engine_d0, 29 passed
+     - +42.7
+     - 0
+     - +5.4 (FF, 10 ps uncertainty)
+     - 
+     - 0 markers
+     - 88,805 / 11,653; 136.51 mW
+     - `signoff.rst <signoff.rst>`_
+   * - CI in a fresh clone, every level's early check
+     - b44db00
+     - 16 of 16 steps in 2,210 s (shared machine)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `ci_levels.rst <ci_levels.rst>`_
+   * - rate at LANES = 8, interval by interval
+     - c312306
+     - workload of A0, C1 and D0 at 8 lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,129 (A0, C1), 4,135 (D0) cycles a block
+     - `rate_lanes8.rst <rate_lanes8.rst>`_
