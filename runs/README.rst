@@ -446,3 +446,24 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 
      - 4,129 (A0, C1), 4,135 (D0) cycles a block
      - `rate_lanes8.rst <rate_lanes8.rst>`_
+   * - D0 whole sign-off run, --release, narrowed waiver
+     - 08d0de7 (build of b44db00, RTL of 20b342f)
+     - SIGNOFF PASS ffa_engine_d0, 30 passed; record 21 of 21
+     - +42.7
+     - 0
+     - +5.4 (FF, 10 ps uncertainty)
+     - 
+     - 0 markers
+     - 88,805 / 11,653; 136.51 mW
+     - `signoff.rst <signoff.rst>`_
+   * - make signoff over every level, fresh clone (A0 judged)
+     - b44db00
+     - builds of A0, C0, C1, D0 byte for byte; A0 SIGNOFF PASS, 28 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `signoff.rst <signoff.rst>`_
+

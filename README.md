@@ -8,11 +8,13 @@ The 16 macros stand in two rows along the north (buffer A) and south (buffer B) 
 
 ## Status
 
+**Release 1.4, D0 corrected and every level in CI**: design and flow at commit `b44db00`, D0's RTL at `20b342f`, records at the commit that marks the release. D0's output interface declared `out_valid` below its first use, which IEEE 1800 forbids and a strict reader refuses; the declaration moved, and D0's synthesized netlist and routed database are the frozen ones byte for byte (`c3e28d09...`, `9d15577d...`), so its layout, hand-off views and figures stand. D0's waiver of sign-off's register check now lists only the seven normalizer words that synthesis reshapes, not the whole normalizer, and `make equiv-d0`, which proves D0's synthesized netlist against its RTL, runs in CI and in `make signoff-d0` ([runs/ci_levels.rst](runs/ci_levels.rst)). CI now also reads every level's RTL strictly and runs the early check on every level (B0, C1 and D0 added), and `make signoff` builds and judges all five levels. With these, D0's whole run gave `SIGNOFF PASS ffa_engine_d0: 29 passed` with `--record` at `b44db00`, every figure equal to release 1.3's, and under `--release` at `08d0de7` `SIGNOFF PASS ffa_engine_d0: 30 passed`, record check 21 of 21 ([runs/signoff.rst](runs/signoff.rst), D0 with the strict-read fix). CI passed 16 of 16 in a fresh clone of `b44db00` with an empty HOME. In a fresh clone of `b44db00`, A0, C0, C1 and D0 rebuilt their `final.def` byte for byte (`66c59cce...`, `7c1d5f4b...`, `b319ceb5...`, `9d15577d...`). The interface manual, integration notes and specification were corrected in six places (replies held under an output stall, beats taken into the input buffer, status precedence, a long block's drop, replies dropped at a reset, and the rate at `LANES` = 8, which is 4,129 cycles for A0 to C1 and 4,135 for D0 from the second block on; [runs/rate_lanes8.rst](runs/rate_lanes8.rst)).
+
 **Release 1.3, speed grade D0**: design and flow at commit `22175ee` (RTL frozen at `634ec59`), records at the commit that marks the release. D0 is C1's function, registers, interface, ID and threshold rule closed at 833 ps (1.2 GHz) at SS, in C1's outline with C1's pins, so that it drops into C1's place on the chip. Its RTL is C1's with eleven units of `rtl_d0/` in place of C1's ([runs/d0_source.diff](runs/d0_source.diff), made by `make d0-source`), frozen at commit `634ec59`; the released RTL, model and bench are unchanged, and D0 is judged by the locked bench and model under version 2's rule, every run at 833 ps. Before any RTL change, C1's paths that miss 833 ps were counted by family (1,270 endpoints in 27 families, worst -77.5 ps; [runs/d0_paths.rst](runs/d0_paths.rst)), and each family was fixed in the RTL: the butterfly's adders take a Brent-Kung carry with a register behind them and the stage grows from 6 to 7 cycles (drain 6 a stage, block 2,094 cycles against 2,088); the scorer's boxcar sums, end-of-row sums and compares take kept prefix carries in C1's register stages, since the plan's register after every addition timed worse after routing and took 558 um2 more on a trial; the normalizer works in carry-save form; every `m_axis` output and `s_axis_tready` comes from a register, and the sample skid buffer's enables no longer decode `s_axis_tvalid` ([runs/d0_trials.rst](runs/d0_trials.rst), [doc/spec.rst](doc/spec.rst), section Speed grade D0). D0 is laid out anew with C0's methods and no setting of its own ([runs/d0_layout.rst](runs/d0_layout.rst), [runs/ffa_engine_d0_route.png](runs/ffa_engine_d0_route.png)); the build repeats byte for byte at 4 threads. Its whole sign-off run gave `SIGNOFF PASS ffa_engine_d0: 29 passed` with `--record` at commit `22175ee` ([runs/signoff.rst](runs/signoff.rst), Speed grade D0), with every goal of D0's limits met (table below), its frozen check holding C1's ports, pins, pin order and outline, and the project's checks passing on its routed DEF. Its hand-off (`make handoff-level LEVEL=D0`) passes the model check at every pin of both modes at SS and FF (-0.7 to +0.8 ps), with nothing listed ([runs/handoff.rst](runs/handoff.rst), Speed grade D0). Under `--release` it gave `SIGNOFF PASS ffa_engine_d0: 30 passed`, record check 21 of 21, in the checkout at `99d1f58` (the commits after `22175ee` changed records, documents and the power-group and family scripts, which sign-off does not read). In a fresh clone of `7d84d7c`, A0, B0, C0 and C1 rebuilt their `final.def` byte for byte (`66c59cce...`, `dc88b504...`, `7c1d5f4b...`, `b319ceb5...`); no later commit changes a file that those builds read. CI passed 13 of 13 in a fresh clone of `22175ee` with an empty HOME.
 
 ### D0 against C1
 
-D0 figures come from D0's whole sign-off run (RTL of `634ec59`, run at `22175ee`), the project's checks on the same DEF, `make power-groups` and `make d0-families` on both builds ([runs/power_area.rst](runs/power_area.rst), [runs/d0_paths.rst](runs/d0_paths.rst)); C1's from release 1.2 as in the table further down.
+D0 figures come from D0's whole sign-off run (RTL of `634ec59`, run at `22175ee`; the runs of release 1.4 at `b44db00` and `08d0de7`, on the same netlist and layout, gave the same figures), the project's checks on the same DEF, `make power-groups` and `make d0-families` on both builds ([runs/power_area.rst](runs/power_area.rst), [runs/d0_paths.rst](runs/d0_paths.rst)); C1's from release 1.2 as in the table further down.
 
 | Figure | D0's limit or goal | C1 (943 ps) | D0 (833 ps) | Run |
 |---|---|---|---|---|
@@ -59,6 +61,7 @@ C0's RTL is A0's, and no stage of A0 or B0 reads C0's settings. A0's `final.def`
 Sign-off's 96.1 mW for A0's macros is their Liberty power (48.1 mW) plus the specification's 3.0 mW a macro (48.0 mW). Of the Liberty power, 5.6 mW (estimate) is clock edges at macros that neither read nor write, because each buffer's clock gate opens all eight macros while the fill and the scorer use one bank; a gate for each bank is proposed and not made ([runs/power_area.rst](runs/power_area.rst)).
 
 **Not closed**:
+- `make signoff` now builds and judges every level in one run, but no such run has finished: one started in a fresh clone of `b44db00` rebuilt A0, C0, C1 and D0 byte for byte and gave `SIGNOFF PASS ffa_engine: 28 passed` for A0 under this version of the sign-off command, and it was still judging the later levels when this release was marked. Each level's figures come from its own whole runs, named in the tables.
 - Weaknesses of D0, listed: four drawn mutants of all logic survive D0's bench (a prefix node of the peak tree, caught by runs the twelve-run limit leaves out; the candidate list's pop with `head_valid` stuck at 1; the path branch's clock-gate enable stuck at 1, power only, its proof undecided; the input interface's hold after a configuration beat, which no run reaches) and three of control logic (`u_score.tag_last[3]`, `u_out.output_free`, `u_ctrl.score_tail[1]`); the bench is locked, so they can take no better test of their own. The normalizer's one-cycle gap after a block and that hold are guards that no bench run exercises. The stall run fails at seed 17 on C1's RTL and D0's alike (it never reaches a status read), a weakness of the locked bench. `m_axis_tvalid` and `s_axis_tready` keep one gate behind their registers, where the plan had them take the next cycle's reset at their inputs: that reset is known only from the synchronizer's first stage, which sign-off's crossing check requires to feed nothing but the second ([runs/d0_trials.rst](runs/d0_trials.rst), trial 1). The macros' clock leads the registers at FF by 13.5 ps (buffer A) and 40.7 ps (buffer B), not the 60 ps of the macros' hold and uncertainty; hold there is met by buffers, as in C0. The scorer takes prefix carries in place of the plan's register after every addition, which timed worse on a trial. The chip top of the hand-off's model check is clocked at 943 ps for every level.
 - Weaknesses of C1, listed: twelve patch nets keep open stubs on M4 to M6 where a pin left them, which the router's own check counts as 68 dead ends and sign-off passes; none of the 50 mutants drawn falls in the changed compare or ID constant, so those are tested by the directed threshold run and by the released RTL failing C1's bench; that run is judged at seed 1 in sign-off, and `make c1-threshold-seeds` runs it at seeds 1 to 40 outside sign-off (40 of 40 passed on C1's RTL under version 2, [runs/c1_bench.rst](runs/c1_bench.rst)). The floorplan check now reads a routed DEF too, with fill and taps out of the utilization and the clock tree's leaves told from its branches: 84 of 84 on C0's and C1's routed designs, and sign-off's C1 run reads it on C1's routed DEF ([runs/floorplan_check.rst](runs/floorplan_check.rst)).
 - C0's repair cells of the slew and setup classes are 73.6% of A0's routed 43,176 (31,759), over the two thirds aimed at, after three attempts. Most are inverter pairs that timing-driven placement puts behind scan flops and full adders; the adder variant reaches 53.6% but its standard-cell area (11,159 um2) breaks the specification's goal. Listed in [signoff/pending](signoff/pending) as `c0_repair_cells`.
@@ -171,4 +174,5 @@ The project needs the `signoff` command, which is the sign-off of every check it
 - [runs/](runs/README.rst): the table of runs and a record of each run that decided something, among them the hand-off and its read-back ([runs/handoff.rst](runs/handoff.rst)).
 - [runs/c0_trials.rst](runs/c0_trials.rst), [runs/c0_clock_tree.rst](runs/c0_clock_tree.rst) and [runs/power_area.rst](runs/power_area.rst): C0's attempts, its clock tree and the power and area of A0 and C0 by group. C0's layout: [runs/ffa_engine_c0_floorplan.png](runs/ffa_engine_c0_floorplan.png), [runs/ffa_engine_c0_route.png](runs/ffa_engine_c0_route.png).
 - [runs/c1_eco.rst](runs/c1_eco.rst) and [runs/c1_bench.rst](runs/c1_bench.rst): C1's patch, route, timing and equivalence, and its model and bench under both rules. The patch's wires: [runs/ffa_engine_c1_patch.png](runs/ffa_engine_c1_patch.png).
+- [runs/ci_levels.rst](runs/ci_levels.rst) and [runs/rate_lanes8.rst](runs/rate_lanes8.rst): the strict read, every level's early check, D0's waiver and proof, and the rate at `LANES` = 8 interval by interval.
 - [signoff/pending](signoff/pending): every open item of any level with its figure (the hand-off model check of A0 and B0, C0's repair-cell aim).
