@@ -456,9 +456,9 @@ One row for each run that decided something. Figures are at the slow corner (SS,
      - 0 markers
      - 88,805 / 11,653; 136.51 mW
      - `signoff.rst <signoff.rst>`_
-   * - make signoff over every level, fresh clone (A0 judged)
+   * - make signoff over every level, fresh clone (A0 and B0 judged)
      - b44db00
-     - builds of A0, C0, C1, D0 byte for byte; A0 SIGNOFF PASS, 28 passed
+     - builds of A0, B0, C0, C1, D0 byte for byte; A0 SIGNOFF PASS, 28 passed; B0 SIGNOFF PASS, 29 passed
      - 
      - 
      - 

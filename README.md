@@ -61,7 +61,7 @@ C0's RTL is A0's, and no stage of A0 or B0 reads C0's settings. A0's `final.def`
 Sign-off's 96.1 mW for A0's macros is their Liberty power (48.1 mW) plus the specification's 3.0 mW a macro (48.0 mW). Of the Liberty power, 5.6 mW (estimate) is clock edges at macros that neither read nor write, because each buffer's clock gate opens all eight macros while the fill and the scorer use one bank; a gate for each bank is proposed and not made ([runs/power_area.rst](runs/power_area.rst)).
 
 **Not closed**:
-- `make signoff` now builds and judges every level in one run, but no such run has finished: one started in a fresh clone of `b44db00` rebuilt A0, C0, C1 and D0 byte for byte and gave `SIGNOFF PASS ffa_engine: 28 passed` for A0 under this version of the sign-off command, and it was still judging the later levels when this release was marked. Each level's figures come from its own whole runs, named in the tables.
+- `make signoff` now builds and judges every level in one run, but no such run has finished: one started in a fresh clone of `b44db00` rebuilt A0, B0, C0, C1 and D0 byte for byte (B0 `dc88b504...`) and gave `SIGNOFF PASS ffa_engine: 28 passed` for A0 and `SIGNOFF PASS ffa_engine_b0: 29 passed` for B0 under this version of the sign-off command, with the project's checks passing on both; C0, C1 and D0 were still to be judged in that run when the session's work landed. Each level's figures come from its own whole runs, named in the tables.
 - Weaknesses of D0, listed: four drawn mutants of all logic survive D0's bench (a prefix node of the peak tree, caught by runs the twelve-run limit leaves out; the candidate list's pop with `head_valid` stuck at 1; the path branch's clock-gate enable stuck at 1, power only, its proof undecided; the input interface's hold after a configuration beat, which no run reaches) and three of control logic (`u_score.tag_last[3]`, `u_out.output_free`, `u_ctrl.score_tail[1]`); the bench is locked, so they can take no better test of their own. The normalizer's one-cycle gap after a block and that hold are guards that no bench run exercises. The stall run fails at seed 17 on C1's RTL and D0's alike (it never reaches a status read), a weakness of the locked bench. `m_axis_tvalid` and `s_axis_tready` keep one gate behind their registers, where the plan had them take the next cycle's reset at their inputs: that reset is known only from the synchronizer's first stage, which sign-off's crossing check requires to feed nothing but the second ([runs/d0_trials.rst](runs/d0_trials.rst), trial 1). The macros' clock leads the registers at FF by 13.5 ps (buffer A) and 40.7 ps (buffer B), not the 60 ps of the macros' hold and uncertainty; hold there is met by buffers, as in C0. The scorer takes prefix carries in place of the plan's register after every addition, which timed worse on a trial. The chip top of the hand-off's model check is clocked at 943 ps for every level.
 - Weaknesses of C1, listed: twelve patch nets keep open stubs on M4 to M6 where a pin left them, which the router's own check counts as 68 dead ends and sign-off passes; none of the 50 mutants drawn falls in the changed compare or ID constant, so those are tested by the directed threshold run and by the released RTL failing C1's bench; that run is judged at seed 1 in sign-off, and `make c1-threshold-seeds` runs it at seeds 1 to 40 outside sign-off (40 of 40 passed on C1's RTL under version 2, [runs/c1_bench.rst](runs/c1_bench.rst)). The floorplan check now reads a routed DEF too, with fill and taps out of the utilization and the clock tree's leaves told from its branches: 84 of 84 on C0's and C1's routed designs, and sign-off's C1 run reads it on C1's routed DEF ([runs/floorplan_check.rst](runs/floorplan_check.rst)).
 - C0's repair cells of the slew and setup classes are 73.6% of A0's routed 43,176 (31,759), over the two thirds aimed at, after three attempts. Most are inverter pairs that timing-driven placement puts behind scan flops and full adders; the adder variant reaches 53.6% but its standard-cell area (11,159 um2) breaks the specification's goal. Listed in [signoff/pending](signoff/pending) as `c0_repair_cells`.
