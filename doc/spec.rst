@@ -180,7 +180,7 @@ Candidate list and output
 
 The list holds 16 entries of row (6 bits), phase (7), width code (3) and S/N (16), sorted by S/N. It takes one offer a cycle, and rows arrive at most one per 8 cycles. The ordering rules, including ties and a full list, are those of the interface manual (section Candidate list). When scoring ends, the list sends its entries strongest first and then the summary beat, and is cleared once the summary has been accepted. Scoring of the next block waits until the list is empty.
 
-A dropped block sends its flagged summary alone through the same list, in block order. After a drop, the engine takes no sample of a new block until the dropped block's summary has entered ``u_out`` behind every earlier packet. Dropped blocks therefore need no storage of their own.
+A dropped block sends its flagged summary alone through the same list, in block order. After a drop, the engine loads no sample of a new block until the dropped block's summary has entered ``u_out`` behind every earlier packet. Dropped blocks therefore need no storage of their own.
 
 ``u_out`` starts with the reset marker after every reset, keeps packets whole, and places replies only between packets. All ``m_axis`` outputs come from its skid-buffer registers, and ``m_axis_tvalid`` is also gated by the internal reset.
 
@@ -214,7 +214,7 @@ Reset
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are each the AND of their interface register and the inverted internal reset, which is itself decoded from registers. Both fall at the edge at which the internal reset asserts, and change only at clock edges. An asynchronous assertion of the synchronizer was rejected because it would change these two outputs inside the neighbours' setup window (case c of the design review). A beat can still be transferred at the first two edges after ``rst_n`` falls, or three when the fall comes inside the setup window of the first flop. Such a sample beat belongs to the block that the reset drops.
 
-A reset drops the block being loaded, transformed or scored and every unsent candidate, clears block numbers and counters, and returns every register to its reset value. The first ``m_axis`` beat after it is the reset marker, which closes any packet that the reset cut short (R5). A sample stream cut by the reset is seen as a short block, which is dropped at the upstream's next ``s_axis_tlast``.
+A reset drops the block being loaded, transformed or scored and every unsent candidate and reply, clears block numbers and counters, and returns every register to its reset value. The first ``m_axis`` beat after it is the reset marker, which closes any packet that the reset cut short (R5). A sample stream cut by the reset is seen as a short block, which is dropped at the upstream's next ``s_axis_tlast``.
 
 In ``scan_mode`` the internal reset follows ``rst_n`` directly, without the synchronizer. The two synchronizer flops are the only flops outside the scan chains.
 
